@@ -12,7 +12,7 @@
 #
 # A stage is redone when the content of its inputs changes, not their dates: each stage depends on
 # a stamp file (build/BLOCK/stamps/STAGE) that holds the md5 of its inputs and is rewritten only
-# when that changes (flow/tools/stamp.py). Variables: THREADS (OpenROAD's thread count, default 4,
+# when that changes (flow/tools/stamp.py). Variables: THREADS (OpenROAD's thread count, default 8,
 # pinned so runs repeat exactly), SIGNOFF_MODE (the SDC's mode for the flow, default func).
 # Bench and vector rules come in from mk/*.mk.
 
@@ -21,7 +21,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF_MODE ?= func
 PY ?= python3
 YOSYS ?= yosys
@@ -203,16 +203,24 @@ $(B)/$(1)/6_final.gds: $(B)/$(1)/stamps/gds
 	@mv $(B)/$(1)/6_final.tmp.gds $$@
 	@tail -3 $$($(1)_LOG)/6_final_gds.log
 
-# ECO on the routed, filled database (flow/stages/eco.tcl): make LEVEL-eco, run when violations
-# remain. It starts from the 6_final it finds (kept as 6_final.pre_eco.odb), writes 6_final again
-# and the GDS is streamed again. Sign-off's SPEF is read from $(SIGNOFF_DIR)/BLOCK/parasitics.
-$(subst ssu_,,$(1))-eco: $(B)/$(1)/6_final.odb | $(KIT_LIBS)
-	@cp $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.pre_eco.odb
-	@echo "== $(1): eco"
-	@BLOCK=$(1) SIGNOFF_DIR=$(SIGNOFF_DIR) $(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl \
-	  > $$($(1)_LOG)/eco.log 2>&1 || (tail -40 $$($(1)_LOG)/eco.log; cp $(B)/$(1)/6_final.pre_eco.odb $(B)/$(1)/6_final.odb; exit 1)
-	@cat $(B)/$(1)/reports/eco.summary.txt
-	@$(MAKE) --no-print-directory $(B)/$(1)/6_final.gds
+# Stage 7_eco (flow/stages/eco.tcl, make slice-eco, top-eco): the last setup and hold violations
+# repaired on the routed, filled database by sizing and hold buffers, the changed nets routed
+# again, fill again; writes 7_eco (database, SDC, DEF, netlist). Not yet part of the chain to the
+# GDS and sign-off, which read 6_final: the stage stops in OpenROAD's resizer (README, open items).
+$(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
+	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
+	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/$(1)/setup.tcl \
+	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+
+$(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
+	@mkdir -p $$($(1)_LOG); rm -f $$@ $(B)/$(1)/7_eco.def
+	@echo "== $(1): 7_eco"
+	@BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl \
+	  > $$($(1)_LOG)/7_eco.log 2>&1 || (tail -40 $$($(1)_LOG)/7_eco.log; rm -f $$@; exit 1)
+	@test -f $$@ -a -f $(B)/$(1)/7_eco.def || (tail -40 $$($(1)_LOG)/7_eco.log; rm -f $$@; exit 1)
+	@cat $(B)/$(1)/reports/7_eco.summary.txt
+
+$(subst ssu_,,$(1))-eco: $(B)/$(1)/7_eco.odb
 
 # Pictures of the routed database: layout and the global route's congestion of the final placement.
 $(B)/$(1)/stamps/pictures_final: FORCE $(B)/$(1)/6_final.odb

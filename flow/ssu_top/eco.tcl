@@ -1,4 +1,5 @@
-# ssu_top: repair settings for placement and later ECO rounds.
+# ssu_top: repair settings for placement, clock tree and routing (the routed ECO stage, 7_eco, has its
+# own procedure in flow/stages/eco.tcl).
 
 # Global placement density: the top's cells fill the spine and the east end
 # with the slices as fixed macros; 0.70 leaves the placer room to spread.
@@ -18,14 +19,4 @@ proc ssu_block_repair {} {
   ssu_detail_place
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_block_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
-}
-
-# ECO round on the routed database (flow/stages/eco.tcl): setup with the usual margin, then hold at
-# SS and FF with the block's hold margin (clock.tcl); no SLVT beyond what repair needs.
-proc ssu_block_eco {} {
-  ssu_allow_slvt
-  repair_timing -setup -setup_margin $::ssu_setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin $::ssu_setup_margin
-  set pct [ssu_slvt_pct]
-  if {$pct > 32.0} { error "ssu_block_eco: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
 }
