@@ -16,7 +16,8 @@ Documents: the specification (`spec/ssu.md`), the review table (`docs/review.md`
 | Constraints, both levels and modes; `signoff run --early` | PARTIAL, nothing failing, both levels | see 3.4 |
 | Both levels placed on the designed floorplan, setup at SS within 5% of the period | met: slice +20.5 ps, top +26.8 ps | see 3.3 |
 | Slice: clock tree, scan chains, routing, GDS, abstracts; whole sign-off run, func and shift | done: SIGNOFF OPEN, 25 checks pass; open (signoff/pending): two setup misses at SS (-17.9 ps, -10.3 ps; ECO not run) and mutants | see 3.5 |
-| Top: clock tree, routing, GDS, whole sign-off run; flat timing, power at idle, IR maps | open | - |
+| Top: clock tree, routing, GDS, whole sign-off run; flat timing, power at idle, IR maps | open: placed with the east-end regions; clock tree built in a scratch run only (datapath gate centred, commit 7170fc2); global route overflows at the east-end mouth; own checks (flat timing, power, IR, figures, chain flush) written, not committed, not run on routed databases | 5.6-5.8 |
+| ECO stage 7_eco (commit 7170fc2) | open: stops in OpenROAD's resizer (signal 11) on the routed slice | 5.5 |
 | RTL freeze | not declared | - |
 
 The sign-off command (`signoff`) is the project's sign-off: only SIGNOFF PASS is signed off. No level has had a whole sign-off run yet.
@@ -105,4 +106,7 @@ Pictures: `docs/pictures/ssu_slice_6_final.png`, `ssu_slice_6_final_congestion.p
 2. The top's east-end units were placed in the middle of the spine, not in the east end that the plan draws (picture of 3.3); the 68 um east end holds port buffers only.
 3. The top has no clock tree, scan stitching, routing, GDS or whole sign-off run yet. Flat timing over the hierarchy, idle power, own IR maps, the sum of top and slice drop and the chain flush test are not run.
 4. The bench compares line writes per byte against the model (order kept, nothing lost, nothing outside the mask) and counts lines exactly only where the count is fixed; it does not compare the exact line-write sequence of stall-free runs.
-5. The slice misses setup at SS by 17.9 ps (output port path) and 10.3 ps (pack) after sign-off extraction, though the router's own estimate showed +0.6 ps: the ECO stage is written but not run.
+5. The slice misses setup at SS by 17.9 ps (output port path) and 10.3 ps (pack) after sign-off extraction (run of 3.5). The ECO is now a stamped stage, 7_eco (flow/stages/eco.tcl, `make slice-eco`), not yet in the chain to GDS and sign-off: on the routed slice OpenROAD's resizer stops with signal 11, first while rebuffering (grt::GlobalRouter::getPinGridPositions), then with buffering off in a Vt swap (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster). A rerun of the slice at 8 threads (flow of commit 7170fc2, own extraction, SS) reads setup -3.6 ps (one endpoint, u_pack.seg_q[104]), hold +32.0 ps at SS and +9.4 ps at FF, clock skew 70.4 ps (reports/route/ssu_slice_6_final_8threads.summary.txt); it has had no sign-off run.
+6. Top clock tree (scratch CTS on the placed top, flow of commit 7170fc2, SS, placement parasitics; reports/cts): with the datapath gate left where the placer put it (east end) the tree's mean latency was 1,176 ps, setup -209.7 ps and FF hold -39.3 ps; centred on its sinks, 840 ps, -157.8 ps and +4.9 ps. The top's flops still spread from 827 to 1,182 ps (1st to 99th percentile 852 to 1,062 ps), and the slices' clock pins arrive at 512-542 ps, so that with the slices' own 444-514 ps the slices' flops run about 100 ps later than the top's bulk: the hierarchy's 100 ps skew limit (DR-14) is not met. The late tail is 229 address-queue landing flops whose leaf buffers hang on branch buffers up to 320 um away (clkbuf_leaf_0_clk_dp at x 115 um on clkbuf_6_5__f_clk_dp at x 434 um); `repair_clock_nets` did not move it (max 1,174 ps). Next: re-parent far leaves to the nearest last-level branch, trim the slices' delay buffers to the measured target.
+7. Top global route (probe on the earlier CTS database, M2-M7, 0.25 adjustment): 8,087 overflow, 29.6% usage overall, all in a band at x 425-450 um, y 50-200 um, the mouth of the east end where the merge and address-queue fan-in meets the last slice column (reports/route/ssu_top_grt_probe_4_cts_gate_free.congestion.txt). The top needs a wider east-end mouth or spread fan-in (DR-10) before routing.
+8. Own checks over the hierarchy (flat timing and skew, power at peak and idle, IR maps, level figures, chain flush test) are written but not yet committed: they have not run end to end on routed databases of both levels.
