@@ -1,5 +1,6 @@
 # Astilbe-SSU: the project's test command (README, "Build and test").
-#   make test     model self-test, vectors and SRAM view checks, then sign-off's lock,
+#   make test     model self-test, vectors and SRAM view checks, the own checks' CI part
+#                 (mk/checks.mk, checks-ci), then sign-off's lock,
 #                 function checks (design, bench, coverage, mutants) and early constraint
 #                 checks at both levels. Each sign-off run has its own output folder.
 
@@ -8,7 +9,7 @@ CI_OUT    ?= $(B)/ci
 
 .PHONY: test test-function test-early test-lock
 
-test: model-test check-vectors check-views test-lock test-function test-early
+test: model-test check-vectors check-views checks-ci test-lock test-function test-early
 	@echo "test: all steps passed"
 
 test-lock:

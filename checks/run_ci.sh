@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# Astilbe-SSU checks: the parts of the checks that need no flow output, for continuous integration.
+#  1. checks/judge_selftest.py: the judge passes a run that meets every limit and fails each
+#     spoiled one with the status it must (1 a limit, 2 an input missing or unreadable);
+#  2. the gate-level cell models against the kit's (check_models in checks/lib/common.sh);
+#  3. the scan flush on the small stitched example, and on its broken copy, where it must fail.
+# Status 0 when all three hold; otherwise the first failing step's status.
+source checks/lib/common.sh
+rm -rf "$RUN"; mkdir -p "$RUN"
+start=$(date +%s)
+say "judge on good and spoiled runs"
+python3 checks/judge_selftest.py "$RUN/judge" > "$RUN/judge_selftest.log" 2>&1 || { tail -20 "$RUN/judge_selftest.log"; exit 1; }
+grep -E "^judge_selftest: [0-9]+ cases|^JUDGE SELFTEST" "$RUN/judge_selftest.log"
+check_models "$RUN/models_check"
+SCAN_EXAMPLE=1 bash checks/run_scan.sh
+say "checks-ci: done in $(($(date +%s) - start)) s"

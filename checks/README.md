@@ -1,0 +1,177 @@
+# Astilbe-SSU: the project's own checks over the hierarchy
+
+Measurements that sign-off does not make (sign-off judges each level alone): flat timing and
+core-clock skew over the whole hierarchy, standard-cell power at peak and idle from the bench's
+activity, our own IR maps, each level's floorplan figures, and the scan chain flush. Driven by
+make (mk/checks.mk); outputs under build/checks/ (never committed); short excerpts of a run under
+reports/<check>/ (committed, `make checks-reports`).
+
+Each check prints what it read (database, stage, its date, how the parasitics were made) and its
+figures, writes `summary_<check>.txt` in its run folder, and ends with status 0 when its limits are
+met, 1 when one is not, 2 when it cannot run: a missing, stale or unreadable file, a figures line
+not understood, a tool that fails, crashes or passes its time limit (`CHECKS_TIMEOUT`, 7,200 s a
+tool run). A figure is never taken as zero: every tool run ends its figures with `complete 1`, and
+checks/judge.py refuses a figures file without it. Where one input is missing the others are still
+judged and printed, and the check ends with status 2. make itself ends with status 2 on any
+failure and names the script's status ("Error 1" or "Error 2").
+
+## 1. Use
+
+| command | what |
+|---|---|
+| `make checks` | export, then all checks below on `build/<block>/7_eco.odb`; status 2 before 1 |
+| `make checks-export` | each level's netlist (`write_verilog`) and parasitics from its database; the others need it |
+| `make checks-figures`, `-timing`, `-power`, `-ir`, `-scan` | one check (IR needs power's peak run) |
+| `make checks-scan-example` | the flush on a small stitched example |
+| `make checks-selftest` | each check fed a bad input; every case must fail (needs a finished run) |
+| `make checks-ci` | no flow output needed: checks/judge_selftest.py, the cell models against the kit's, the flush on the example and its broken copy (25 s, 0.3 GB) |
+| `make checks-reports` | excerpts of the run under reports/ |
+
+Variables: `CHECKS_SLICE_STAGE`, `CHECKS_TOP_STAGE` (default `7_eco`, the flow's final stage),
+`CHECKS_DB` (folder holding `BLOCK/STAGE.odb`, default `build`), `CHECKS_RUN` (default
+`build/checks/run_<slice stage>_<top stage>`), `CHECKS_THREADS` (4; the flow's `THREADS` is not
+used). Before the final databases exist, e.g. `make checks CHECKS_SLICE_STAGE=6_final
+CHECKS_TOP_STAGE=4_cts`. A check stops when a database changed since its export (the export
+records its time).
+
+Parasitics: a routed database is extracted (`extract_parasitics`, the kit's `rcx_patterns.rules`);
+an unrouted one gets placement estimates (`estimate_parasitics -placement -spef_file`); a partly
+routed one stops the export. Every check prints which. The flat timing also takes sign-off's
+`OUT/parasitics/CORNER.spef` through `TOP_SPEF` and `SLICE_SPEF`.
+
+## 2. Checks
+
+### 2.1 Flat timing and skew (`flat_timing.tcl`, `run_timing.sh`)
+
+Reads: the kit's Liberty of the corner (all Vt), the SRAM view (build/views/fakeregfile_64x64.lib),
+the slice's netlist (module `ssu_slice`, once) and the top's (which instantiates it eight times),
+linked as `ssu_top`; the top's SPEF, and the slice's SPEF on each of `u_slice_0..7`
+(`read_spef -path`); `constraints/ssu_top.sdc` with `SIGNOFF_MODE` func or shift and
+`clock_tree_built` set; clocks propagated. One sta run a mode and corner: func SS, func FF, shift
+SS, shift FF.
+
+Figures and limits (requirements, Exit): worst setup slack at SS >= 0 in both modes; worst hold
+slack at SS and FF >= 0 in both modes; no register that no clock reaches; core-clock skew over every
+flop of the top and the eight slices at most 100 ps (func, SS and FF). Skew is the spread of the
+flops' clock latency, each taken midway between its early and late arrival (the 5% derates are
+symmetric). Also given, not judged: skew of the top's own flops and within each slice, with the SRAM
+clock pins, OpenSTA's `report_clock_skew`, setup at FF, and in shift mode the worst hold and setup
+slack of the chains' own pins (SI, lockup latches' D).
+
+Limits of the check: the top's SDC does not derate the staging SRAM (the slice's SDC does, 10%):
+the flat run applies the slice's derate itself. In shift mode OpenSTA passes no rising edge through
+a kit clock gate whose SE is held at 1, so the check holds `scan_en` = 1 on the scan flops' SE pins
+instead of the port and leaves the gates' SE free. The kit's SDFH Liberty keeps an unconditional
+hold arc on D, so shift mode also times functional D paths that SE = 1 leaves unused; they are
+judged as they stand. Unannotated drivers with loads stop the check; drivers with no load (the
+tree builder's dummy loads) are left out.
+
+### 2.2 Power at peak and idle (`power.tcl`, `run_power.sh`)
+
+Reads: the same netlists and parasitics; the bench `tb/ssu_tb.sv` with `+test=workload`, run on
+the gate-level netlists (top and all eight slices) in Verilator with `tb/fakeregfile_64x64.sv`,
+`tb/ssu_fault_pkg.sv`, `rtl/ssu_pkg.sv` and the cell models of 2.6. The bench runs unchanged; the
+wrapper `sim/chk_power_top.sv` dumps one window a run (`+chk_from_ns`, `+chk_to_ns`), cut from the
+windows the bench prints (`FIGURE peak_start_ns` ... `idle_end_ns`) in a first run to its end,
+which must print `BENCH PASS`. Power in sta at TT with `read_vcd`; at least 95% of the pins'
+activity must come from the dump.
+
+Figures: standard-cell internal, switching and leakage power in each window (every leaf instance
+but the SRAMs), per level; the 32 SRAMs at 2 mW each (requirements 8; DR-13), not from their view;
+idle over peak at most 15% (Exit; requirements 9). The peak run also writes each instance's power
+for the IR maps.
+
+### 2.3 IR maps (`ir.tcl`, `run_ir.sh`)
+
+Reads: each level's database; the instances' power at peak from 2.2, at 1.0 and 1.25 times; the
+top's bump points written with its database (`BLOCK/power_sources.toml`, four points on the M9
+straps under each pad, each a 1 um square source; the summary says whether they equal
+`flow/ssu_top/power_sources.toml`, which sign-off reads); the slice is fed over its own supply pins.
+OpenROAD `analyze_power_grid` for VDD and VSS at the TT Liberty's `nom_voltage` (0.7 V).
+Resistances: the platform's `set_layer_rc` values, M8 and M9 at 0.01 kohm/um as sign-off takes
+them. PNG maps of the drop on M1 in `CHECKS_RUN/pictures/`.
+
+Figures and limits: worst drop at any cell pin per net and level; the top's worst drop at the
+slices' supply pins; their sum (top at the slice pins plus the slice's own worst) at most 2.4% at
+peak (plan 6) and under 3% at 1.25 x peak (Exit); the top's own cells under 3% at 1.25 x peak. The
+slice analysed is the slice instance that drew the most at peak; the sum of the two worst is an
+upper bound.
+
+Limits of the check: power is set with `set_pdnsim_inst_power` and no Liberty is read, since psm
+adds a set power to the timer's own (a slice given 1e-15 W an instance still read 8.28 mV). A
+hardened slice at the top draws its cells' and SRAMs' sum, spread by psm over its supply pins.
+Static drop only; current density is not judged (ASAP7 has no limits).
+
+### 2.4 Figures per level (`figures.tcl`, `run_figures.sh`)
+
+Reads each level's database; the slice also at 2_floorplan (the RTL-freeze netlist on the slice's
+core). Figures and limits: SLVT share of cells at each level at most 32% (Exit); slice utilisation
+(cells, taps and SRAMs over the core) at RTL freeze at least 54% (Exit, read as a lower bound; the
+final stage's figure is printed too); the widest channel between neighbouring slices of a row at
+most 12 um (Exit); the outline's aspect within 1.8 to 2.2 (requirements 7, "about 2:1", read as
+within 10%); the spine. Clock skew per level comes from 2.1.
+
+### 2.5 Scan chain flush (`scan/`, `run_scan.sh`)
+
+Sign-off does not trace chains. `chains.py` reads the stitched netlists (top and slice, through
+the hierarchy) and traces each `scan_in[k]` to its `scan_out`: scan flops (SI to QN or Q), lockup
+latches (D to Q), buffers and inverters between them; it gives each chain's length and inversion,
+and fails on a chain that breaks, forks, or leaves a flop off every chain. Where the flow wrote
+`BLOCK/reports/scan_chains.txt` (flow/lib/scan.tcl), each of its chains must have the traced ports,
+length, lockup latches, inversion and flop order (`compare_order.py`). `gen_flush_tb.py` writes a
+bench: shift mode, `scan_clk` at 100 MHz, a 32-bit LFSR stream into every chain; after its length
+each `scan_out` must give the stream back, inverted where the chain inverts, for at least 100 bits
+a chain. Then a copy with one SI pin tied to 0 (`break_chain.py`): the trace must report the break
+and the flush must fail, or the check ends with status 2. `SCAN_PORTS=a-b` traces only those chains
+(before the top is stitched) and ends with status 2. `make checks-scan-example` runs the same on
+the example of `make_example.py` (a part instantiated twice, root clock mux, clock gates, all Vt
+flavours, a lockup latch, buffers and an inverter in chains).
+
+### 2.6 Cell models for the gate-level runs (`sim/`)
+
+Combinational cells: the kit's models, written once a flavour with the names' suffix changed (LVT
+and SLVT have the RVT functions). Sequential cells: `seq_models.py`, behavioural, since in
+Verilator the kit's table primitives update at once and a chain of kit flops did not shift.
+Before each use, `seq_equiv.py` compares each with the kit's model under random inputs (32 cells)
+and `chk_icg_tb.sv` checks the clock gate: an edge passes only when ENA or SE was high before it,
+and ENA changing while CLK is high neither clips nor starts a pulse.
+
+### 2.7 Bad inputs (`run_selftest.sh`, `judge_selftest.py`)
+
+`make checks-selftest` runs ten cases on a finished run, each of which must fail for its stated
+reason: an export older than its database; the slices' SPEF missing; the top's SPEF read for the
+slices; the top's database read as the slice's; a dump of another scope; a flop model that does not
+invert; one instance's power left out of the IR input; a figures file without `complete 1`; the
+judge's own 31 cases (`judge_selftest.py`: a good run of each check passes, each spoiled figure
+fails with 1 or 2 as it must); the scan run's broken copy.
+
+## 3. Runs
+
+Run R2 (`make checks`, then `make checks-selftest`): commit 025b3dd with checks/ and mk/checks.mk
+not yet committed; databases `ssu_slice` 6_final (routed, extracted) and `ssu_top` 4_cts (placed,
+clock tree, placement-estimate parasitics), both of 2026-12-22 17:23; `CHECKS_THREADS=4`; timing at
+SS and FF, power at TT. The top is not routed: every top figure is provisional.
+
+| check | figures (R2) | status | time | memory |
+|---|---|---|---|---|
+| export | slice 26,004 of 26,004 nets routed, extracted; top none routed, estimated | 0 | 34 s | 0.7 GB |
+| figures | SLVT 1.81% slice, 5.69% top; widest channel 8.016 um; outline 488.700 x 257.580 um, aspect 1.897; slice utilisation 56.47% at 6_final; RTL-freeze figure not made (no slice 2_floorplan database in the run's folder) | 2 | 4 s | 0.3 GB |
+| timing | setup WNS func SS -566.3 ps (scan_in[13] to u_slice_3, func budget 680 ps); hold WNS func -246.2 ps SS, -356.1 ps FF; shift setup +3,661.5 ps SS; chains' own hold in shift -71.0 ps SS, -182.3 ps FF; skew over the hierarchy 800.5 ps SS, 682.8 ps FF, set by the top's own flops (within a slice 67.9 ps, all slices' flops 218.0 ps, SS); no unclocked register | 1 | 8 min | 4.3 GB |
+| power | BENCH PASS on the netlists; 100% of pins from the dump; standard cells 78.014 mW at peak (271-831 ns), 2.511 mW idle (1,023-1,523 ns); idle/peak 3.22%; SRAMs 32 x 2 mW | 0 | 16 min (build 11 min) | 5.9 GB |
+| ir | top at slice pins + slice: VDD 1.530% at peak, 1.913% at 1.25 x; VSS 1.138%, 1.422%; top's own worst 1.480% VDD at 1.25 x | 0 | 5 min | 2.8 GB |
+| scan | 40 of 40 chains, 29,758 flops, 491 to 808 flops a chain; slice report matches, top report not written at 4_cts; flush passes; trace and flush fail on the broken copy | 0 | 4 min | 2.4 GB |
+| selftest | 10 of 10 bad inputs fail for their stated reason | 0 | 5 min | 4.0 GB |
+| ci | 31 judge cases; 32 cell models; example flush and its broken copy | 0 | 25 s | 0.3 GB |
+
+`make checks` took 35 min in all; no run used more than 4 threads or 5.9 GB.
+
+## 4. Known limits
+
+- Gate-level power is zero-delay (no glitches), as sign-off's.
+- Until the routed top exists the checks run on a placed top with estimated parasitics; its flat
+  timing and skew then show the top's unrepaired clock tree, not the design's sign-off state.
+- The RTL-freeze utilisation needs the slice's 2_floorplan database beside the final one.
+- The top's SDC sets its port budgets from the mean clock arrival of the registers it sees; in the
+  flat run these include the slices' flops, so the I/O budgets differ a little from sign-off's.
+- The export extracts its own parasitics with the kit's rules; the flow's `STAGE.spef` is read only
+  by the flat timing, through `TOP_SPEF` and `SLICE_SPEF`.
