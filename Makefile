@@ -46,6 +46,9 @@ export XDG_RUNTIME_DIR := /tmp/runtime-ssu
 # extracted parasitics. 4_cts served the top's first placement; its clock latency was 40 ps over a
 # routed block's, and a top balanced to it missed hold on the final views (closing notes, asap7).
 # A view from 3_place carries the unbuffered gated clock's delay (9.7 ns at SS) and is of no use.
+# Still 6_final, not the final 7_eco: the top of this pass was built on views of 6_final. The slice's
+# ECO swaps the Vt of eight cells (seven of them flops that capture the ctl_desc_valid input), so
+# these views' setup at that input is the slower one; open item (README, open items).
 SLICE_VIEW_STAGE ?= 6_final
 
 .PHONY: all views check-views power-sources slice top slice-views lint-slice lint-top early-slice early-top \
@@ -188,25 +191,25 @@ $(B)/$(1)/6_final.odb: $(B)/$(1)/stamps/6_final | $(KIT_LIBS)
 	@test -f $$@ -a -f $(B)/$(1)/reports/scan_chains.txt || (tail -40 $$($(1)_LOG)/6_final.log; rm -f $$@; exit 1)
 	@cat $(B)/$(1)/reports/6_final.summary.txt
 
-# GDS by KLayout from the final DEF (flow/tools/def2gds.py): the platform's layer map, the kit's
-# cell GDS, macro GDS ($(3)); the staging SRAM ships no layout and stays an empty cell.
-$(B)/$(1)/stamps/gds: FORCE $(B)/$(1)/6_final.odb $(3)
-	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" --files $(B)/$(1)/6_final.def flow/tools/def2gds.py \
+# GDS by KLayout from the final DEF (7_eco; flow/tools/def2gds.py): the platform's layer map, the
+# kit's cell GDS, macro GDS ($(3)); the staging SRAM ships no layout and stays an empty cell.
+$(B)/$(1)/stamps/gds: FORCE $(B)/$(1)/7_eco.odb $(3)
+	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" --files $(B)/$(1)/7_eco.def flow/tools/def2gds.py \
 	  $(KIT_GDS) $(KIT_LEFS) $(3) $$($(1)_GDS_LEFS)
 
-$(B)/$(1)/6_final.gds: $(B)/$(1)/stamps/gds
-	@echo "== $(1): 6_final.gds"
-	@$(PYTHON_EXE) flow/tools/def2gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(B)/$(1)/6_final.def \
+$(B)/$(1)/7_eco.gds: $(B)/$(1)/stamps/gds
+	@echo "== $(1): 7_eco.gds"
+	@$(PYTHON_EXE) flow/tools/def2gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(B)/$(1)/7_eco.def \
 	  --top $(1) --lef $(filter %.lef,$(KIT_LEFS)) $$($(1)_GDS_LEFS) --gds $(KIT_GDS) \
-	  $(if $(3),--macro-gds $(3)) --allow-empty 'fakeregfile_64x64' --out $(B)/$(1)/6_final.tmp.gds \
-	  > $$($(1)_LOG)/6_final_gds.log 2>&1 || (tail -20 $$($(1)_LOG)/6_final_gds.log; rm -f $(B)/$(1)/6_final.tmp.gds; exit 1)
-	@mv $(B)/$(1)/6_final.tmp.gds $$@
-	@tail -3 $$($(1)_LOG)/6_final_gds.log
+	  $(if $(3),--macro-gds $(3)) --allow-empty 'fakeregfile_64x64' --out $(B)/$(1)/7_eco.tmp.gds \
+	  > $$($(1)_LOG)/7_eco_gds.log 2>&1 || (tail -20 $$($(1)_LOG)/7_eco_gds.log; rm -f $(B)/$(1)/7_eco.tmp.gds; exit 1)
+	@mv $(B)/$(1)/7_eco.tmp.gds $$@
+	@tail -3 $$($(1)_LOG)/7_eco_gds.log
 
-# Stage 7_eco (flow/stages/eco.tcl, make slice-eco, top-eco): the last setup and hold violations
-# repaired on the routed, filled database by sizing and hold buffers, the changed nets routed
-# again, fill again; writes 7_eco (database, SDC, DEF, netlist). Not yet part of the chain to the
-# GDS and sign-off, which read 6_final: the stage stops in OpenROAD's resizer (README, open items).
+# Stage 7_eco (flow/stages/eco.tcl, make slice-eco, top-eco): the last setup violations repaired on
+# the routed, filled database by Vt swaps of our own (no new wires), hold by buffers where hold
+# misses (their nets routed again), fill again; writes 7_eco (database, SDC, DEF, netlist, SPEF),
+# the final database: GDS, pictures and sign-off read it.
 $(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/$(1)/setup.tcl \
@@ -222,16 +225,16 @@ $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
 
 $(subst ssu_,,$(1))-eco: $(B)/$(1)/7_eco.odb
 
-# Pictures of the routed database: layout and the global route's congestion of the final placement.
-$(B)/$(1)/stamps/pictures_final: FORCE $(B)/$(1)/6_final.odb
-	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" --files $(B)/$(1)/6_final.odb flow/lib/picture.tcl \
+# Pictures of the final database: layout and the global route's congestion of the final placement.
+$(B)/$(1)/stamps/pictures_final: FORCE $(B)/$(1)/7_eco.odb
+	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" --files $(B)/$(1)/7_eco.odb flow/lib/picture.tcl \
 	  flow/stages/pictures.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 
-$(B)/$(1)/pictures/6_final.png: $(B)/$(1)/stamps/pictures_final
+$(B)/$(1)/pictures/7_eco.png: $(B)/$(1)/stamps/pictures_final
 	@mkdir -p $$($(1)_LOG) $$(@D)
-	@echo "== $(1): pictures of 6_final"
-	@BLOCK=$(1) PICTURE_STAGE=6_final timeout 3600 $(OPENROAD) -gui -no_init -no_splash flow/stages/pictures.tcl \
-	  > $$($(1)_LOG)/pictures_6_final.log 2>&1 || (tail -30 $$($(1)_LOG)/pictures_6_final.log; exit 1)
+	@echo "== $(1): pictures of 7_eco"
+	@BLOCK=$(1) PICTURE_STAGE=7_eco timeout 3600 $(OPENROAD) -gui -no_init -no_splash flow/stages/pictures.tcl \
+	  > $$($(1)_LOG)/pictures_7_eco.log 2>&1 || (tail -30 $$($(1)_LOG)/pictures_7_eco.log; exit 1)
 
 # Pictures: a headless GUI session (only that fills the congestion heat map).
 $(B)/$(1)/stamps/pictures: FORCE $(B)/$(1)/2_floorplan.odb $(B)/$(1)/3_place.odb
@@ -273,7 +276,7 @@ ssu_top_GDS_LEFS := $(B)/ssu_slice/abstract/ssu_slice.lef
 PYTHON_EXE ?= python3
 
 $(eval $(call level_rules,ssu_slice,,))
-$(eval $(call level_rules,ssu_top,$(SLICE_VIEWS),$(B)/ssu_slice/6_final.gds))
+$(eval $(call level_rules,ssu_top,$(SLICE_VIEWS),$(B)/ssu_slice/7_eco.gds))
 
 slice-synth: $(B)/ssu_slice/1_synth.v
 slice-floorplan: $(B)/ssu_slice/2_floorplan.odb
@@ -288,10 +291,10 @@ top: $(B)/ssu_top/3_place.odb $(B)/ssu_top/pictures/3_place.png
 top-cts: $(B)/ssu_top/4_cts.odb
 slice-route: $(B)/ssu_slice/5_route.odb
 top-route: $(B)/ssu_top/5_route.odb
-# Routed, filled database and GDS of a level, with its pictures; the top reads the routed slice's
-# views and GDS.
-slice-final: $(B)/ssu_slice/6_final.odb $(B)/ssu_slice/6_final.gds $(B)/ssu_slice/pictures/6_final.png
-top-final: $(B)/ssu_top/6_final.odb $(B)/ssu_top/6_final.gds $(B)/ssu_top/pictures/6_final.png
+# Routed, filled and ECO'd database (7_eco) and GDS of a level, with its pictures; the top reads the
+# routed slice's views (SLICE_VIEW_STAGE) and its final GDS.
+slice-final: $(B)/ssu_slice/7_eco.odb $(B)/ssu_slice/7_eco.gds $(B)/ssu_slice/pictures/7_eco.png
+top-final: $(B)/ssu_top/7_eco.odb $(B)/ssu_top/7_eco.gds $(B)/ssu_top/pictures/7_eco.png
 
 # ---- The top's bump source points (written by the grid script at 2_floorplan), copied where a
 # committed sign-off configuration can include them; [[rebuilt]] can hold the copy to the build ----

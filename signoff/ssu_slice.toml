@@ -7,8 +7,8 @@ patience = 2
 
 [files]
 synth = "build/ssu_slice/1_synth.v"
-odb = "build/ssu_slice/6_final.odb"
-gds = "build/ssu_slice/6_final.gds"
+odb = "build/ssu_slice/7_eco.odb"
+gds = "build/ssu_slice/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -6,8 +6,8 @@ patience = 4                      # 216,000 cells as placed: every tool's time-o
 
 [files]
 synth = "build/ssu_top/1_synth.v"
-odb = "build/ssu_top/6_final.odb"
-gds = "build/ssu_top/6_final.gds"
+odb = "build/ssu_top/7_eco.odb"
+gds = "build/ssu_top/7_eco.gds"
 
 [[mode]]
 name = "func"

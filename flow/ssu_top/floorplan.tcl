@@ -4,15 +4,24 @@
 
 # Channel between slices in a row (Exit: at most 12 um).
 set ::top_channel 8.0
-# Spine height between the rows: the plan's estimate, to be sized from the top's first global
-# route at its east mouth (design review DR-10; reports/3_place.congestion.rpt).
-set ::top_spine 90.0
+# Spine height between the rows (design review DR-10: sized at the east mouth by the top's first
+# global route). The plan's 90 um overflowed at the mouth: 8,087 overflows, all at x 425-450 um,
+# y 50-200 um, M2 3,905 and M4 1,949 of them (horizontal), M7 at 4% use (global route of the
+# placed and clock-built top, commit 7170fc2; reports/route/ssu_top_grt_probe_4_cts_gate_free).
+# 100 um gives the mouth 11% more horizontal tracks and keeps the outline within 1.8-2.2.
+set ::top_spine 100.0
+# Gap between the last slice column and the east end. The column buses turn north and south there
+# to reach the east end's cells over its full height; at 8 um (the channel) the turn and the
+# mouth shared one 25 um window of global-route cells (same report). 20 um lets the buses enter
+# the east end along its whole west side, not only through the spine. Not a channel between
+# slices (requirements 7 limits those to 12 um).
+set ::top_east_gap 20.0
 # East end width: address queues, merge, line-write register. The plan's 68 um (plan 5 estimate)
 # was twice what its logic takes: with the east-end units and their logic in a region over the
 # full 68 um, the placer packed them into the region's first 25-30 um at the target density and
 # left the rest empty (scratch placement, RTL of commit 346497e, /tmp picture of 3_place). 48 um
 # holds them at about 50% and brings the east end 20 um closer to the spine's west end (scan and
-# micro-op paths); the outline stays about 2:1 (488.6 x 257.6 um, 1.90).
+# micro-op paths); with the 100 um spine and 20 um east gap the outline is 500.7 x 267.5 um (1.87).
 set ::top_east 48.0
 # Height of the east end's placement region, about the die's centre line: the full core height.
 # A 160 um region (to shorten the merge loop's wires) left the detailed placer unable to legalise
@@ -65,7 +74,7 @@ set ::top_east_flops {g_addr_q.* u_merge_plan.* u_steer.* u_merge_data.* u_lw_ou
 proc ssu_block_floorplan {} {
   lassign [ssu_master_size ssu_slice] sw sh
   set ch $::top_channel
-  set w [expr {$::top_west + 4 * $sw + 3 * $ch + $ch + $::top_east}]
+  set w [expr {$::top_west + 4 * $sw + 3 * $ch + $::top_east_gap + $::top_east}]
   set h [expr {2 * $::top_edge + 2 * $sh + $::top_spine}]
   set w [expr {ceil($w / 0.108) * 0.108}]
   set h [expr {ceil($h / 0.54) * 0.54}]
@@ -138,7 +147,7 @@ proc ssu_top_clock_root {} {
 proc ssu_top_regions {w h sw sh} {
   set block [ord::get_db_block]
   set m $::top_margin
-  set x0 [expr {[lindex $::top_slice_x 3] + $sw + $::top_channel}]
+  set x0 [expr {[lindex $::top_slice_x 3] + $sw + $::top_east_gap}]
   set y0 [expr {$::top_edge + $sh}]
   set y1 [expr {$y0 + $::top_spine}]
   set ec [expr {$h / 2.0}]
@@ -249,6 +258,17 @@ proc ssu_block_after_global_place {} {
   }
   foreach g [$block getGroups] { odb::dbGroup_destroy $g }
   foreach r [$block getRegions] { odb::dbRegion_destroy $r }
+  ssu_top_split_ties
+}
+
+# One tie cell for each load, beside it. Synthesis maps every constant to one tie cell
+# (hilomap -singleton); at the top one TIELO drove 24 output buffers from st_data on the west edge
+# to lw_addr on the east, 500 um of wire at 1,552 ps of slew, which repair_design does not mend on
+# a tie cell's net (scratch 3_place of this floorplan, 3_place.electrical.rpt, net _31656_).
+proc ssu_top_split_ties {} {
+  foreach {master port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$master/$port] 0]
+  }
 }
 
 # An inclusive region over a rectangle (um) and its group; returns the group.

@@ -18,17 +18,183 @@ set ::ssu_fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 # margin (the block's eco.tcl, 20 ps) is not needed; 5 ps covers our extraction against sign-off's.
 set ::ssu_eco_setup_margin 5
 
-# Setup by sizing, Vt and pin swaps only: rebuffering on the routed database asks the global
-# router for a net's pin grid and crashed there (signal 11 in grt::GlobalRouter::getPinGridPositions
-# from rsz::Resizer::makeBufferedNetGroute; first slice ECO, logs/eco.log). Hold by buffers, with
-# the block's hold margin (clock.tcl). SLVT only where repair needs it (Exit: at most 32%).
+# Setup by Vt swaps of our own: on the worst path at SS, the cell with the largest stage delay that
+# has a faster flavour (R to L, L to SL) is swapped, and again until the worst slack meets the
+# margin or no cell is left to swap. The flavours share one footprint and pin geometry (the kit's
+# three cell LEFs), so the wires stay as routed and only the GDS changes (signoff help closing,
+# ASAP7: "swapMaster between flavors on a routed database needs no new routing"). The resizer is not
+# used for setup here: on the routed slice it stopped with signal 11 (grt::GlobalRouter::addDirtyNet
+# from odb::dbInst::swapMaster, the global router holding no routes) and, after a fresh global route
+# that skips routed nets, with RSZ-0074 (logs/7_eco.log, commit 7170fc2 and scratch runs).
+proc ssu_eco_vt_swap {margin max_swaps} {
+  set n 0
+  while {$n < $max_swaps} {
+    set ws [ssu_corner_slack SS max]
+    if {$ws >= $margin} break
+    set best ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set best [ssu_eco_path_candidate $path]
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      puts "ssu: eco: no cell left to swap on the 50 worst paths (worst [format %.1f $ws] ps)"
+      break
+    }
+    lassign $best inst next d
+    set from [get_property $inst ref_name]
+    replace_cell $inst [lindex [get_lib_cells */$next] 0]
+    incr n
+    puts "ssu: eco: [get_full_name $inst] $from -> $next (stage [format %.1f $d] ps; worst slack was [format %.1f $ws] ps)"
+  }
+  return $n
+}
+
+# On one path: the cell with the largest stage delay that has a faster flavour; failing that, the
+# capturing flop (a faster flavour sets up sooner). Returns {inst next_cell delay} or "".
+proc ssu_eco_path_candidate {path} {
+  set best ""
+  set bestd -1
+  set prev ""
+  foreach pt [get_property $path points] {
+    set pin [get_property $pt pin]
+    set at [get_property $pt arrival]
+    if {$prev ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      set next [ssu_eco_faster [get_property $inst ref_name]]
+      if {$next ne "" && $at - $prev > $bestd} {
+        set bestd [expr {$at - $prev}]
+        set best [list $inst $next $bestd]
+      }
+    }
+    set prev $at
+  }
+  if {$best eq ""} {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      set inst [get_cells -of_objects $end]
+      set next [ssu_eco_faster [get_property $inst ref_name]]
+      if {$next ne ""} { set best [list $inst $next 0.0] }
+    }
+  }
+  return $best
+}
+
+# The next faster flavour of a kit cell, or "" (SLVT, or no such cell, or a macro).
+proc ssu_eco_faster {cell} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> base vt]} {
+    set next ${base}[expr {$vt eq "R" ? "L" : "SL"}]
+    if {[get_lib_cells -quiet */$next] ne ""} { return $next }
+  }
+  return ""
+}
+
+# Hold by the resizer's buffers, with the block's hold margin (clock.tcl), only where hold misses
+# (below 0 ps at SS or FF): buffers need new wires, which the detailed router may not finish on a
+# routed block (DRT-1231 on the slice, sub_data[75]_reg/SE, a pin of no changed net and with no new
+# cell within 2 um, after 41 hold buffers for the 5 ps margin at 9.4 ps of FF hold; scratch ECO).
 proc ssu_eco_repair {} {
   ssu_allow_slvt
-  repair_timing -setup -setup_margin $::ssu_eco_setup_margin -skip_last_gasp -skip_buffering \
-    -skip_gate_cloning
-  repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
+  set n [ssu_eco_vt_swap $::ssu_eco_setup_margin 400]
+  ssu_figure 7_eco vt_swaps $n
+  if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
+    repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
+  }
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
+}
+
+# Nets whose pins were added, removed or moved (a Vt swap keeps them: no new wire).
+proc ssu_eco_signatures {} {
+  set sig {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach it [$net getITerms] {
+      set i [$it getInst]
+      lappend pins "[$i getName]/[[$it getMTerm] getName]@[$i getLocation]"
+    }
+    dict set sig [$net getName] [lsort $pins]
+  }
+  return $sig
+}
+# The wires of every net on the cells beside a new cell (within dx um in its row) are routed again
+# too: with only the changed nets unrouted, the detailed router stopped with DRT-1231 (a pin without
+# access point: sub_data[75]_reg/SE, beside a hold buffer; scratch ECO of the slice), as the
+# closing notes describe for nets that weren't touched.
+proc ssu_eco_unroute_neighbours {old_insts dx} {
+  set block [ord::get_db_block]
+  set d [ssu_dbu $dx]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} continue
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] - $d}] [$b yMin] [expr {[$b xMax] + $d}] [$b yMax]]
+  }
+  set n 0
+  if {![llength $boxes]} { return 0 }
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    if {[$m isBlock] || [$m getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set b [$inst getBBox]
+    set hit 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} { set hit 1; break }
+    }
+    if {!$hit} continue
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set w [$net getWire]
+      if {$w ne "NULL"} { odb::dbWire_destroy $w; incr n }
+    }
+  }
+  ssu_figure 7_eco rerouted_neighbour_nets $n
+  return $n
+}
+
+# Detailed route of the nets without wires; where it stops on a pin without access point
+# (DRT-1231), that pin's net loses its wires too and the router runs again (signoff help closing,
+# asap7: "Destroy those nets' wires too and run it again"), up to tries runs.
+proc ssu_eco_detailed_route {tries} {
+  set drc [ssu_rpt 7_eco drc]
+  for {set t 1} {$t <= $tries} {incr t} {
+    set log $::ssu_build/logs/7_eco.detailed_route_$t.log
+    if {![catch {tee -file $log {detailed_route -output_drc $drc -verbose 1}} err]} {
+      ssu_figure 7_eco detailed_route_runs $t
+      ssu_figure 7_eco router_drc_markers [ssu_drc_count $drc]
+      return
+    }
+    set h [open $log]
+    set text [read $h]
+    close $h
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} { error "7_eco: detailed route stopped: $err" }
+    foreach {all pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set k [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$k - 1}]]]
+      if {$inst eq "NULL"} { error "7_eco: DRT-1231 on $pin, an instance not found" }
+      set net [[$inst findITerm [string range $pin [expr {$k + 1}] end]] getNet]
+      puts "ssu: eco: DRT-1231 on $pin: net [$net getName] routed again"
+      set w [$net getWire]
+      if {$w ne "NULL"} { odb::dbWire_destroy $w }
+    }
+  }
+  error "7_eco: detailed route did not finish in $tries runs"
+}
+
+proc ssu_eco_unroute_changed {before} {
+  set block [ord::get_db_block]
+  set n 0
+  dict for {name pins} [ssu_eco_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set w [[$block findNet $name] getWire]
+    if {$w ne "NULL"} { odb::dbWire_destroy $w }
+    incr n
+  }
+  return $n
 }
 
 ssu_begin 7_eco
@@ -43,22 +209,35 @@ ssu_figure 7_eco before_hold_wns_ps [format %.1f [ssu_corner_slack SS min]]
 ssu_figure 7_eco before_hold_wns_FF_ps [format %.1f [ssu_corner_slack FF min]]
 
 remove_fillers
-set before [ssu_net_signatures]
+set before [ssu_eco_signatures]
+set old_insts {}
+foreach inst [[ord::get_db_block] getInsts] { dict set old_insts [$inst getName] 1 }
 ssu_eco_repair
-ssu_lock_cells 1
-detailed_placement
+# New cells (hold buffers) are legalised with every cell that was there before locked; with none
+# (Vt swaps only) the placement stands. Locking every placed cell after the repair locked the new
+# buffers too: the detailed placer moved nothing and check_placement found 36 overlaps (scratch
+# ECO of the slice, this flow).
+# A new cell keeps one site free on each side: abutting a hold buffer, sub_data[75]_reg/SE had no
+# access point left and the detailed router stopped (DRT-1231; scratch ECO of the slice).
+set new_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} { lappend new_insts [$inst getName]; continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+ssu_figure 7_eco new_cells [llength $new_insts]
+if {[llength $new_insts]} {
+  set_placement_padding -instances [get_cells $new_insts] -left 1 -right 1
+  detailed_placement
+}
 ssu_lock_cells 0
 check_placement
-set changed [ssu_unroute_changed $before]
+set changed [ssu_eco_unroute_changed $before]
+set changed [expr {$changed + [ssu_eco_unroute_neighbours $old_insts 1.0]}]
 ssu_figure 7_eco rerouted_nets $changed
 ssu_pdn_nets
 if {$changed > 0} {
-  # A fresh global route gives every net its guides; the detailed router keeps the wires it finds
-  # and routes the nets that lost theirs. global_route -start_incremental on the routed database
-  # could not rebuild its routes from the stored guides (GRT-0304, then RSZ-0074 in repair; first
-  # slice ECO, logs/eco.log).
   if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
-  ssu_detailed_route 7_eco $::ssu_max_layer
+  ssu_eco_detailed_route 3
 } else {
   ssu_figure 7_eco router_drc_markers 0
 }
