@@ -3,12 +3,10 @@
 # platform's rules; within 2 ps of sign-off's SPEF on the first routed slice: -19.7 ps against
 # -17.9 ps). The SPEF is read, not extracted again here: extract_parasitics drops the router's
 # patches from the database in memory (signoff help layout), which is written after the ECO.
-# Only new and resized cells move; nets whose pins changed lose their wires and are routed again;
-# fill again. Writes 7_eco (database, SDC, DEF, netlist, SPEF). With nothing to repair it passes
-# 6_final through. Open: on the routed slice the resizer stops with signal 11, first in
-# rebuffering (grt::GlobalRouter::getPinGridPositions), and with buffering off in a Vt swap
-# (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster; logs/7_eco.log): the global
-# router's database callbacks are live on a database read with its routes but no global route.
+# Setup by Vt swaps of our own (no new wires); hold by the resizer's buffers where hold misses,
+# which alone move, their nets and their neighbours' routed again; fill again. Writes 7_eco
+# (database, SDC, DEF, netlist, SPEF), the final database. With nothing to repair it passes
+# 6_final through.
 source flow/lib/common.tcl
 # Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050, "no fillers
 # found for LVTN", with the RVT fillers alone; first slice 6_final).
