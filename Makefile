@@ -242,7 +242,7 @@ $(B)/$(1)/stamps/pictures: FORCE $(B)/$(1)/2_floorplan.odb $(B)/$(1)/3_place.odb
 	  flow/lib/*.tcl flow/stages/pictures.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 
 $(B)/$(1)/pictures/3_place.png: $(B)/$(1)/stamps/pictures
-	@mkdir -p $$($(1)_LOG) $$(@D); rm -f $$(@D)/*.png
+	@mkdir -p $$($(1)_LOG) $$(@D); rm -f $$(@D)/2_floorplan_grid.png $$(@D)/3_place.png $$(@D)/3_place_congestion.png
 	@for s in 2_floorplan 3_place; do echo "== $(1): pictures of $$$$s"; \
 	  BLOCK=$(1) PICTURE_STAGE=$$$$s timeout 3600 $(OPENROAD) -gui -no_init -no_splash flow/stages/pictures.tcl \
 	    > $$($(1)_LOG)/pictures_$$$$s.log 2>&1 || (tail -30 $$($(1)_LOG)/pictures_$$$$s.log; exit 1); done

@@ -12,14 +12,14 @@ The project's own Tcl flow (requirements 4), driven by the root Makefile. Yosys 
 | clock tree | OpenROAD, `stages/cts.tcl` with the block's `clock.tcl`; the SDC again with the tree built; repair at SS and FF | `4_cts.odb` |
 | route | OpenROAD, `stages/route.tcl`: global route (stops on overflow), repair on global-route parasitics, antenna check, detailed route | `5_route.odb`, `reports/5_route.drc.rpt` |
 | final | OpenROAD, `stages/final.tcl`: fill, supplies, extraction (the platform's rules), final reports, chain trace | `6_final.odb`, `.sdc`, `.def`, `.v`, `.spef`, `reports/scan_chains.txt` |
-| GDS | KLayout (Python), `tools/def2gds.py` on `6_final.def` | `6_final.gds` |
-| ECO | OpenROAD, `stages/eco.tcl` with the block's `eco.tcl`, on `6_final.odb` | `6_final.*` again, `6_final.pre_eco.odb` |
-| views (slice) | OpenROAD, `stages/views.tcl` on `6_final.odb` (extracted), one session a corner | `abstract/ssu_slice.lef`, `ssu_slice_{SS,TT,FF}.lib` |
+| ECO | OpenROAD, `stages/eco.tcl` on `6_final.odb` and `6_final.spef`: own Vt swaps for setup, hold buffers where hold misses, their nets routed again, fill | `7_eco.odb`, `.sdc`, `.def`, `.v`, `.spef` (the final database) |
+| GDS | KLayout (Python), `tools/def2gds.py` on `7_eco.def` | `7_eco.gds` |
+| views (slice) | OpenROAD, `stages/views.tcl` on `6_final.odb` (extracted), one session a corner (`SLICE_VIEW_STAGE`) | `abstract/ssu_slice.lef`, `ssu_slice_{SS,TT,FF}.lib` |
 | pictures | OpenROAD GUI headless, `stages/pictures.tcl` | `pictures/*.png`, congestion figures |
 
-Make targets: `make slice-final` (the slice to `6_final.odb`, `6_final.gds` and its pictures), `make slice-views`, `make top-final` (the top, which reads the routed slice's views and GDS), `make slice-eco` / `make top-eco` (the ECO round, run when violations remain), and per stage `slice-place`, `slice-cts`, `slice-route`, `top-place`, `top-cts`, `top-route`.
+Make targets: `make slice-final` (the slice to `7_eco.odb`, `7_eco.gds` and its pictures), `make slice-views`, `make top-final` (the top, which reads the routed slice's views and its final GDS), `make slice-eco` / `make top-eco` (to the ECO stage only), and per stage `slice-place`, `slice-cts`, `slice-route`, `top-place`, `top-cts`, `top-route`.
 
-Each stage depends on a stamp (build/BLOCK/stamps/STAGE) holding the md5 of its inputs' content (`tools/stamp.py`), rewritten only when that changes: touching a file redoes nothing, changing it redoes the stages after it. OpenROAD's thread count is make's `THREADS` (default 4), part of each stamp; run the slice and the top side by side at 4 each. The RTL file list is the design description's (designs/BLOCK.json). Stages before routing don't depend on `lib/route.tcl`. The ECO target starts from the 6_final it finds and writes 6_final again; a later change of 6_final's inputs rebuilds it from 5_route and drops the ECO.
+Each stage depends on a stamp (build/BLOCK/stamps/STAGE) holding the md5 of its inputs' content (`tools/stamp.py`), rewritten only when that changes: touching a file redoes nothing, changing it redoes the stages after it. OpenROAD's thread count is make's `THREADS` (default 8), part of each stamp. The RTL file list is the design description's (designs/BLOCK.json). Stages before routing don't depend on `lib/route.tcl`.
 
 Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TNS at SS, hold WNS/TNS at SS and FF (both corners loaded from 4_cts on), parasitics used, mean clock latency per corner (`mean_clock_arrival`), the register clock pins' latency (min, max, mean, skew: `reports/STAGE.clock_sinks.rpt` lists each pin), cell counts (without taps and fill), Vt mix, utilisation, and from 5_route the router's DRC markers. Timing reports are in the flow's mode (func) with scan_en free (section 4.1); 6_final's are in the committed SDC as sign-off reads it.
 
@@ -32,9 +32,9 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 
 ## 3. Outputs for sign-off
 
-- build/BLOCK/1_synth.v, 6_final.odb, 6_final.gds: sign-off's `[files]`.
+- build/BLOCK/1_synth.v, 7_eco.odb, 7_eco.gds: sign-off's `[files]`.
 - build/ssu_slice/abstract/: the slice's abstract LEF and Liberty views (SS, TT, FF) for the top, written from the routed slice with extracted parasitics and an SDC without set_driving_cell (constraints SDC_NO_DRIVER), one corner a session.
-- build/BLOCK/reports/scan_chains.txt: every chain traced from 6_final.odb (chain, ports, each element in shift order with its scan-in and scan-out pins, clock domain and polarity), for the project's chain flush test.
+- build/BLOCK/reports/scan_chains.txt: every chain traced from the final database, 7_eco.odb (chain, ports, each element in shift order with its scan-in and scan-out pins, clock domain and polarity), for the project's chain flush test.
 - build/ssu_top/power_sources.toml: `[power] sources.VDD/VSS`, written by the grid script; `make power-sources` copies it to flow/ssu_top/power_sources.toml.
 - build/views/fakeregfile_64x64.lib: the SRAM power view (views/, design review DR-13): the kit's timing arcs, no internal power and no leakage (requirements 8 count 2 mW a SRAM in all); `make check-views` proves the arcs and fails a copy with a changed arc or with the kit's leakage.
 
@@ -42,7 +42,7 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 
 4.1 Scan (specification 12). After global placement `ssu_scan_stitch` wires every SDFH into chains by location: a flop's domain is the outermost clock gate on its clock path; domains take chains in proportion to their flops (at most `ssu_scan_max_len`, 1,000); a domain under a quarter of a mean chain heads the nearest chain behind a lockup latch (DLLx1_ASAP7_75t_R, transparent low, on the launching flop's clock); each domain's flops split into strips along its longer side, walked in 5.4 um bands; each chain ends at the end nearer its scan_out port, and never on a flop in `ssu_scan_no_last` (the reset pipeline's first stages). SDFH has QN only, so each flop inverts. The flow times the SI paths on the functional clock (scan_en free of case analysis, paths from scan_en false) so that hold repair covers shift; sign-off reads the committed SDC.
 
-4.2 Clock trees (plan 8, DR-14). Slice: the staging SRAMs' clock pins are held off the tree during CTS and then driven by a BUFx12 of their own, a sibling of the nearest leaf buffer behind the same gate; the tree is built below the root ICG, the ungated flops balanced to it; clock wires estimated on M5. Top: the root mux (INVx2 + AO22x2) and a BUFx12 are fixed beside the clk pin; the datapath gate and its enable flop sit in the east end; the tree builder balances the top's flops to the slices' clock pins plus their insertion delay from the slice's Liberty view. After the tree the SDC is read again with `::clock_tree_built` 1, then repair: slew, setup at SS (margin 20 ps), hold at SS and FF (margin: slice 18 ps, top 5 ps).
+4.2 Clock trees (plan 8, DR-14). Slice: the staging SRAMs' clock pins are held off the tree during CTS and then driven by a BUFx12 of their own, a sibling of the nearest leaf buffer behind the same gate; the tree is built below the root ICG, the ungated flops balanced to it; clock wires estimated on M5. Top: the root mux (INVx2 + AO22x2) and a BUFx12 are fixed beside the clk pin; the datapath gate is moved to the centre of its sinks before the tree; the tree builder balances the top's flops to the slices' clock pins plus their insertion delay from the slice's Liberty view. After the tree the SDC is read again with `::clock_tree_built` 1, then repair: slew, setup at SS (margin 20 ps), hold at SS and FF (margin: slice 18 ps, top 5 ps).
 
 4.3 Top regions (plan 5, specification 13.1). Inclusive regions guide global placement and are dropped before legalisation: the east end takes the east-end units' flops (addr_q, merge_plan, steer's port registers, merge_data, lw_out, the credit counter) and the logic of their fan-in cones; each column's region in the spine takes the fan-in cones of its port registers (the column select). Logic shared with the west end's flops stays free.
 
@@ -50,4 +50,4 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 
 4.5 GDS. `tools/def2gds.py` reads the DEF with the platform's KLayout technology and layer map and the LEF files by absolute path, fills the cells from the kit's cell GDS, merges the slice's GDS into the top (its inner cells prefixed), and leaves the staging SRAM empty (the kit ships no layout for it); any other empty cell fails the stream.
 
-4.6 ECO. `make LEVEL-eco` reads 6_final.odb, sign-off's SPEF of each corner if a sign-off run left them (build/signoff/BLOCK/parasitics), else its own extraction; removes the fill, repairs setup and hold, places only new and resized cells (the others LOCKED), unroutes the nets whose pins changed, routes incrementally, fills, and writes 6_final and the GDS again.
+4.6 ECO (stage 7_eco, `stages/eco.tcl`). Reads 6_final.odb and the stage's own extraction (6_final.spef); removes the fill. Setup: our own Vt swaps, one flavour faster (R to L, L to SL) on the cell with the largest stage delay of the worst path, else on its capturing flop, until the worst slack at SS is 5 ps or no cell on the 50 worst paths can be swapped; the flavours share footprint and pins, so no wire changes. The resizer is not used for setup on the routed database: it stopped with signal 11 in the global router's callbacks, and after a fresh global route with RSZ-0074. Hold: the resizer's buffers, only where hold is below 0 ps at SS or FF, placed with every earlier cell LOCKED and one site of padding; the nets whose pins changed and every net of the cells beside a new cell are unrouted, globally routed and detail-routed again (a DRT-1231 stop names a pin, whose net is unrouted too, up to three runs). Fill again; writes 7_eco.
