@@ -39,6 +39,19 @@ lib = { slow = "build/ssu_slice/abstract/ssu_slice_SS.lib", typical = "build/ssu
 committed = "flow/ssu_top/power_sources.toml"
 built = "build/ssu_top/power_sources.toml"
 
+# Outputs that the specification fixes at 0 and inputs that it reserves.
+[[allow]]
+what = "constant_output"
+names = ["lw_addr[0]", "lw_addr[1]", "lw_addr[2]", "lw_addr[3]", "lw_addr[4]", "lw_addr[5]",
+         "st_data[27]", "st_data[28]", "st_data[29]", "st_data[30]", "st_data[31]"]
+reason = "lw_addr is the byte address of a 64-byte line, bits 5:0 zero (specification 2); no register has content above bit 26 and unlisted bits read 0 (specification 4, 4.1)"
+
+[[allow]]
+what = "unread_input"
+names = ["uop_data[116]", "uop_data[117]", "uop_data[118]", "uop_data[119]", "uop_data[120]", "uop_data[121]",
+         "uop_data[122]", "uop_data[123]", "uop_data[124]", "uop_data[125]", "uop_data[126]", "uop_data[127]"]
+reason = "uop_data[127:116] are reserved in every micro-op and configuration packet (specification 3)"
+
 # Scan ports stand in the RTL with outputs tied low; chains are stitched by the flow
 # (the specification, section 12).
 [[inserted]]

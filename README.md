@@ -6,34 +6,37 @@ Documents: the specification (`spec/ssu.md`), the review table (`docs/review.md`
 
 ## 1. Status
 
+Figures below come from one pass, named "pass A": flow of commit 0e8aa8e (stages before 7_eco unchanged since b1be2b2 for the top and since 7170fc2 for the slice), THREADS=8, RTL of commit 10564a1, signoff 1.6d. Every figure names its run.
+
 | item | state | run |
 |---|---|---|
 | Specification: interfaces, formats, registers, staging, grant protocol, pipeline, floorplan | written; the five cases of the second plan review settled (specification 14) | - |
-| RTL, full size: 8 slices x 4 SRAMs (32 macros), 8 x 1,024-bit index buffers, MERGE_PORTS = 4 | complete (logic of commit 81c7646; assertions made reset-safe in 10564a1) | - |
-| Bench: 12 runs, self-checking against the model's per-byte write lists | all 12 pass (sign-off `bench`) | see 3.2 |
-| Coverage (sign-off `coverage`) | both levels above 99% of lines and branches | see 3.2 |
-| Mutants (sign-off `mutants`) | top passes (26 of 30, control 19 of 20); slice 23 of 30 against 26: open, listed in signoff/pending, survivors explained in docs/review.md | see 3.2 |
-| Constraints, both levels and modes; `signoff run --early` | PARTIAL, nothing failing, both levels | see 3.4 |
-| Both levels placed on the designed floorplan, setup at SS within 5% of the period | met: slice +20.5 ps, top +26.8 ps | see 3.3 |
-| Slice: clock tree, scan chains, routing, GDS, abstracts; whole sign-off run, func and shift | done: SIGNOFF OPEN, 25 checks pass; open (signoff/pending): two setup misses at SS (-17.9 ps, -10.3 ps; ECO not run) and mutants | see 3.5 |
-| Top: clock tree, routing, GDS, whole sign-off run; flat timing, power at idle, IR maps | open: placed with the east-end regions; clock tree built in a scratch run only (datapath gate centred, commit 7170fc2); global route overflows at the east-end mouth; own checks (flat timing, power, IR, figures, chain flush) written, not committed, not run on routed databases | 5.6-5.8 |
-| ECO stage 7_eco (commit 7170fc2) | open: stops in OpenROAD's resizer (signal 11) on the routed slice | 5.5 |
-| RTL freeze | not declared | - |
+| RTL, full size: 8 slices x 4 SRAMs (32 macros), 8 x 1,024-bit index buffers, MERGE_PORTS = 4 | complete; RTL freeze declared at commit 10564a1 (section 6) | - |
+| Bench: 12 runs, self-checking against the model's per-byte write lists | all 12 pass (sign-off `bench`), RTL and gate level (`gatesim`) at both levels | 3.2, 3.5, 3.6 |
+| Coverage (sign-off `coverage`) | both levels above 99% of lines and branches | 3.2 |
+| Mutants (sign-off `mutants`) | top passes; slice 23 of 30 against 26: open (signoff/pending) | 3.2, 3.5 |
+| Slice: clock tree, scan, routing, ECO, GDS, abstracts; whole sign-off run, func and shift | SIGNOFF OPEN: 26 checks pass, mutants open; setup +3.1 ps at SS after the ECO | 3.5 |
+| Top: placement, clock tree, scan, routing (0 overflow, 0 DRC markers), ECO, GDS; whole sign-off run, func and shift | routed and streamed; sign-off: see 3.6 | 3.6 |
+| Own checks over the hierarchy: flat timing, skew, power at peak and idle, IR maps, level figures, chain flush | run on the pass A databases; misses listed in 3.7 and section 5 | 3.7 |
+| ECO stage 7_eco | runs at both levels: own Vt swaps (slice 8, top 138), hold buffers and routing again at the top | 3.5, 3.6 |
 
-The sign-off command (`signoff`) is the project's sign-off: only SIGNOFF PASS is signed off. No level has had a whole sign-off run yet.
+The sign-off command (`signoff`) is the project's sign-off: only SIGNOFF PASS is signed off. Neither level is signed off.
 
 ## 2. Build and test
 
-Tools the project needs, on PATH: `signoff` (the sign-off command), `yosys` 0.69 (read_slang built in), `openroad` and `sta` (OpenROAD 26Q2), `verilator` 5.046, `klayout`, `python3` (3.11, standard library only), GNU make; the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
+Tools the project needs, on PATH: `signoff` (the sign-off command), `yosys` 0.69 (read_slang built in), `openroad` and `sta` (OpenROAD 26Q2), `verilator` 5.046, `klayout` and its Python module, `python3` (3.11, standard library only), GNU make; the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 
-    make test            # the test command: model self-test, vectors and SRAM view checks, the lock,
-                         # sign-off design/bench/coverage/mutants and early checks at both levels
-    make slice           # ssu_slice: synthesis, floorplan with grid, placement, pictures (build/ssu_slice)
+    make test            # the test command: model self-test, vectors and SRAM view checks, the own checks'
+                         # CI part, the lock, sign-off design/bench/coverage/mutants, early checks, both levels
+    make slice-final     # ssu_slice to its final database 7_eco.odb, 7_eco.gds and pictures (build/ssu_slice)
     make slice-views     # the slice's abstract LEF and Liberty (SS, TT, FF), one corner a session
-    make top             # ssu_top to placement with eight hardened slices (build/ssu_top)
+    make top-final       # ssu_top to 7_eco.odb and 7_eco.gds with eight hardened slices (build/ssu_top)
+    make checks          # own checks over the hierarchy on both final databases (checks/README.md)
+    signoff run signoff/ssu_slice.toml -j 6 --record --out build/signoff/ssu_slice   # whole sign-off run
+    signoff run signoff/ssu_top.toml -j 8 --record --out build/signoff/ssu_top
     make vectors         # regenerate the bench vectors from the reference model
 
-`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 4).
+`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; pass A ran at 8). Times of pass A on 15 cores: slice to 7_eco 35 minutes, top from synthesis to 7_eco and GDS 2 hours 10 minutes (detailed route 50 minutes, the ECO's routing 40), slice whole sign-off 9 minutes, `make checks` about 40 minutes.
 
 ## 3. Figures
 
@@ -65,36 +68,59 @@ The top is 2.2 times its estimate and 9% over the 32,000 cells that its limits n
 
 Bench figures (`signoff run signoff/ssu_top.toml --only design,bench`): `bench_merge_ports` 4 (from CAP), `bench_latency_cycles` 9 (goal at most 9), `bench_contig_cycles` 70 (goal: 70 - 256/4 = 6 at most 9), `bench_scatter_cycles` 261 (goal at most 265), `bench_contig_misaligned_cycles` 70 (65 lines plus latency), `bench_busy_pct` 100 over the peak window.
 
-### 3.3 Placement (func, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty; flow of commit 3584b3a)
+### 3.3 Placement (func, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty, placement parasitics; pass A)
 
 | level | die | utilisation | setup WNS / TNS | hold WNS (SS) | SLVT | global route |
 |---|---|---|---|---|---|---|
-| `ssu_slice` | 100.656 x 77.760 um | 53.9% | +20.5 ps / 0 | +59.1 ps | 0.3% | no overflow |
-| `ssu_top` | 508.68 x 257.58 um (1.97:1) | 53.1% | +26.8 ps / 0 | +59.4 ps | 0.1% | no overflow; M2 25.7%, M7 1.0% |
+| `ssu_slice` | 100.656 x 77.760 um | 56.4% | +19.0 ps / 0 | +59.1 ps | 1.3% | no overflow |
+| `ssu_top` | 500.688 x 267.840 um (1.87:1), spine 100 um, east gap 20 um | 52.7% | +13.2 ps / 0 | +58.6 ps | 2.8% | no overflow; M2 40.4%, M4 28.5%, M7 1.6%; east mouth (8 um window) 81.0% mean, 100% most |
 
-Pictures: `docs/pictures/ssu_slice_3_place.png`, `ssu_top_3_place.png`, `ssu_top_3_place_congestion.png`, and both grids (`*_2_floorplan_grid.png`). Report excerpts: `reports/place/`.
+The top's spine went from the plan's 90 um to 100 um, and a 20 um gap now separates the last slice column from the east end: at 90 um and an 8 um gap the first global route of the top overflowed 8,087 times, all at the east mouth (flow of commit 7170fc2, reports/route/ssu_top_grt_probe_4_cts_gate_free.congestion.txt); pass A routes with none (DR-10). The east mouth still reads 81% of its tracks at placement, over the plan's 60% (plan 5), and routed clean. Pictures: `docs/pictures/ssu_slice_3_place.png` (earlier run), `ssu_top_3_place.png`, `ssu_top_3_place_congestion.png`, both grids (`*_2_floorplan_grid.png`). Report excerpts: `reports/place/`.
 
 ### 3.4 Constraints
 
 `signoff run signoff/ssu_slice.toml --early build/ssu_slice/1_synth.v` and the same for `ssu_top`: SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing (commit 3584b3a). The slice's port budgets (0.90 ns outside for `ctl_*`/`sub_*`/`bist_*`, 0.60 ns for lanes) and their derivation: `constraints/README.md`.
 
-### 3.5 Slice, routed (`signoff run signoff/ssu_slice.toml -j 8 --record`, flow of commit caa20a8, RTL of 10564a1)
+### 3.5 Slice, routed (`signoff run signoff/ssu_slice.toml -j 6 --record`, pass A)
 
 | item | figure | limit or note |
 |---|---|---|
-| cells placed (logic cells) | 25,850 (20,829) | 50,000 (slice limits) |
-| utilisation | 56.5% | 54% at RTL freeze (Exit) |
-| setup WNS, func, SS / TT / FF | -17.9 ps / +89.1 ps / +135.3 ps | 0; two endpoints miss at SS (signoff/pending) |
-| hold WNS, func and shift, SS / TT / FF | +33.2 / +17.7 / +9.6 ps | 0 |
-| shift setup at SS | +4,631 ps | 0 |
-| clock latency, skew (SS) | 451 ps, 131 ps | skew over the hierarchy at most 100 ps (Exit) is measured flat, not yet run |
-| power at the peak window (TT): all / SRAMs / standard cells | 14.55 mW / 8.06 mW (4 x 2 mW from the limits, DR-13) / 6.49 mW | idle power not yet measured |
-| static IR drop, slice alone, fed at its M6 pins | 0.35% (2.5 mV) | 2.4% for top and slice together (plan 6 budgets 0.4% to the slice) |
-| DRC (sign-off deck), LVS (traced), routing, antenna | pass, pass, pass, N/A (no antenna rules) | - |
-| gatesim: 12 runs on the synthesised and the final netlist, random and all-ones starts | pass (MBIST passes and detects the injected fault on the final netlist) | - |
-| equiv, rtl, structure, crossings, sdc, constrained, exceptions, clocks, electrical | pass | - |
+| cells placed (logic cells) | 25,853 (20,829) | 50,000 planned, 75,000 at most (sign-off size) |
+| utilisation | 56.5% routed; 52.4% at floorplan (synthesised cells) | 54% at RTL freeze (Exit): see 3.7 |
+| ECO (stage 7_eco) | 8 Vt swaps (one AO22 R to L, seven input-capturing flops R to L), no new cell | own extraction: -3.6 ps before, +3.0 ps after |
+| setup WNS, func, SS / TT / FF | +3.1 ps / +92.0 ps / +135.7 ps | 0 |
+| setup at an output port, SS | +11.0 ps | 0 |
+| hold WNS, func, SS / TT / FF | +34.0 / +18.0 / +10.1 ps | 0 |
+| shift setup at SS | +4,623 ps | 0 |
+| clock port skew (SS), tree slew (TT) | 40.3 ps, 26.6 ps | 62.5 ps, 60 ps |
+| clock latency, skew over the slice's flops (own report, SS) | 454 ps mean, 70.4 ps | skew over the hierarchy: 3.7 |
+| power at the peak window (TT), the SRAMs at 2 mW each from the limits (DR-13) | 14.55 mW | idle: 3.7 |
+| static IR drop, slice alone, fed at its M6 pins | VDD 0.35% (2.47 mV), VSS 0.33% | 2.4% for top and slice together (3.7) |
+| DRC (sign-off deck, 258 rules), LVS (traced), routing, antenna | pass, pass, pass, N/A (the kit has no antenna rules) | - |
+| gatesim: 12 runs on the synthesised and the final netlist, three random starts and all ones | pass (MBIST passes and detects the injected fault on the final netlist) | - |
+| equiv (2,953 registers proved), rtl, structure, crossings, sdc, constrained, exceptions, clocks, electrical | pass | - |
+| mutants | 23 of 30 caught, bar 26 | open, signoff/pending |
 
-Pictures: `docs/pictures/ssu_slice_6_final.png`, `ssu_slice_6_final_congestion.png`. Report excerpts: `reports/route/`. Figures are recorded in `runs/signoff.csv`.
+Verdict: SIGNOFF OPEN (26 checks pass; open: mutants). Pictures: `docs/pictures/ssu_slice_7_eco.png`, `ssu_slice_7_eco_congestion.png`. Report excerpts: `reports/route/ssu_slice_7_eco.*`, `reports/signoff/ssu_slice_*.txt`. Figures are recorded in `runs/signoff.csv`.
+
+### 3.6 Top, routed (pass A; sign-off `signoff run signoff/ssu_top.toml -j 8 --record`)
+
+Flow figures (own extraction, func; reports/route/ssu_top_*.summary.txt, reports/cts/ssu_top_4_cts.summary.txt):
+
+| stage | setup WNS / TNS (SS) | hold WNS SS / FF | clock latency mean (SS) | cells (buffers) | SLVT |
+|---|---|---|---|---|---|
+| 4_cts (placement parasitics) | -120.8 ps / -10.7 ns | +11.1 / +5.0 ps | 939 ps | 53,071 (20,720) | 4.0% |
+| 5_route (global-route parasitics) | -194.3 ps / -19.4 ns | -26.7 / -53.5 ps | 1,029 ps | 54,784 (22,433) | 10.0% |
+| 6_final (extracted) | -178.4 ps / -19.9 ns | -16.7 / -42.6 ps | 958 ps | 54,784 | 10.0% |
+| 7_eco (extracted) | -167.9 ps / -19.7 ns | +22.7 / -5.1 ps | 959 ps | 54,956 (22,605) | 10.1% |
+
+Detailed route: 0 DRC markers after 5_route and after the ECO's routing (1,052 nets routed again, one run). ECO: 138 Vt swaps, hold repair (172 new cells); the worst setup paths start at the `uop_valid` port (input delay 680 ps) and run to the west-end decode and stall logic through the spine: no Vt swap is left on them (reports/route/ssu_top_7_eco.paths.txt). Sign-off: TOP_SIGNOFF_ROWS
+
+Pictures: `docs/pictures/ssu_top_7_eco.png`, `ssu_top_7_eco_congestion.png`.
+
+### 3.7 Own checks over the hierarchy (`make checks`, pass A databases; checks/README.md)
+
+OWN_CHECKS_ROWS
 
 ## 4. Repository
 
