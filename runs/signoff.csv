@@ -21,3 +21,26 @@ ssu_slice,setup_slack_ns,0.00308
 ssu_slice,synth_cells,23337
 ssu_slice,timed_endpoints,13598
 ssu_slice,wire_length_um,173605
+ssu_top,bench_busy_pct,100
+ssu_top,bench_contig_cycles,70
+ssu_top,bench_contig_misaligned_cycles,70
+ssu_top,bench_idle_end_ns,1523
+ssu_top,bench_idle_start_ns,1023
+ssu_top,bench_latency_cycles,9
+ssu_top,bench_merge_ports,4
+ssu_top,bench_peak_end_ns,831
+ssu_top,bench_peak_start_ns,271
+ssu_top,bench_scatter_cycles,261
+ssu_top,cell_area_um2,7336.63
+ssu_top,contig_excess_cycles,6
+ssu_top,core_area_um2,132449
+ssu_top,die_area_um2,134104
+ssu_top,excepted_endpoints,0
+ssu_top,exceptions,4
+ssu_top,hold_slack_ns,-0.005147
+ssu_top,period_ns,1.25
+ssu_top,power_mw,25.1615
+ssu_top,setup_slack_ns,-0.171421
+ssu_top,synth_cells,34601
+ssu_top,timed_endpoints,29018
+ssu_top,wire_length_um,1.35095e+06

@@ -159,7 +159,10 @@ proc ssu_eco_detailed_route {tries} {
   set drc [ssu_rpt 7_eco drc]
   for {set t 1} {$t <= $tries} {incr t} {
     set log $::ssu_build/logs/7_eco.detailed_route_$t.log
-    if {![catch {tee -file $log {detailed_route -output_drc $drc -verbose 1}} err]} {
+    # The command as a list: in braces tee ran it unsubstituted and the report went to a file
+    # named "$drc" in the working folder (pass A's top ECO; its log reads 0 violations at the end).
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc -verbose 1]} err]} {
+      if {![file exists $drc]} { error "7_eco: the router wrote no DRC report ($drc)" }
       ssu_figure 7_eco detailed_route_runs $t
       ssu_figure 7_eco router_drc_markers [ssu_drc_count $drc]
       return

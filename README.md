@@ -16,7 +16,7 @@ Figures below come from one pass, named "pass A": flow of commit 0e8aa8e (stages
 | Coverage (sign-off `coverage`) | both levels above 99% of lines and branches | 3.2 |
 | Mutants (sign-off `mutants`) | top passes; slice 23 of 30 against 26: open (signoff/pending) | 3.2, 3.5 |
 | Slice: clock tree, scan, routing, ECO, GDS, abstracts; whole sign-off run, func and shift | SIGNOFF OPEN: 26 checks pass, mutants open; setup +3.1 ps at SS after the ECO | 3.5 |
-| Top: placement, clock tree, scan, routing (0 overflow, 0 DRC markers), ECO, GDS; whole sign-off run, func and shift | routed and streamed; sign-off: see 3.6 | 3.6 |
+| Top: placement, clock tree, scan, routing (0 overflow, 0 DRC markers), ECO, GDS; whole sign-off run, func and shift | SIGNOFF FAIL: 25 checks pass; setup -171.4 ps at SS, hold -5.1 ps at FF, clock port skew and slews, electrical (signoff/pending); structure fixed since | 3.6 |
 | Own checks over the hierarchy: flat timing, skew, power at peak and idle, IR maps, level figures, chain flush | run on the pass A databases; misses listed in 3.7 and section 5 | 3.7 |
 | ECO stage 7_eco | runs at both levels: own Vt swaps (slice 8, top 138), hold buffers and routing again at the top | 3.5, 3.6 |
 
@@ -114,7 +114,21 @@ Flow figures (own extraction, func; reports/route/ssu_top_*.summary.txt, reports
 | 6_final (extracted) | -178.4 ps / -19.9 ns | -16.7 / -42.6 ps | 958 ps | 54,784 | 10.0% |
 | 7_eco (extracted) | -167.9 ps / -19.7 ns | +22.7 / -5.1 ps | 959 ps | 54,956 (22,605) | 10.1% |
 
-Detailed route: 0 DRC markers after 5_route and after the ECO's routing (1,052 nets routed again, one run). ECO: 138 Vt swaps, hold repair (172 new cells); the worst setup paths start at the `uop_valid` port (input delay 680 ps) and run to the west-end decode and stall logic through the spine: no Vt swap is left on them (reports/route/ssu_top_7_eco.paths.txt). Sign-off: TOP_SIGNOFF_ROWS
+Detailed route: 0 DRC markers after 5_route and after the ECO's routing (1,052 nets routed again, one run). ECO: 138 Vt swaps, hold repair (172 new cells); the worst setup paths start at the `uop_valid` port (input delay 680 ps) and run to the west-end decode and stall logic through the spine: no Vt swap is left on them (reports/route/ssu_top_7_eco.paths.txt). Sign-off, whole run `signoff run signoff/ssu_top.toml -j 8 --record` (patience 4, 68 minutes): SIGNOFF FAIL, 25 checks pass; failed: structure, slack, clocks, electrical. Structure has passed since in a run of its own (section 5, item 10); slack, clocks and electrical are listed in signoff/pending with their causes.
+
+| item | figure | limit or note |
+|---|---|---|
+| logic cells (buffers and ties aside); placed cells | 32,099; 54,956 | 32,000 planned, 48,000 at most (sign-off size) |
+| setup WNS, func, SS / TT / FF | -171.4 ps (364 of 13,813 endpoints, TNS -20.1 ns) / -19.7 ps (9) / +64.7 ps | 0: miss (signoff/pending) |
+| hold WNS, func, SS / TT / FF | +22.7 / +10.9 / -5.1 ps (one endpoint) | 0: miss at FF (signoff/pending) |
+| shift: setup SS, hold SS / FF | +5,253 ps, +22.7 / -5.1 ps | 0: miss at FF |
+| clock: mean arrival at SS, port-register skew, slew at TT | 959 ps, 120.3 ps (149 of 780 port registers over), 111.6 ps | 62.5 ps, 60 ps: miss (signoff/pending) |
+| electrical at SS | 338 slew, 7 capacitance misses | miss (signoff/pending) |
+| power at the peak window (TT), the top's own cells | 25.16 mW (clock 6.20 mW) | the slices' power comes from their views, which hold none: the own check of 3.7 gives the whole |
+| static IR drop, top alone, from the 500 bump points | VDD 1.31% (9.2 mV at the east end), VSS 0.67% | 2.4% |
+| DRC (258 rules), LVS (traced, 59,745 nets), routing, macros, grid | pass | - |
+| gatesim: 12 runs on the synthesised and final netlists, random and all-ones starts | pass (MBIST passes and detects the injected fault on the final netlist) | - |
+| equiv (6,142 registers proved), design, bench, coverage, mutants (26 of 30, control 19 of 20), rtl, crossings, sdc, constrained, exceptions, corners, parasitics, goals | pass | - |
 
 Pictures: `docs/pictures/ssu_top_7_eco.png`, `ssu_top_7_eco_congestion.png`.
 
@@ -160,6 +174,7 @@ IR maps: `docs/pictures/ssu_top_7_eco_ir_{VDD,VSS}_x1p0.png`, `_x1p25.png`, and 
 10. Top whole sign-off run of 3.6: `structure` failed on 11 constant outputs and 12 unread inputs that the specification fixes (lw_addr[5:0], st_data[31:27]; uop_data[127:116]); they are now listed under [[allow]] with their sections, and `signoff run signoff/ssu_top.toml --only structure` passes (build/signoff/top_structure, commit 9ffacd6); the whole run was not repeated.
 11. The bench compares line writes per byte against the model (order kept, nothing lost, nothing outside the mask) and counts lines exactly only where the count is fixed; it does not compare the exact line-write sequence of stall-free runs.
 12. The flow's own `sink_skew_ps` at the top (764 ps in 7_eco) counts the slices' clock pins with the top's flops; the skew of flops over the hierarchy is the flat figure of 3.7.
+13. Pass A's 7_eco (commit 0e8aa8e) passed the detailed route's command to `tee` in braces, unsubstituted: the DRC report went to a file named `$drc` in the working folder (empty) and the stage's `router_drc_markers` read 0 from a missing file. The router's own log reads 0 violations at its last iteration (build/ssu_top/logs/7_eco.log, DRT-0199), and sign-off's routing and DRC checks pass on the result. The next commit passes the command as a list and stops when the report is missing; `make` at that commit runs 7_eco again at both levels, which pass A has not done. The routing stages' `ssu_drc_count` (flow/lib/route.tcl) still reads a missing report as 0.
 
 ## 6. RTL freeze
 
