@@ -174,7 +174,7 @@ IR maps: `docs/pictures/ssu_top_7_eco_ir_{VDD,VSS}_x1p0.png`, `_x1p25.png`, and 
 10. Top whole sign-off run of 3.6: `structure` failed on 11 constant outputs and 12 unread inputs that the specification fixes (lw_addr[5:0], st_data[31:27]; uop_data[127:116]); they are now listed under [[allow]] with their sections, and `signoff run signoff/ssu_top.toml --only structure` passes (build/signoff/top_structure, commit 9ffacd6); the whole run was not repeated.
 11. The bench compares line writes per byte against the model (order kept, nothing lost, nothing outside the mask) and counts lines exactly only where the count is fixed; it does not compare the exact line-write sequence of stall-free runs.
 12. The flow's own `sink_skew_ps` at the top (764 ps in 7_eco) counts the slices' clock pins with the top's flops; the skew of flops over the hierarchy is the flat figure of 3.7.
-13. Pass A's 7_eco (commit 0e8aa8e) passed the detailed route's command to `tee` in braces, unsubstituted: the DRC report went to a file named `$drc` in the working folder (empty) and the stage's `router_drc_markers` read 0 from a missing file. The router's own log reads 0 violations at its last iteration (build/ssu_top/logs/7_eco.log, DRT-0199), and sign-off's routing and DRC checks pass on the result. The next commit passes the command as a list and stops when the report is missing; `make` at that commit runs 7_eco again at both levels, which pass A has not done. The routing stages' `ssu_drc_count` (flow/lib/route.tcl) still reads a missing report as 0.
+13. Pass A's 7_eco (commit 0e8aa8e) passed the detailed route's command to `tee` in braces, unsubstituted: the DRC report went to a file named `$drc` in the working folder (empty) and the stage's `router_drc_markers` read 0 from a missing file. The router's own log reads 0 violations at its last iteration (build/ssu_top/logs/7_eco.log, DRT-0199), and sign-off's routing and DRC checks pass on the result. Commit db35a51 passes the command as a list and stops when the report is missing; `make` from it runs 7_eco again at both levels, which pass A has not done. The routing stages' `ssu_drc_count` (flow/lib/route.tcl) still reads a missing report as 0.
 
 ## 6. RTL freeze
 
