@@ -72,10 +72,10 @@ Bench figures (`signoff run signoff/ssu_top.toml --only design,bench`): `bench_m
 
 | level | die | utilisation | setup WNS / TNS | hold WNS (SS) | SLVT | global route |
 |---|---|---|---|---|---|---|
-| `ssu_slice` | 100.656 x 77.760 um | 56.4% | +19.0 ps / 0 | +59.1 ps | 1.3% | no overflow |
+| `ssu_slice` | 100.656 x 77.760 um | 54.2% | +19.0 ps / 0 | +59.1 ps | 0.2% | no overflow |
 | `ssu_top` | 500.688 x 267.840 um (1.87:1), spine 100 um, east gap 20 um | 52.7% | +13.2 ps / 0 | +58.6 ps | 2.8% | no overflow; M2 40.4%, M4 28.5%, M7 1.6%; east mouth (8 um window) 81.0% mean, 100% most |
 
-The top's spine went from the plan's 90 um to 100 um, and a 20 um gap now separates the last slice column from the east end: at 90 um and an 8 um gap the first global route of the top overflowed 8,087 times, all at the east mouth (flow of commit 7170fc2, reports/route/ssu_top_grt_probe_4_cts_gate_free.congestion.txt); pass A routes with none (DR-10). The east mouth still reads 81% of its tracks at placement, over the plan's 60% (plan 5), and routed clean. Pictures: `docs/pictures/ssu_slice_3_place.png` (earlier run), `ssu_top_3_place.png`, `ssu_top_3_place_congestion.png`, both grids (`*_2_floorplan_grid.png`). Report excerpts: `reports/place/`.
+The top's spine went from the plan's 90 um to 100 um, and a 20 um gap now separates the last slice column from the east end: at 90 um and an 8 um gap the first global route of the top overflowed 8,087 times, all at the east mouth (flow of commit 7170fc2, reports/route/ssu_top_grt_probe_4_cts_gate_free.congestion.txt); pass A routes with none (DR-10). The east mouth still reads 81% of its tracks at placement, over the plan's 60% (plan 5), and routed clean. Pictures: `docs/pictures/ssu_slice_3_place.png`, `ssu_top_3_place.png`, `ssu_top_3_place_congestion.png`, both grids (`*_2_floorplan_grid.png`). Report excerpts: `reports/place/`.
 
 ### 3.4 Constraints
 
