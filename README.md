@@ -16,7 +16,7 @@ Figures below come from one pass, named "pass A": flow of commit 0e8aa8e (stages
 | Coverage (sign-off `coverage`) | both levels above 99% of lines and branches | 3.2 |
 | Mutants (sign-off `mutants`) | top passes; slice 23 of 30 against 26: open (signoff/pending) | 3.2, 3.5 |
 | Slice: clock tree, scan, routing, ECO, GDS, abstracts; whole sign-off run, func and shift | SIGNOFF OPEN: 26 checks pass, mutants open; setup +3.1 ps at SS after the ECO | 3.5 |
-| Top: placement, clock tree, scan, routing (0 overflow, 0 DRC markers), ECO, GDS; whole sign-off run, func and shift | SIGNOFF FAIL: 25 checks pass; setup -171.4 ps at SS, hold -5.1 ps at FF, clock port skew and slews, electrical (signoff/pending); structure fixed since | 3.6 |
+| Top: placement, clock tree, scan, routing (0 overflow, 0 DRC markers), ECO, GDS; whole sign-off run, func and shift | SIGNOFF OPEN: 27 checks pass; open (signoff/pending): setup -171.4 ps at SS, hold -5.1 ps at FF, clock port skew and slews, electrical | 3.6 |
 | Own checks over the hierarchy: flat timing, skew, power at peak and idle, IR maps, level figures, chain flush | run on the pass A databases; misses listed in 3.7 and section 5 | 3.7 |
 | ECO stage 7_eco | runs at both levels: own Vt swaps (slice 8, top 138), hold buffers and routing again at the top | 3.5, 3.6 |
 
@@ -114,7 +114,7 @@ Flow figures (own extraction, func; reports/route/ssu_top_*.summary.txt, reports
 | 6_final (extracted) | -178.4 ps / -19.9 ns | -16.7 / -42.6 ps | 958 ps | 54,784 | 10.0% |
 | 7_eco (extracted) | -167.9 ps / -19.7 ns | +22.7 / -5.1 ps | 959 ps | 54,956 (22,605) | 10.1% |
 
-Detailed route: 0 DRC markers after 5_route and after the ECO's routing (1,052 nets routed again, one run). ECO: 138 Vt swaps, hold repair (172 new cells); the worst setup paths start at the `uop_valid` port (input delay 680 ps) and run to the west-end decode and stall logic through the spine: no Vt swap is left on them (reports/route/ssu_top_7_eco.paths.txt). Sign-off, whole run `signoff run signoff/ssu_top.toml -j 8 --record` (patience 4, 68 minutes): SIGNOFF FAIL, 25 checks pass; failed: structure, slack, clocks, electrical. Structure has passed since in a run of its own (section 5, item 10); slack, clocks and electrical are listed in signoff/pending with their causes.
+Detailed route: 0 DRC markers after 5_route and after the ECO's routing (1,052 nets routed again, one run). ECO: 138 Vt swaps, hold repair (172 new cells); the worst setup paths start at the `uop_valid` port (input delay 680 ps) and run to the west-end decode and stall logic through the spine: no Vt swap is left on them (reports/route/ssu_top_7_eco.paths.txt). Sign-off, whole run `signoff run signoff/ssu_top.toml -j 8 --record` (patience 4, 68 minutes): SIGNOFF FAIL, 25 checks pass; failed: structure, slack, clocks, electrical. A second whole run on the same databases, with the [[allow]] entries for structure and the pending rows (`signoff run signoff/ssu_top.toml -j 8 --out build/signoff/ssu_top_rerun`, commit 4994982, not recorded): SIGNOFF OPEN, 27 checks pass (structure and record among them); open: slack, clocks, electrical (reports/signoff/ssu_top_whole.txt).
 
 | item | figure | limit or note |
 |---|---|---|
@@ -171,7 +171,7 @@ IR maps: `docs/pictures/ssu_top_7_eco_ir_{VDD,VSS}_x1p0.png`, `_x1p25.png`, and 
 7. Slice utilisation: 52.4% at floorplan and 56.5% routed against the 54% of requirements 7 at RTL freeze (3.7); the slice outline was not resized.
 8. ECO stage: OpenROAD's resizer cannot repair setup on the routed database here (signal 11 in the global router's callbacks from dbInst::swapMaster; after a fresh global route, RSZ-0074), so setup is repaired by the stage's own Vt swaps only; no buffering, sizing across footprints or slew repair. Hold buffers route again with a full detailed_route (40 minutes at the top). The stage's retry after DRT-1231 (a pin without access point, seen on the slice with 41 hold buffers in a scratch run) has not run in pass A.
 9. The east mouth reads 81% of its tracks at placement (8 um window east of the last slice column), over the plan's 60% (plan 5); the top routed with no overflow and no DRC marker. The spine is 100 um, 10 um over the plan's estimate (DR-10).
-10. Top whole sign-off run of 3.6: `structure` failed on 11 constant outputs and 12 unread inputs that the specification fixes (lw_addr[5:0], st_data[31:27]; uop_data[127:116]); they are now listed under [[allow]] with their sections, and `signoff run signoff/ssu_top.toml --only structure` passes (build/signoff/top_structure, commit 9ffacd6); the whole run was not repeated.
+10. Top whole sign-off run of 3.6: `structure` failed on 11 constant outputs and 12 unread inputs that the specification fixes (lw_addr[5:0], st_data[31:27]; uop_data[127:116]); they are now listed under [[allow]] with their sections, and `signoff run signoff/ssu_top.toml --only structure` passes (build/signoff/top_structure, commit 9ffacd6), as does the second whole run of 3.6 (SIGNOFF OPEN).
 11. The bench compares line writes per byte against the model (order kept, nothing lost, nothing outside the mask) and counts lines exactly only where the count is fixed; it does not compare the exact line-write sequence of stall-free runs.
 12. The flow's own `sink_skew_ps` at the top (764 ps in 7_eco) counts the slices' clock pins with the top's flops; the skew of flops over the hierarchy is the flat figure of 3.7.
 13. Pass A's 7_eco (commit 0e8aa8e) passed the detailed route's command to `tee` in braces, unsubstituted: the DRC report went to a file named `$drc` in the working folder (empty) and the stage's `router_drc_markers` read 0 from a missing file. The router's own log reads 0 violations at its last iteration (build/ssu_top/logs/7_eco.log, DRT-0199), and sign-off's routing and DRC checks pass on the result. Commit db35a51 passes the command as a list and stops when the report is missing; `make` from it runs 7_eco again at both levels, which pass A has not done. The routing stages' `ssu_drc_count` (flow/lib/route.tcl) still reads a missing report as 0.
