@@ -36,3 +36,12 @@ uncertainty_ns = [0.008, 0.035]
 name = ["*"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.035]
+
+# ---- Outline at RTL freeze (Exit: slice utilization 54% at RTL freeze) ----
+# The frozen netlist's cells, taps and four SRAMs take about 3,900 um2 (52.4% of the pass A core of
+# 7,446 um2 at floorplan). 54% of the core, with the 1.08 um core inset, gives a die of about
+# 7,600 um2; the band holds utilization at floorplan between about 53.6% and 54.9%.
+[[goal]]
+figure = "die_area_um2"
+min = 7480
+max = 7660

@@ -98,3 +98,9 @@ max = 4
 [[goal]]
 figure = "bench_scatter_cycles"
 max = 265
+
+# ---- Outline at RTL freeze (requirements 7): eight slices, channels of 8 um, a 100 um spine and the
+# east end, 500.7 x 267.8 um (1.87:1) with the pass A slice; a slice sized to 54% shrinks it ----
+[[goal]]
+figure = "die_area_um2"
+max = 134200
