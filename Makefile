@@ -42,14 +42,12 @@ export SRAM_VIEW := $(B)/views/fakeregfile_64x64.lib
 export QT_QPA_PLATFORM := offscreen
 export XDG_RUNTIME_DIR := /tmp/runtime-ssu
 
-# Which stage of the slice its views come from: the routed and filled slice (6_final), with
-# extracted parasitics. 4_cts served the top's first placement; its clock latency was 40 ps over a
-# routed block's, and a top balanced to it missed hold on the final views (closing notes, asap7).
-# A view from 3_place carries the unbuffered gated clock's delay (9.7 ns at SS) and is of no use.
-# Still 6_final, not the final 7_eco: the top of this pass was built on views of 6_final. The slice's
-# ECO swaps the Vt of eight cells (seven of them flops that capture the ctl_desc_valid input), so
-# these views' setup at that input is the slower one; open item (README, open items).
-SLICE_VIEW_STAGE ?= 6_final
+# Which stage of the slice its views come from: the final database (7_eco), routed, filled, after
+# the slice's ECO, with extracted parasitics, so that the top is timed against the netlist that is
+# handed off. 4_cts served the top's first placement; its clock latency was 40 ps over a routed
+# block's, and a top balanced to it missed hold on the final views (closing notes, asap7). Pass A's
+# top read views of 6_final, before the slice's ECO swapped eight cells (runs/).
+SLICE_VIEW_STAGE ?= 7_eco
 
 .PHONY: all views check-views power-sources slice top slice-views lint-slice lint-top early-slice early-top \
         slice-synth slice-floorplan slice-place slice-cts slice-route slice-final top-synth top-floorplan \

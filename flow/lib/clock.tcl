@@ -139,3 +139,21 @@ proc ssu_report_clock_sinks {stage} {
   ssu_figure $stage sink_skew_ps [format %.1f [expr {$mx - $mn}]]
   ssu_figure $stage sinks [llength $all]
 }
+
+# Clock gates (kit ICGs) that drive more than min_sinks loads get the stronger master of the same
+# function (drive only; the enable, test enable and the gated registers are unchanged).
+proc ssu_cts_upsize_gates {min_sinks master} {
+  set m [[ord::get_db] findMaster $master]
+  if {$m eq "NULL"} { error "ssu_cts_upsize_gates: no master $master" }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![ssu_scan_is_icg $inst]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set n [llength [$net getITerms]]
+    if {$n - 1 <= $min_sinks} continue
+    set old [[$inst getMaster] getName]
+    if {$old eq $master} continue
+    $inst swapMaster $m
+    puts "ssu: cts: [$inst getName] $old -> $master ([expr {$n - 1}] loads)"
+  }
+}

@@ -23,7 +23,7 @@ proc ssu_buffer_ports {case_inputs} {
 # Slew, capacitance and fanout repair on placement parasitics.
 proc ssu_repair_design {} {
   estimate_parasitics -placement
-  repair_design
+  ssu_repair_electrical
 }
 
 # Legalise and check.
@@ -66,8 +66,25 @@ proc ssu_resource_sdc {} {
 proc ssu_repair_timing {parasitics} {
   ssu_allow_slvt
   ssu_parasitics $parasitics
-  repair_design
+  ssu_repair_electrical
   ssu_parasitics $parasitics
   repair_timing -setup -setup_margin $::ssu_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin $::ssu_setup_margin
+  # Setup repair clones and rebuffers: in pass A's top, its clones drove 464 ps of slew against
+  # 320 ps right after it (5_route.grt_repaired.electrical.rpt), and 338 pins missed after
+  # extraction. Slew, capacitance and fanout are repaired again last.
+  ssu_parasitics $parasitics
+  ssu_repair_electrical
+}
+
+# Slew, capacitance and fanout repair with margins (percent of the Liberty limits), so that
+# extraction does not push the estimate's passes over (pass A's top: col_data[1621]_reg/D at
+# 460 ps against 320 ps extracted, from 5_route's global-route estimate; runs/). The block's longest
+# unbuffered wire, where it sets one (ssu_max_wire_um), holds at every repair.
+set ::ssu_slew_margin 20
+set ::ssu_cap_margin 20
+proc ssu_repair_electrical {} {
+  set args [list -slew_margin $::ssu_slew_margin -cap_margin $::ssu_cap_margin]
+  if {[info exists ::ssu_max_wire_um]} { lappend args -max_wire_length $::ssu_max_wire_um }
+  repair_design {*}$args
 }

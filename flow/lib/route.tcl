@@ -42,12 +42,21 @@ proc ssu_detailed_route {stage max_layer} {
   ssu_figure $stage router_drc_markers [ssu_drc_count $drc]
 }
 
+# Markers in the router's DRC report. The router writes the report at every run, empty when clean:
+# a missing report, or a non-empty one without a marker line that this reads, is an error, never 0
+# (pass A's ECO read 0 from a report that was never written; runs/). make check-drc-count shows
+# this failing on a missing and on an unreadable report.
 proc ssu_drc_count {file} {
-  if {![file exists $file]} { return 0 }
+  if {![file exists $file]} { error "ssu_drc_count: no DRC report $file" }
   set n 0
+  set lines 0
   set h [open $file]
-  while {[gets $h line] >= 0} { if {[string match "violation type:*" [string trim $line]]} { incr n } }
+  while {[gets $h line] >= 0} {
+    if {[string trim $line] ne ""} { incr lines }
+    if {[string match "violation type:*" [string trim $line]]} { incr n }
+  }
   close $h
+  if {$lines > 0 && $n == 0} { error "ssu_drc_count: $file has $lines lines and no marker that this reads" }
   return $n
 }
 

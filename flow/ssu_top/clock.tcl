@@ -1,44 +1,382 @@
-# ssu_top: clock tree settings (stage 4_cts: make top-cts). The top's root mux and root gate
-# (specification 8.6, 10.3); the slices are hardened and the tree builder balances the top's
-# flops to the slices' clock pins with their insertion delay from the slice's Liberty view (the
-# clock tree path of write_timing_model: root ICG plus slice tree; architecture plan 8, DR-14).
+# ssu_top: the clock as a structure (stage 4_cts: make top-cts; specification 10, the clock plan).
+# Every object is found by query; every coordinate is derived from the placed database.
+#
+#   clk pin -> root mux -> BUFx12 (floorplan: ssu_top_clock_root)
+#     -> trunk along the spine's centre line, a repeater every top_trunk_step_um, to the centre
+#        point C (midway between the first and last column's slice clock pins)
+#        C: slice tree root  -> one buffer for the west pair of columns, one for the east pair
+#                               -> a tap at each column on the centre line -> both slices' clk pins
+#           spine subtrees   -> a clone of each root gate for its spine flops; a buffer for the
+#                               spine's and the west end's ungated flops
+#        -> trunk on east to the point E (centre of the east end's flops)
+#        E: east subtrees    -> the root gate for the east end's flops; a buffer for the east
+#                               end's ungated flops
+#   The builder grows each subtree (clock_tree_synthesis -clk_nets); the trunk and the slice tree
+#   are left as placed here. top_clock_balance then pads each subtree's root and the slice tree's
+#   root with delay buffers, so that the middle of every group's arrivals, the slices' flops
+#   included (their published insertion delay: the view's clock tree paths), meets one target.
+#
+# Pass A used the stock builder under the root gate moved to its sinks' centre: a 9-level
+# H-tree, 959 ps of mean latency at SS, the slices' flops 100 ps before the top's and 359 ps of
+# skew over the hierarchy (runs/).
 
-set ::ssu_cts_root_buf BUFx12_ASAP7_75t_R
-set ::ssu_cts_bufs {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-# Hold margin (ps): the top's paths into the slices are timed on the slices' views.
 set ::ssu_hold_margin 5
 set ::ssu_cts_detach {}
-# The datapath's root gate (5,651 of the top's 6,142 flops behind it).
-set ::top_dp_gate u_clk_rst.u_dp_icg.u_icg
+# Subtree builder: BUFx16f at each subtree's root, BUFx8-BUFx16f below, leaf clusters of up to 30
+# sinks within 60 um (as the slice: 429 ps of mean latency there against 515 ps stock; runs/).
+set ::ssu_cts_root_buf BUFx16f_ASAP7_75t_R
+set ::ssu_cts_bufs {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ::ssu_cts_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+# Trunk, slice tree and subtree roots: BUFx16f, a repeater every 80 um of trunk.
+set ::top_clk_buf BUFx16f_ASAP7_75t_R
+set ::top_trunk_step_um 80.0
+# Delay buffer of the balance and its delay at SS, to count how many a gap needs (pass A's
+# delay buffers of the stock builder, BUFx12 in a chain: 30.5 ps each; reports/7_eco.setup_paths.rpt).
+set ::top_dly_buf BUFx12_ASAP7_75t_R
+set ::top_dly_ps 30.0
+# Root gates: the RTL's ICGx1 upsized, and cloned for the spine (same enable and test enable).
+set ::ssu_cts_gate_master ICGx4_ASAP7_75t_R
 
 proc ssu_block_cts {} {
-  ssu_top_centre_gate $::top_dp_gate
-  clock_tree_synthesis -root_buf $::ssu_cts_root_buf -buf_list $::ssu_cts_bufs -sink_clustering_enable
+  set g [top_clock_geometry]
+  set nodes [top_clock_trunk $g]
+  set groups [top_clock_split $g $nodes]
+  set net_c {}
+  foreach nd $nodes { if {abs([lindex $nd 0] - [dict get $g xc]) < 0.01} { set net_c [lindex $nd 2] } }
+  if {$net_c eq ""} { error "ssu_block_cts: no trunk node at C" }
+  top_clock_slice_tree $g $net_c
+  set nets {}
+  foreach grp $groups { lappend nets [dict get $grp net] }
+  puts "ssu: cts: subtrees on [join $nets {, }]"
+  clock_tree_synthesis -clk_nets $nets -root_buf $::ssu_cts_root_buf -buf_list $::ssu_cts_bufs \
+    -sink_clustering_enable {*}$::ssu_cts_cluster
+  top_clock_balance $groups
 }
 
-# The gate at the centre of its sinks' box, where the tree builder roots its tree. Placed where its
-# enable logic lies (the east end), the ICGx1 drove 165 um back to the tree's root: 219 ps and
-# 467 ps of slew at its output, 166 ps more to the root buffer, and the tree then had the slices'
-# branches delayed by twelve buffers (370 ps) to match (first top 4_cts, g_addr_q[1] land_q[12]
-# at 1,533 ps; reports/4_cts.clock_latency.rpt). Legalised with the tree's buffers.
-proc ssu_top_centre_gate {name} {
+# Geometry by query: the spine's centre line, the slices' clk pins by column, the points C and E.
+proc top_clock_geometry {} {
   set block [ord::get_db_block]
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} { error "ssu_top_centre_gate: no instance $name" }
-  set net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  set south_top -1e9
+  set north_bot 1e9
+  set east_x -1e9
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set it [$inst findITerm clk]
+    if {$it eq "NULL"} continue
+    set b [$it getBBox]
+    lappend pins [list $it [ssu_um [expr {([$b xMin] + [$b xMax]) / 2}]] [ssu_um [expr {([$b yMin] + [$b yMax]) / 2}]]]
+    set ib [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} { set south_top [expr {max($south_top, [ssu_um [$ib yMax]])}] } else { set north_bot [expr {min($north_bot, [ssu_um [$ib yMin]])}] }
+    set east_x [expr {max($east_x, [ssu_um [$ib xMax]])}]
+  }
+  if {[llength $pins] != 8} { error "top_clock_geometry: [llength $pins] slice clk pins, expected 8" }
+  set yc [expr {($south_top + $north_bot) / 2.0}]
+  # columns: pins sorted by x, in pairs
+  set cols {}
+  foreach {a b} [lsort -real -index 1 $pins] {
+    if {abs([lindex $a 1] - [lindex $b 1]) > 1.0} { error "top_clock_geometry: slice clk pins of one column at x [lindex $a 1] and [lindex $b 1]" }
+    lappend cols [list [lindex $a 1] [list [lindex $a 0] [lindex $b 0]]]
+  }
+  set x0 [lindex $cols 0 0]
+  set x3 [lindex $cols end 0]
+  set xc [expr {($x0 + $x3) / 2.0}]
+  puts "ssu: cts: spine centre line y [format %.2f $yc] um, columns at x [join [lmap c $cols {format %.1f [lindex $c 0]}] {, }], C at x [format %.1f $xc], east end from x [format %.1f $east_x]"
+  return [dict create yc $yc cols $cols xc $xc east_x $east_x]
+}
+
+# A clock buffer at (x, y) um, input on net in; returns its output net (CLOCK).
+proc top_clk_buffer {name master x y in} {
+  set block [ord::get_db_block]
+  set m [[ord::get_db] findMaster $master]
+  if {$m eq "NULL"} { error "top_clk_buffer: no master $master" }
+  set b [odb::dbInst_create $block $m $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$b findITerm A] connect $in
+  [$b findITerm Y] connect $out
+  $b setLocation [ssu_dbu [expr {$x - [ssu_um [$m getWidth]] / 2.0}]] [ssu_dbu $y]
+  $b setPlacementStatus PLACED
+  return $out
+}
+
+# The root net's loads move to the trunk: repeaters from the root buffer to C, then on to E.
+# Returns the trunk's nodes {x y net}, west to east; C is the node at xc, E the last.
+proc top_clock_trunk {g} {
+  set block [ord::get_db_block]
+  set rootbuf [$block findInst clkbuf_root_mux]
+  if {$rootbuf eq "NULL"} { error "top_clock_trunk: no root buffer clkbuf_root_mux (floorplan)" }
+  set root [[$rootbuf findITerm Y] getNet]
+  set ::top_root_loads {}
+  foreach it [$root getITerms] { if {[$it getInst] ne $rootbuf} { lappend ::top_root_loads $it } }
+  # E: the centre of the east end's sinks (root loads and the root gates' loads)
   set xs {}
   set ys {}
-  foreach it [$net getITerms] {
-    if {[$it getInst] eq $gate} continue
-    lassign [ssu_inst_xy [$it getInst]] x y
-    lappend xs $x
-    lappend ys $y
+  foreach it [concat $::top_root_loads [top_gate_loads]] {
+    set inst [$it getInst]
+    if {[ssu_scan_is_icg $inst] || [[$inst getMaster] isBlock]} continue
+    lassign [ssu_inst_xy $inst] ix iy
+    if {$ix > [dict get $g east_x]} { lappend xs $ix; lappend ys $iy }
   }
-  if {[llength $xs] < 2} { error "ssu_top_centre_gate: $name drives [llength $xs] sinks" }
-  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  lassign [ssu_inst_xy $gate] ox oy
-  $gate setLocation [ssu_dbu $cx] [ssu_dbu $cy]
-  $gate setPlacementStatus PLACED
-  puts "ssu: cts: $name from ([format %.1f $ox], [format %.1f $oy]) to the centre of its [llength $xs] sinks ([format %.1f $cx], [format %.1f $cy]) um"
+  if {![llength $xs]} { error "top_clock_trunk: no clock sink east of x [dict get $g east_x]" }
+  set xe [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set ye [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  foreach it $::top_root_loads { $it disconnect }
+  lassign [ssu_inst_xy $rootbuf] x y
+  set yc [dict get $g yc]
+  set xc [dict get $g xc]
+  set net $root
+  set nodes {}
+  set n 0
+  set steps [expr {max(1, int(ceil(($xc - $x) / $::top_trunk_step_um)))}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    set tx [expr {$x + ($xc - $x) * $i / $steps}]
+    set net [top_clk_buffer clk_trunk_$n $::top_clk_buf $tx $yc $net]
+    lappend nodes [list $tx $yc $net]
+    incr n
+  }
+  set steps [expr {max(1, int(ceil((abs($xe - $xc) + abs($ye - $yc)) / $::top_trunk_step_um)))}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    # along the centre line, the last step to E's height
+    set tx [expr {$xc + ($xe - $xc) * $i / $steps}]
+    set ty [expr {$i == $steps ? $ye : $yc}]
+    set net [top_clk_buffer clk_trunk_$n $::top_clk_buf $tx $ty $net]
+    lappend nodes [list $tx $ty $net]
+    incr n
+  }
+  puts "ssu: cts: trunk of $n repeaters at x [join [lmap nd $nodes {format %.0f [lindex $nd 0]}] {, }] um; C at ([format %.1f $xc], [format %.1f $yc]), E at ([format %.1f $xe], [format %.1f $ye])"
+  return $nodes
+}
+
+# Loads of the root gates' outputs (kit ICGs on the root net).
+proc top_gate_loads {} {
+  set out {}
+  foreach it $::top_root_loads {
+    set inst [$it getInst]
+    if {![ssu_scan_is_icg $inst]} continue
+    foreach l [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$l getInst] ne $inst} { lappend out $l }
+    }
+  }
+  return $out
+}
+
+# The trunk node that feeds a sink at x: E for the east end, else the nearest node along the spine.
+proc top_node_of {g nodes x} {
+  if {$x > [dict get $g east_x]} { return [expr {[llength $nodes] - 1}] }
+  set best 0
+  set bestd 1e99
+  for {set i 0} {$i < [llength $nodes] - 1} {incr i} {
+    set d [expr {abs([lindex $nodes $i 0] - $x)}]
+    if {$d < $bestd} { set bestd $d; set best $i }
+  }
+  return $best
+}
+
+# Groups of sinks by trunk node and kind, each on a subtree net of its own rooted at the centre of
+# its sinks: a root gate's loads near each node behind a copy of the gate there (E keeps the RTL's
+# instance; the others are clones with the same enable and test enable), the ungated flops near
+# each node behind a buffer. A subtree over the whole spine (430 um) spread its sinks over 57-71 ps
+# (scratch 4_cts on pass A's 3_place; runs/). Returns a list of dicts {name net root sinks}: root
+# is the ITerm where the balance pads delay, sinks the instances whose arrivals it reads.
+proc top_clock_split {g nodes} {
+  set block [ord::get_db_block]
+  set gm [[ord::get_db] findMaster $::ssu_cts_gate_master]
+  set last [expr {[llength $nodes] - 1}]
+  set groups {}
+  set ungated {}
+  foreach it $::top_root_loads {
+    set inst [$it getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![ssu_scan_is_icg $inst]} {
+      lassign [ssu_inst_xy $inst] ix iy
+      dict lappend ungated [top_node_of $g $nodes $ix] $it
+      continue
+    }
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $::ssu_cts_gate_master} { $inst swapMaster $gm }
+    set gnet [[$inst findITerm GCLK] getNet]
+    set by {}
+    foreach l [$gnet getITerms] {
+      if {[$l getInst] eq $inst} continue
+      lassign [ssu_inst_xy [$l getInst]] lx ly
+      dict lappend by [top_node_of $g $nodes $lx] $l
+    }
+    dict for {k loads} $by {
+      if {$k == $last} {
+        set gate $inst
+        set net $gnet
+        foreach l $loads { $l disconnect }
+      } else {
+        set gate [odb::dbInst_create $block $gm ${name}_n$k]
+        set net [odb::dbNet_create $block ${name}_n${k}_gclk]
+        $net setSigType CLOCK
+        foreach p {ENA SE} { [$gate findITerm $p] connect [[$inst findITerm $p] getNet] }
+        [$gate findITerm GCLK] connect $net
+        foreach l $loads { $l disconnect }
+      }
+      foreach l $loads { $l connect $net }
+      [$gate findITerm CLK] connect [lindex $nodes $k 2]
+      lassign [top_centre [lmap l $loads {$l getInst}]] cx cy
+      $gate setLocation [ssu_dbu $cx] [ssu_dbu $cy]
+      $gate setPlacementStatus PLACED
+      lappend groups [dict create name "[$gate getName] (node $k)" net [$net getName] root [$gate findITerm CLK] sinks [lmap l $loads {$l getInst}]]
+    }
+    puts "ssu: cts: root gate $name: loads by trunk node [join [lmap {k v} $by {format %d:%d $k [llength $v]}] {, }]"
+  }
+  dict for {k its} $ungated {
+    lassign [top_centre [lmap it $its {$it getInst}]] cx cy
+    set out [top_clk_buffer clk_ungated_n$k $::top_clk_buf $cx $cy [lindex $nodes $k 2]]
+    foreach it $its { $it connect $out }
+    set b [$block findInst clk_ungated_n$k]
+    lappend groups [dict create name "ungated (node $k)" net [$out getName] root [$b findITerm A] sinks [lmap it $its {$it getInst}]]
+  }
+  puts "ssu: cts: ungated sinks by trunk node [join [lmap {k v} $ungated {format %d:%d $k [llength $v]}] {, }]"
+  return $groups
+}
+
+# Centre of the bounding box of some instances (um).
+proc top_centre {insts} {
+  set xs {}
+  set ys {}
+  foreach i $insts { lassign [ssu_inst_xy $i] x y; lappend xs $x; lappend ys $y }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+# The slices' clock tree: from C, one buffer midway between the west pair of columns and one
+# between the east pair, a tap at each column on the centre line, each tap driving the column's
+# two slice clk pins (50 um north and south). Equal wire and equal cells to every pin.
+proc top_clock_slice_tree {g net_c} {
+  set yc [dict get $g yc]
+  set cols [dict get $g cols]
+  if {[llength $cols] != 4} { error "top_clock_slice_tree: [llength $cols] columns, expected 4" }
+  set root [top_clk_buffer clk_slice_root $::top_clk_buf [dict get $g xc] $yc $net_c]
+  set ::top_slice_root [[ord::get_db_block] findInst clk_slice_root]
+  foreach half {0 1} {
+    lassign [lindex $cols [expr {2 * $half}]] xa pa
+    lassign [lindex $cols [expr {2 * $half + 1}]] xb pb
+    set mid [top_clk_buffer clk_slice_half_$half $::top_clk_buf [expr {($xa + $xb) / 2.0}] $yc $root]
+    foreach x [list $xa $xb] ps [list $pa $pb] k [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set tap [top_clk_buffer clk_slice_col_$k $::top_clk_buf $x $yc $mid]
+      foreach p $ps { $p connect $tap }
+    }
+  }
+  puts "ssu: cts: slice tree: clk_slice_root at C, halves and four column taps, eight slice clk pins"
+}
+
+# The slices' published insertion delay at SS: the middle of the Liberty view's min and max
+# clock tree paths at the clk pin (rise), ps.
+proc top_slice_insertion {} {
+  set lib [lindex [dict get $::ssu_macro_libs SS] 0]
+  set h [open $lib]
+  set text [read $h]
+  close $h
+  set at [string first {pin("clk")} $text]
+  if {$at < 0} { error "top_slice_insertion: no clk pin in $lib" }
+  set v {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set re [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp -start $at $re $text -> d]} {
+      error "top_slice_insertion: no $kind rise arc at the clk pin in $lib"
+    }
+    lappend v $d
+  }
+  puts "ssu: cts: slice view clock tree path at SS: min [lindex $v 0] ps, max [lindex $v 1] ps"
+  return [expr {([lindex $v 0] + [lindex $v 1]) / 2.0}]
+}
+
+# Middle of the arrivals (ps, SS, propagated, placement parasitics) at the clock pins of insts.
+proc top_group_mid {insts} {
+  set a {}
+  foreach inst $insts {
+    foreach it [$inst getITerms] {
+      set mt [$it getMTerm]
+      if {![$it isInputSignal] && [$mt getSigType] ne "CLOCK"} continue
+      set pin [get_pins -quiet [$inst getName]/[$mt getName]]
+      if {$pin eq "" || ![get_property $pin is_clock]} continue
+      lappend a [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $a]} { error "top_group_mid: no clock pin among [llength $insts] sinks" }
+  return [list [expr {([tcl::mathfunc::min {*}$a] + [tcl::mathfunc::max {*}$a]) / 2.0}] [tcl::mathfunc::min {*}$a] [tcl::mathfunc::max {*}$a]]
+}
+
+# Pad n delay buffers ahead of an ITerm, beside it; returns their instances (a chain that
+# top_unpad takes out again).
+proc top_pad {it n tag} {
+  set net [$it getNet]
+  lassign [ssu_inst_xy [$it getInst]] x y
+  $it disconnect
+  set chain {}
+  for {set i 0} {$i < $n} {incr i} {
+    set name clk_dly_${tag}_[incr ::top_dly_count]
+    set net [top_clk_buffer $name $::top_dly_buf [expr {$x - 1.0 - $i}] $y $net]
+    lappend chain [[ord::get_db_block] findInst $name]
+  }
+  $it connect $net
+  return $chain
+}
+
+proc top_unpad {it chain} {
+  if {![llength $chain]} return
+  set in [[[lindex $chain 0] findITerm A] getNet]
+  $it disconnect
+  foreach b $chain {
+    set out [[$b findITerm Y] getNet]
+    odb::dbInst_destroy $b
+    odb::dbNet_destroy $out
+  }
+  $it connect $in
+}
+
+# Balance: the middle of each group's arrivals, and the slices' flops (their clk pins plus the
+# published insertion delay), to one target, the latest of them in the first round. Each later
+# round re-pads every group from the delay that its own chain gave (its loads differ), within
+# half a buffer of the target.
+proc top_clock_balance {groups} {
+  set ::top_dly_count 0
+  set ins [top_slice_insertion]
+  set slice_pins [lmap c [dict get [top_clock_geometry] cols] {lindex $c 1}]
+  set slices [lsort -unique [lmap it [concat {*}$slice_pins] {$it getInst}]]
+  # one entry a group, the slices last: {root sinks offset}, with its chain and delay a buffer
+  set items {}
+  foreach grp $groups { lappend items [list [dict get $grp name] [dict get $grp root] [dict get $grp sinks] 0.0] }
+  lappend items [list "slices" [$::top_slice_root findITerm A] $slices $ins]
+  set n [llength $items]
+  set chains [lrepeat $n {}]
+  set per [lrepeat $n $::top_dly_ps]
+  set base [lrepeat $n {}]
+  set target {}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    set mids {}
+    for {set i 0} {$i < $n} {incr i} {
+      lassign [lindex $items $i] name root sinks off
+      lassign [top_group_mid $sinks] m mn mx
+      set m [expr {$m + $off}]
+      lappend mids $m
+      set k [llength [lindex $chains $i]]
+      if {$round == 1} { lset base $i $m }
+      if {$k > 0} { lset per $i [expr {max(10.0, ($m - [lindex $base $i]) / $k)}] }
+      puts "ssu: cts: balance $round: $name: [llength $sinks] sinks, [format %.1f [expr {$mn + $off}]]-[format %.1f [expr {$mx + $off}]] ps, middle [format %.1f $m], $k delay buffers"
+    }
+    if {$round == 1} { set target [tcl::mathfunc::max {*}$mids] }
+    set changed 0
+    for {set i 0} {$i < $n} {incr i} {
+      set k [llength [lindex $chains $i]]
+      set want [expr {max(0, int(round(($target - [lindex $base $i]) / [lindex $per $i])))}]
+      if {$want == $k || abs($target - [lindex $mids $i]) < [lindex $per $i] / 2.0} continue
+      set root [lindex $items $i 1]
+      top_unpad $root [lindex $chains $i]
+      lset chains $i [top_pad $root $want b]
+      incr changed
+    }
+    puts "ssu: cts: balance $round: target [format %.1f $target] ps, $changed chains changed"
+    if {!$changed} break
+  }
+  set total 0
+  foreach c $chains { incr total [llength $c] }
+  ssu_figure 4_cts clock_balance_target_ps [format %.1f $target]
+  ssu_figure 4_cts clock_delay_buffers $total
 }

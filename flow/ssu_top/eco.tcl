@@ -16,11 +16,11 @@ set ::ssu_setup_margin 20
 # Longest wire without a buffer (um). The slices' timing views give their input pins no slew limit,
 # so repair_design left the scan_in ports' wires to the far slices unbuffered: 430 um, 1,502 ps of
 # slew at u_slice_7/scan_in[1], -166.3 ps (scratch 3_place of the 100 um spine, 3_place.setup_paths.rpt).
-set ::top_max_wire_um 150
+set ::ssu_max_wire_um 150
 
 proc ssu_block_repair {} {
   estimate_parasitics -placement
-  repair_design -max_wire_length $::top_max_wire_um
+  ssu_repair_electrical
   ssu_detail_place
   ssu_allow_slvt
   ssu_repair_setup $::ssu_setup_margin

@@ -95,11 +95,68 @@ proc ssu_eco_repair {} {
   ssu_allow_slvt
   set n [ssu_eco_vt_swap $::ssu_eco_setup_margin 400]
   ssu_figure 7_eco vt_swaps $n
+  ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
   if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
     repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
   }
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
+}
+
+# Slew misses on the routed database by Vt swaps of the driving cells (a faster flavour has the
+# faster edges; no new wire). Extraction put one slice pin 1.5 ps over the 320 ps limit after the
+# global-route repair's 20% margin (sub_data[31]_reg/D; sign-off electrical on the resized slice's
+# 7_eco; runs/). Rounds until no miss is left or no driver has a faster flavour; returns the swaps.
+proc ssu_eco_slew_swap {rounds} {
+  set swaps 0
+  for {set r 0} {$r < $rounds} {incr r} {
+    set pins [ssu_eco_slew_violators]
+    if {![llength $pins]} break
+    set done {}
+    foreach p $pins {
+      set net [get_nets -quiet -of_objects [get_pins $p]]
+      if {$net eq ""} { error "ssu_eco_slew_swap: no net at $p" }
+      foreach drv [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $drv]
+        set name [get_full_name $inst]
+        if {$name in $done} continue
+        lappend done $name
+        set next [ssu_eco_faster [get_property $inst ref_name]]
+        if {$next eq ""} { puts "ssu: eco: slew at $p: driver $name has no faster flavour"; continue }
+        puts "ssu: eco: slew at $p: $name [get_property $inst ref_name] -> $next"
+        replace_cell $inst [lindex [get_lib_cells */$next] 0]
+        incr swaps
+      }
+    }
+    if {![llength $done]} break
+  }
+  set left [llength [ssu_eco_slew_violators]]
+  ssu_figure 7_eco slew_misses_left $left
+  return $swaps
+}
+
+# Pins over their slew limit at the loaded corners, read from report_check_types. A violator line
+# that this does not read, or a count that differs from the tool's, is an error.
+proc ssu_eco_slew_violators {} {
+  set f [ssu_rpt 7_eco slew_scan]
+  sta::redirect_file_begin $f
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set pins {}
+  set h [open $f]
+  while {[gets $h line] >= 0} {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      close $h
+      error "ssu_eco_slew_violators: unread line in $f: $line"
+    }
+  }
+  close $h
+  set pins [lsort -unique $pins]
+  set n [sta::max_slew_violation_count]
+  if {$n > 0 && ![llength $pins]} { error "ssu_eco_slew_violators: the tool counts $n slew misses, $f lists none" }
+  return $pins
 }
 
 # Nets whose pins were added, removed or moved (a Vt swap keeps them: no new wire).
@@ -240,7 +297,8 @@ if {$changed > 0} {
   if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
   ssu_eco_detailed_route 3
 } else {
-  ssu_figure 7_eco router_drc_markers 0
+  # No net changed: the wires are 6_final's, whose markers the detailed route counted.
+  ssu_figure 7_eco router_drc_markers [ssu_drc_count [ssu_rpt 5_route drc]]
 }
 ssu_report_cells 7_eco
 ssu_figure 7_eco slvt_pct [format %.1f [ssu_slvt_pct]]
