@@ -1,15 +1,19 @@
 # Astilbe-SSU: the project's test command (README, "Build and test").
-#   make test     model self-test, vectors and SRAM view checks, the own checks' CI part
-#                 (mk/checks.mk, checks-ci), then sign-off's lock,
-#                 function checks (design, bench, coverage, mutants) and early constraint
-#                 checks at both levels. Each sign-off run has its own output folder.
+#   make test     model self-test, vectors and SRAM view checks, the flow's DRC-report reader
+#                 (mk/flowcheck.mk), the own checks' CI part
+#                 (mk/checks.mk, checks-ci), the four-state simulation of both levels and its
+#                 spoiled resets (mk/ci.mk), then sign-off's lock, function checks (design, bench,
+#                 coverage, mutants), early constraint checks (the slice placed, the top
+#                 synthesised), and the placed slice's own checks and their bad inputs (mk/ci.mk).
+#                 Each sign-off run has its own output folder.
 
 SIGNOFF_J ?= 4
 CI_OUT    ?= $(B)/ci
 
 .PHONY: test test-function test-early test-lock
 
-test: model-test check-vectors check-views checks-ci test-lock test-function test-early
+test: model-test check-vectors check-views check-drc-count checks-ci fourstate fourstate-selftest test-lock \
+      test-function test-early check-placed check-placed-selftest
 	@echo "test: all steps passed"
 
 test-lock:
@@ -19,7 +23,9 @@ test-function:
 	$(SIGNOFF) run signoff/ssu_slice.toml --only design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/ssu_top.toml --only design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/top_function
 
-# The early check reads the synthesised netlists (CI does not place).
-test-early: $(B)/ssu_slice/1_synth.v $(B)/ssu_top/1_synth.v
-	$(SIGNOFF) run signoff/ssu_slice.toml --early $(B)/ssu_slice/1_synth.v --out $(CI_OUT)/slice_early
-	$(SIGNOFF) run signoff/ssu_top.toml --early $(B)/ssu_top/1_synth.v --out $(CI_OUT)/top_early
+# The early check reads the slice placed (the flow to 3_place: synthesis, floorplan, placement
+# with its global placement, scan stitching and repair; taps judged) and the top's synthesised
+# netlist (CI builds no slice views, which the top's floorplan needs).
+test-early: $(B)/ssu_slice/3_place.odb $(B)/ssu_top/1_synth.v
+	$(SIGNOFF) run signoff/ssu_slice.toml --early $(B)/ssu_slice/3_place.odb -j $(SIGNOFF_J) --out $(CI_OUT)/slice_early_placed
+	$(SIGNOFF) run signoff/ssu_top.toml --early $(B)/ssu_top/1_synth.v -j $(SIGNOFF_J) --out $(CI_OUT)/top_early

@@ -175,3 +175,59 @@ SS and FF, power at TT. The top is not routed: every top figure is provisional.
   flat run these include the slices' flops, so the I/O budgets differ a little from sign-off's.
 - The export extracts its own parasitics with the kit's rules; the flow's `STAGE.spef` is read only
   by the flat timing, through `TOP_SPEF` and `SLICE_SPEF`.
+
+## 5. The placed slice in continuous integration (`placed/`)
+
+`make test` builds the slice to 3_place by the flow's own rules (1_synth, 2_floorplan, 3_place:
+global placement, chain stitching, port buffers, repair, legalisation; about 1 minute at 8
+threads, so the stage runs whole) and runs sign-off's early check on `3_place.odb`
+(`build/ci/slice_early_placed`); the top's early check stays on its synthesised netlist, since CI
+builds no slice views. Then `checks/placed/run.sh` (`make check-placed`, `build/ci/placed/`) holds
+the placed slice and the flow's settings to the targets below, and stops on what the flow does not
+stop on itself. Four OpenROAD sessions: the floorplan database; the placed database; the SDC in
+func; the SDC in shift (30 s in all). Settings are read as text from flow/ssu_slice/setup.tcl,
+flow/ssu_top/setup.tcl and flow/ssu_slice/floorplan.tcl, limits from signoff/ssu_*.limits.toml;
+figures from the databases, so a new outline is followed. Status 0, 1, 2 as for the other checks.
+
+| check | target | source |
+|---|---|---|
+| die_area | die area at floorplan 7,480 to 7,660 um2 | locked limits, [[goal]] die_area_um2 |
+| utilisation | cells, taps and SRAMs over the core at floorplan, 53.6% to 54.9% | locked limits' outline note; Exit (54% at RTL freeze) |
+| util_setting | floorplan.tcl `slice_util` 0.54 | Exit |
+| halo_rows, halo_cells | no row at floorplan and no placed cell within 2 um of an SRAM | flow/lib/floorplan.tcl, `ssu_tapcells` halo |
+| macros_legal | four SRAMs, fixed, inside the core, no overlap, an orientation the LEF's symmetry allows | the flow's stop on an illegal macro |
+| macro_orientation | the two westmost MY, the two eastmost R0; each SRAM's signal pins (mean x) on its side facing the slice centre | plan 5; floorplan.tcl |
+| sram_channels | gap within each pair at least `slice_sram_channel` (12 um) | floorplan.tcl |
+| pin_sides | `lane_*` on the south (lane) edge between the inner SRAMs; every other port on the north (spine-facing) edge; no port without a pin | specification 13.2; floorplan.tcl |
+| layers | `ssu_max_layer` M6 (slice), M7 (top), equal to each level's limits `top_layer`; no slice pin above M6, no strap above `top_supply_layer` M7, no routing at placement | requirements 7 |
+| scan_settings | `ssu_scan_chains` 4 (slice), 8 (top); `ssu_scan_max_len` at most 1,000 | specification 12.1 |
+| scan_chains | traced in the database, not by the stitching code: from each `scan_in[k]` through SI to QN, lockup latches D to Q, buffers and inverters, to `scan_out[k]`; four chains; every scan flop on exactly one; at most 1,000 flops each; none ends on a `ssu_scan_no_last` flop | specification 12.1; flow/lib/scan.tcl |
+| supplies | every supply pin of every instance on a supply net of its kind; each supply net with a port; `check_power_grid` on VDD and VSS | the flow's stop on an unconnected supply |
+| cells_legal | `check_placement` finds nothing | the placer's own check |
+| sdc_objects_func, sdc_objects_shift | `read_sdc` of constraints/ssu_slice.sdc on the placed netlist gives no warning or error (an object not found, no valid objects) | the flow's stop on a constraint that matches nothing |
+| endpoints_func | `check_timing`: no unconstrained endpoint, no register without a clock | the flow's stop on an unconstrained endpoint |
+
+`make check-placed-selftest` (`checks/placed/selftest.sh`, `build/ci/placed_selftest/`) feeds nine
+spoiled copies (`spoil.tcl`; SDC copies by sed), each of which must end with status 1 and its own
+check's FAIL line: the die 10 um wider (die_area); the top 30 rows cut off the core (utilisation);
+the westmost SRAM turned R0 (macro_orientation); the second SRAM moved onto the first
+(macros_legal); `lane_data[5]` moved to the north edge (pin_sides); one flop taken off its chain
+(scan_chains); the westmost SRAM's VDD pin unconnected (supplies); an exception on a pin that does
+not exist (sdc_objects_func); the spine outputs' delays left out (endpoints_func, 578 endpoints).
+About 90 s.
+
+Runs, CI dry runs on clean clones of commit e3fa1f0 with checks/placed/, mk/ci.mk and tb/fourstate/
+not yet committed, THREADS=4, sign-off -j 2 (build/ci/placed/summary.txt of each):
+
+| outline | die | utilisation at floorplan | other checks | status |
+|---|---|---|---|---|
+| e3fa1f0 (`slice_growth` 1.055) | 100.656 x 77.760 um, 7,827.0 um2: miss | 52.41%: miss | pass | 1 |
+| `slice_growth` 1.013 (the resized outline) | 99.036 x 76.680 um, 7,594.1 um2 | 54.05% | pass: chains 736, 736, 736, 744 flops (one lockup latch), 2,952 scan flops; 70 lane pins south, 705 north; SRAM pair gaps 12.000 um; 0 cells within 2 um of an SRAM; 0 unconstrained endpoints (func) | 0 |
+
+Check 23 s, self-test 84 s (9 of 9 bad inputs fail), 0.5 GB at most (a session).
+
+Limits: in shift mode unconstrained endpoints are not judged here (OpenSTA passes no edge through
+a kit clock gate whose SE is held at 1, section 2.1); sign-off's early run judges both modes. The
+top is not placed in CI: its layer and chain settings are read from its setup and limits only. The
+utilisation band is the locked limits' note, not a locked key. The chain trace follows buffers and
+inverters only, as the flow stitches. The SDC check fails on any warning that `read_sdc` gives.
