@@ -1,53 +1,439 @@
-Astilbe-SSU: second review of the plan
-======================================
+=============================
+Astilbe-SSU: review table
+=============================
 
-Cases found by reading the architecture plan against the requirements. Each
-case below held for the plan as written. Each gives the fault in brief, where
-the specification settles it, and the bench run that shows the fix. States
-are kept in the project's review table (docs/review.md), which names the run
-that last showed each.
+One table for every finding against the plan and the design:
 
-1. Registered ``taken`` caps a slice at one word every 3 cycles
----------------------------------------------------------------
-The plan's slice shows only the head of its output queue and waits for a
-registered ``taken`` (slice flop to top flop to slice flop): 3 cycles a word,
-8/3 segments a cycle for eight slices, about 96 cycles for the store that
-requirements section 1 drains in 64. Settled in the specification, sections
-7.3, 7.4 and 14.1: the top grants staging reads, and the datapath after a
-grant has fixed timing with no hold. Shown by ``+test=workload``
-(FIGURE contig_cycles against 256 / MERGE_PORTS + 9).
+- DR-1 to DR-14: the design review of the architecture plan, by reading, in
+  three passes: ordinary operation, limits and mode changes, budgets;
+- C1 to C5: the second review of the plan, cases that held for the plan as
+  written, found by reading it against the requirements;
+- M1 to M10: the survivors of sign-off's mutants check, each read against
+  the specification;
+- I1 to I6: cases found while reading the RTL and the model against the
+  specification for the interface;
+- CK-1 to CK-15: the review of the clock plan (specification 10.7-10.11),
+  by reading the requirements, the plan and the specification only, before
+  the plan's first build (pass B).
 
-2. Slices read staging ahead of the merge and break the 9-cycle latency
------------------------------------------------------------------------
-With every slice reading as soon as it is staged, element 7 of a scattered
-store waits for elements 0-6 to be merged one a cycle, and each queued word
-adds 8 cycles. Settled in sections 7.2, 8.2 and 9: addresses are sent
-ahead, the top grants reads in element order only when the element's line
-issue fits, and the latency is fixed after the grant. Shown by
-``+test=scatter`` (FIGURE latency_cycles at most 9, scatter_cycles at most
-265).
+Each row gives the failing case, its severity, the fix (specification
+section) or the reason for none, the test or run that covers it, and its
+state with the run that gave it. A row is closed only when its run has shown
+it. Severity: 1, data lost or corrupted, a deadlock, or a bound of the
+requirements or an exit criterion missed; 2, throughput, size or a budget off
+the plan with no data lost; 3, power only, observability or documentation.
+Runs of pass A are as the results name them.
 
-3. A new credit count while credits are outstanding overflows the store queue
------------------------------------------------------------------------------
-Loading a count while writes are outstanding lets their later returns push
-the count past the queue depth. Settled in section 4.2: the counter holds
-writes outstanding and the packet sets the depth only. Shown by
-``+test=credits`` (depth rewritten with 10 writes outstanding; the bench
-counts writes in flight against the depth).
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 5 23 18 22
 
-4. The next store's staging overwrites indexes and fields still in use
-----------------------------------------------------------------------
-With 32-bit indexes, or 64-bit fields, a store fills the whole index buffer
-or SRAM half that the plan's fixed mapping gives the next store too.
-Settled in section 5.5: each store takes buffer regions, and a store stages
-only when its regions are free, so stores overlap only when both fit.
-Shown by ``+test=vl_edges`` (back-to-back indexed stores with IEW 32, and
-EEW 64 NF 8 stores).
-
-5. The top cannot split a 64-byte segment that crosses a line
--------------------------------------------------------------
-A 64-byte segment at offset 8 and one at offset 40 give the same all-ones
-mask, line address and crossing flag, so the split point is lost. Settled in
-sections 7.2, 8.4 and 14.2: the top takes each segment's offset from the
-address channel and forms masks and the split itself. Shown by
-``+test=cross`` (NF 8, EEW 64 at offsets 8 and 40).
+   * - #
+     - failing case
+     - sev.
+     - fix, or reason for none
+     - covered by
+     - state
+   * - DR-1
+     - A 4 x 32-bit store on all slices: slices 0 and 4 drive column 0 in one
+       cycle and a word is lost; with lane 0 stalled, element 12 heads
+       column 0 before element 8 and the in-order merge deadlocks
+     - 1
+     - the top grants in element order; a plan record selects each column;
+       no ``taken`` (7.3, 8.3)
+     - bench ``+test=stalls`` (random lane stalls, VL mod 8 != 0);
+       assertion in ``steer`` (no column carries two words)
+     - closed: ``+test=stalls`` passes (bench, commit 10564a1); ``steer``
+       asserts one word a column
+   * - DR-2
+     - The plan's flow-control loop is at least 4 cycles (about 370 um east
+       end to slice and back); 2 entries a column halve the contiguous rate
+       (about 128 cycles); 4-5 deep queues cost about 12,600 flops
+     - 2
+     - superseded by grants: no held word, no round trip on the data path
+       (14.1); an address queue of 3 a slice covers the 4-cycle grant loop
+       (7.2)
+     - FIGURE contig_cycles; top cell count at first synthesis
+     - closed: FIGURE contig_cycles 70 against 64 + 9 (bench); top counted
+       at first synthesis (the results, 1)
+   * - DR-3
+     - Synchronous reset behind closed root gates: gated flops see no edge;
+       ``lw_valid`` stays 1 from an all-ones start and writes garbage
+     - 1
+     - reset force on every enable for the reset and 2 cycles after (10.4)
+     - bench ``+test=reset``; sign-off gatesim from all-ones and random
+       starts
+     - closed: ``+test=reset`` passes; sign-off gatesim passes on the final
+       netlists of both levels from three random starts and all ones (pass
+       A, the results, 5 and 6)
+   * - DR-4
+     - ``lane_ready`` frozen at 1 in a gated slice: beats sent before the
+       micro-op wakes it are lost; a BIST start never wakes the slice
+     - 1
+     - ungated ``lane_ready``; wake on ``ctl_wake`` and registered
+       ``lane_valid``; beats only for a held descriptor (5.3, 10.3)
+     - bench ``+test=stalls`` (beats with the micro-op after an idle gap);
+       ``+test=bist`` from idle
+     - closed: ``+test=stalls`` (beats with the micro-op after an idle gap)
+       and ``+test=bist`` from idle pass
+   * - DR-5
+     - A credit returned 20 cycles after the last line write reaches a gated
+       counter and is lost; the unit deadlocks after a few stores
+     - 1
+     - credit counter and its input flop ungated (4.2, 10.3)
+     - bench ``+test=credits`` (late returns across idle gaps, CREDIT_STATE
+       read back)
+     - closed: ``+test=credits`` passes (late returns across idle gaps,
+       CREDIT_STATE read back)
+   * - DR-6
+     - 4 x 32-bit contiguous store at 0x1008: every element with e mod 4 = 3
+       crosses, all on column 3; two words each halve the rate (about 128
+       cycles against 65)
+     - 2
+     - one word a crossing segment; the top splits it from the offset (8.2,
+       8.4)
+     - bench ``+test=strided`` (FIGURE contig_misaligned_cycles against
+       65 + 9), ``+test=cross``
+     - closed: FIGURE contig_misaligned_cycles 70 (65 lines + 5);
+       ``+test=cross`` passes
+   * - DR-7
+     - Field-major lane order: store n+1 waits for store n to drain the same
+       words; one store every 97 cycles, so peak power and IR are measured at
+       about 66% of the requirements' load
+     - 1
+     - double buffering by regions (5.5)
+     - bench ``+test=workload`` (FIGURE busy_pct over the peak window)
+     - closed: FIGURE busy_pct 100 over the peak window (bench)
+   * - DR-8
+     - BIST start one cycle after a 256-element store: March patterns
+       overwrite undrained slots; lane beats into SRAMs under test fail good
+       SRAMs
+     - 1
+     - BIST_START is a barrier; lanes held; staging cleared after (11.1)
+     - bench ``+test=bist``
+     - closed: ``+test=bist`` passes (store's writes correct, BIST passes,
+       exact BIST duration of specification 11.3)
+   * - DR-9
+     - A 1 x 32-bit contiguous store keeps a line open 4 cycles: 10 cycles of
+       latency, 22 at 1 x 8-bit, more at stride 0, against 9 (Risks)
+     - 1
+     - age limit of 3 plan cycles, flag registered a cycle ahead (8.2, 9.1)
+     - FIGURE latency_cycles from ``+test=workload`` (every NF x EEW, zero
+       stride) at most 9
+     - closed: FIGURE latency_cycles 9 over every NF x EEW with zero stride
+       (``+test=workload``)
+   * - DR-10
+     - All four column buses (about 2,520 wires) enter the east end through
+       the spine; at 60 um, M4 + M6 give 2,190 tracks before straps (115%)
+     - 1
+     - data-only column buses, 513 wires a column (14.2); spine sized from
+       the first global route (13.6)
+     - top global route with no overflow; congestion map
+     - shown: the plan's 90 um spine overflowed 8,087 times at the east
+       mouth (flow of 7170fc2); at 100 um with a 20 um east gap the top
+       routes with no overflow and no DRC marker (pass A, the results, 3 and
+       6); the mouth reads 81% of its tracks at placement, over the plan's
+       60%
+   * - DR-11
+     - Port queues, selects, repeaters and merge count 20,000-23,000 cells
+       against the top's 16,000
+     - 2
+     - one port register a column, no landing queues; count at first
+       synthesis; MERGE_PORTS from the count (8.8)
+     - cell count per level at first synthesis
+     - shown, over estimate: top 34,865 cells at first synthesis against
+       16,000 (the results, 1)
+   * - DR-12
+     - One source point a bump at about 1.6 W/mm2: about 2.7% at peak, 3.4%
+       at 1.25 x peak; a 1.9% + 0.5% split has no margin
+     - 1
+     - points spread over each pad, pad-wide M9 straps, M8 sized for the
+       slice rows, 2.2% planned (15.2, 15.3)
+     - sign-off ir at both levels; IR maps at peak and 1.25 x peak
+     - shown at peak: sign-off ir passes at both levels (pass A); own IR
+       maps from the bumps: top at the slice pins plus slice 1.585% (VDD)
+       and 1.192% (VSS) at peak, 1.981% and 1.489% at 1.25 x peak (the
+       results, 7)
+   * - DR-13
+     - The kit's SRAM view holds about 1.35 pJ a clock edge (up to about
+       4 mW at 800 MHz) and sign-off adds 2 mW: about 6 mW a SRAM
+     - 2
+     - power view without the placeholder internal power, arcs checked equal
+       to the kit's (15.4)
+     - views check; power report with 2 mW a SRAM
+     - shown: view check passes and fails on a changed arc; sign-off power
+       at both levels and the own power check count 2 mW a SRAM, 64 mW for
+       the 32 (the results, 5 and 7)
+   * - DR-14
+     - Trees balancing gated against free branches showed 270-330 ps of skew
+       at 17,000 cells, against 100 ps over the hierarchy
+     - 1
+     - few ungated flops beside each root; tree below the root gate; the top
+       balanced to the slices' latency (10.9, 10.10)
+     - skew at the first tree; flat timing over the hierarchy
+     - open: skew over the hierarchy's flops 358.8 ps at SS against 100 ps
+       (flat check, pass A, the results, 7); within a slice 67.1 ps; the
+       top's tree needs rework (README, open items 4)
+   * - C1
+     - The plan's slice waits for a registered ``taken`` before its next
+       word: 3 cycles a word, 8/3 segments a cycle, about 96 cycles for the
+       store that requirements 1 drain in 64
+     - 1
+     - grants; fixed timing after a grant (7.3, 7.4, 14.1)
+     - FIGURE contig_cycles (``+test=workload``, against 256 / MERGE_PORTS
+       + 9)
+     - closed: FIGURE contig_cycles 70
+   * - C2
+     - Slices read staging as soon as staged: element 7 of a scattered store
+       waits for elements 0-6, each queued word adds 8 cycles, past the
+       9-cycle latency
+     - 1
+     - addresses sent ahead; in-order grants only when the element's line
+       issue fits (7.2, 8.2, 9)
+     - ``+test=scatter`` FIGURE latency_cycles (at most 9),
+       scatter_cycles (at most 265)
+     - closed: ``+test=scatter``: latency_cycles 7, scatter_cycles 261
+   * - C3
+     - A new credit count loaded while writes are outstanding: their later
+       returns push the count past the store queue's depth
+     - 1
+     - the counter holds writes outstanding; the packet sets the depth only
+       (4.2)
+     - ``+test=credits`` (depth rewritten with 10 writes outstanding)
+     - closed: ``+test=credits`` passes (depth rewritten with writes
+       outstanding)
+   * - C4
+     - With 32-bit indexes or 64-bit fields a store fills the whole index
+       buffer or SRAM half that the plan's fixed mapping gives the next
+       store too: the next store overwrites staging in use
+     - 1
+     - regions per store; a store stages only when its regions are free
+       (5.5)
+     - ``+test=vl_edges`` (back-to-back IEW 32, and EEW 64 NF 8 stores)
+     - closed: ``+test=vl_edges`` passes (back-to-back IEW 32 and EEW 64
+       NF 8 stores)
+   * - C5
+     - A 64-byte segment at offset 8 and one at offset 40 give the same
+       all-ones mask, line and crossing flag: the split point is lost
+     - 1
+     - offset on the address channel; the top forms masks and the split
+       (7.2, 8.4, 14.2)
+     - ``+test=cross`` (NF 8, EEW 64 at offsets 8 and 40)
+     - closed: ``+test=cross`` passes (NF 8 EEW 64 at offsets 8 and 40)
+   * - M1
+     - Slice mutant 5: ``wake_q`` reset value stuck at 1
+     - 3
+     - none: the gate stays open one cycle after reset, while every flop is
+       freshly reset and idle: power only
+     - sign-off mutants (slice)
+     - open as a check: slice mutants 23 of 30 caught against a bar of 26
+       (pass A, the results, 5; signoff/pending)
+   * - M2
+     - Slice mutant 7, top mutant 15: root gate enable stuck at 1
+     - 3
+     - none: the clock never stops; every gated flop is at its idle fixed
+       point when the gate would close (10.6): power only
+     - sign-off mutants
+     - slice: as M1; top: the top's mutants check passes, 26 of 30
+   * - M3
+     - Slice mutant 8: ``ctl_busy || lane_busy`` inverted in the slice's
+       busy term
+     - 3
+     - none: idle, the gate stays open (power only); busy with a store,
+       ``ctl_wake`` already holds the gate open, since a store stays open
+       until its last line write (8.1)
+     - sign-off mutants (slice)
+     - as M1
+   * - M4
+     - Slice mutant 16, top mutant 16: descriptor-queue busy or slice busy
+       stuck at 1
+     - 3
+     - none: the gate never closes: power only
+     - sign-off mutants
+     - slice: as M1; top: as M2
+   * - M5
+     - Slice mutant 25: registered ``lane_valid`` wake stuck at 0
+     - 3
+     - none: a beat is accepted only for a held descriptor, which comes after
+       2 cycles of ``ctl_wake`` (7.1): the wake term is always covered
+     - sign-off mutants (slice)
+     - as M1
+   * - M6
+     - Slice mutant 29: case label of EEW 16 in the field assembly, bit 0
+       inverted
+     - 3
+     - none: it changes only segment byte 58 at EEW 16, byte 2 of a
+       zero-extended 16-bit field, always 0; it differs only with grants to
+       one slice in consecutive cycles, which 7.3 forbids (asserted)
+     - sign-off mutants (slice)
+     - as M1
+   * - M7
+     - Slice mutant 30: BIST-end clear of the staging-done flags stuck off
+     - 3
+     - none: BIST starts only with no store open, and each slice clears the
+       flags at its last read, so they are already clear when BIST ends
+     - sign-off mutants (slice)
+     - as M1
+   * - M8
+     - Top mutant 12: column valid register stuck at 1
+     - 3
+     - none: slices deliver ``sub_valid`` exactly when the plan record says
+       (7.4, asserted in ``steer``): the term equals the record's bit
+     - sign-off mutants (top)
+     - as M2
+   * - M9
+     - Top mutant 19: column valid dropped from the datapath gate enable
+     - 3
+     - none: a column is valid only while its store is open, which already
+       holds the enable
+     - sign-off mutants (top)
+     - as M2
+   * - M10
+     - Top mutant 101: lane busy stuck at 1
+     - 3
+     - none: the slice gate never closes: power only
+     - sign-off mutants (top)
+     - as M2
+   * - I1
+     - VL field 257-511: the RTL takes 256, the model a VL of up to 511; the
+       first edition of the specification said only 1-256
+     - 3
+     - the specification follows the RTL (3); the model keeps the field
+     - none: no bench run sends such a field
+     - open: model and RTL differ (interface, 11.2)
+   * - I2
+     - CREDIT_DEPTH read after a write of 0: the RTL gives 1, the model 0
+     - 3
+     - the specification says 1 (4)
+     - none: ``+test=credits`` reads CREDIT_STATE after the write, not
+       CREDIT_DEPTH
+     - open: model and RTL differ (interface, 11.3)
+   * - I3
+     - STATUS.bist_running never reads 1: BIST_START holds the decoder's
+       entry until the BIST ends, so no read executes meanwhile
+     - 3
+     - none: the bit is kept; software learns of the end from ``uop_ready``
+       and BIST_RESULT
+     - none
+     - open (interface, 11.4)
+   * - I4
+     - Credits for writes made before a reset, returned after it: with
+       W = 0 they set credit_error; once new lines are planned they are
+       counted against them, and the block may put more than D lines in the
+       store queue
+     - 2
+     - an integration rule: the store queue is reset with the block or
+       returns no such credit (integration guide, 6.4)
+     - none: ``+test=reset`` holds the credits across the reset and drops
+       them
+     - open (interface, 10.6)
+   * - I5
+     - A micro-op offered in the first cycles after reset (cycles c + 1 to
+       c + 3) is not offered by any bench run
+     - 3
+     - none needed in pass A's RTL (``uop_ready`` 0 until cycle c + 4); the
+       micro-op buffer of the closing RTL restates the case
+     - none
+     - open (interface, 10.7)
+   * - I6
+     - The first edition of the specification gave the EEW 64 staging address
+       without mod 2 (past the SRAM for buffer 1, fields 4-7), CREDIT_STATE's
+       reset value as 0 (it is 0x00001000), and left out the slice's
+       2-cycle reset extension, ``lane_ready`` in the slice's gate enable and
+       the monitors' saturation
+     - 3
+     - the specification corrected (4, 4.1, 5.4, 10.3, 10.4, 10.11)
+     - ``+test=vl_edges`` and ``+test=formats`` (EEW 64 NF 8),
+       ``+test=reset`` (CREDIT_STATE after reset)
+     - closed: the RTL behaves as now specified, and these runs pass
+       (bench, commit 10564a1); the text alone changed
+   * - CK-1
+     - The top's window (100 ps less the slice's own skew) is not allocated: the balance's half-buffer tolerance and the east end's own spread alone can use it
+     - 1
+     - 10.10 allocates the 100 ps at SS: slice S, balance step, subtree spread, margin
+     - flat timing over the hierarchy (own check), SS and FF
+     - open until pass B's flat check
+   * - CK-2
+     - The balance runs at SS on placement parasitics; the limit is judged at SS and FF on routed flat timing, where cell-dominated delay chains and wire-dominated trunk scale differently
+     - 2
+     - none built: a balance round on routed extraction and at FF is a planned change (10.9 e)
+     - flat timing at SS and FF
+     - open
+   * - CK-3
+     - The slice's published insertion delay has no defined reference point in its range; pass A's top was balanced to a view about 100 ps off the slice's measured latency
+     - 1
+     - 10.10: the reference is the middle of the clock tree path of the slice's views of its final database, the views the top reads; the flat check measures the slices' flops against the top's
+     - flat timing over the hierarchy
+     - open until pass B's flat check
+   * - CK-4
+     - The slice's port budgets (6.3) name no clock reference; referenced to the clk port the outputs would miss by the insertion delay
+     - 2
+     - 6.3: both levels' SDCs count the budgets from the mean clock arrival at the level's registers (2.3)
+     - sign-off sdc and constrained at both levels
+     - closed: both pass (slice whole run at 7f21fba)
+   * - CK-5
+     - The trunk is tapped along its way from the west edge, so the west end's groups need 400-500 ps of delay chain: about 50 ps of OCV pessimism on paths between the west end and the rest
+     - 2
+     - none built: a trunk without taps to C, the west end fed from C, is a planned change
+     - sign-off slack, flat timing
+     - open
+   * - CK-6
+     - 10.10 put all 491 ungated top flops at the west end; the credit counter and its input flop are ungated and sit in the east end
+     - 3
+     - 10.10 corrected: ungated flops by trunk node (121 at E in pass B)
+     - 4_cts log of pass B
+     - closed (text)
+   * - CK-7
+     - An ungated-to-gated hand-off in the top (seq to merge_plan, a clear-on-write monitor) could be lost while the datapath gate is closed, since its enable is a flop
+     - 1
+     - the monitors live in the ungated decoder (4.1); the datapath enable includes store open (10.3)
+     - bench (12 runs) with the clock-gate checks of the gate-check bench
+     - open until the gate-check bench lands
+   * - CK-8
+     - Clones of the root gate at each trunk node form several subtrees; a scan chain crossing them needs hold in shift at FF
+     - 2
+     - all clones share enable and test enable (open in shift); subtrees balanced to one target; no lockup latch
+     - sign-off hold in shift at SS and FF
+     - open until pass B's sign-off
+   * - CK-9
+     - The INVx2 + AO22x2 root mux can glitch when scan_mode changes under a running clock
+     - 3
+     - integration rule: both clocks low across a change of scan_mode, reset after the return to func (integration guide)
+     - none (environment)
+     - closed (text)
+   * - CK-10
+     - 'One buffer midway between each pair of columns' can be read as three buffers
+     - 3
+     - 10.9 c: C, then the midpoints of columns (0, 1) and (2, 3), then the four taps
+     - 4_cts log of pass B
+     - closed (text)
+   * - CK-11
+     - The balance has no exit rule: no round limit, no failure exit, tolerance sides undefined
+     - 3
+     - the flow stops after four rounds and writes the target and the buffer count; no failure exit yet
+     - 4_cts log of pass B: 3 rounds, 140 buffers
+     - open (no failure exit)
+   * - CK-12
+     - The sinks counted in the skew are undefined (flops, SRAM clock pins, latches, gate clock pins)
+     - 3
+     - 10.10: every register clock pin of the hierarchy: flops, lockup latches and SRAM clock pins
+     - flat timing over the hierarchy
+     - closed (text)
+   * - CK-13
+     - The I/O budgets' reference arrival is not given per corner
+     - 2
+     - 2.3: the mean arrival is taken at each corner by the SDC (at_mean_arrival)
+     - sign-off constrained
+     - closed: passes
+   * - CK-14
+     - A 1-cycle rst_n leaves the top's gated flops unreset, since the gate enable is a flop
+     - 1
+     - 10.2 and the integration guide (6.2): rst_n at least 2 cycles low
+     - four-state simulation at both levels (fails on a 1-edge reset, as it must)
+     - closed
+   * - CK-15
+     - The internal reset net reaches 6,142 top flops and eight slices in one cycle, with no budget
+     - 2
+     - timed as every net by sign-off; repair buffers it
+     - sign-off slack at both levels
+     - open until pass B's sign-off

@@ -1,0 +1,386 @@
+=================================
+Astilbe-SSU: integration guide
+=================================
+
+Scope: what a chip integrator needs to place the block ``ssu_top`` and hook
+it up: views, outline and pins, supply, clock, reset, scan, memory BIST,
+constant and reserved pins, and which figures are estimates. Ports and
+registers in detail: the interface. Function and budgets: the
+specification.
+
+1. Figures in this guide
+========================
+
+Every figure marked "pass A" comes from one pass of the flow and sign-off:
+flow of commit 0e8aa8e (stages before 7_eco unchanged since b1be2b2 for the
+top and 7170fc2 for the slice), THREADS=8, RTL of commit 10564a1, signoff
+1.6d. The runs are named as the results name them: "flow" is the flow's own
+report of the final stage 7_eco (own extraction); "sign-off" is
+``signoff run signoff/ssu_top.toml -j 8 --out build/signoff/ssu_top_rerun``
+(commit 4994982, not recorded) for the top and
+``signoff run signoff/ssu_slice.toml -j 6 --record`` for the slice; "own
+checks" is ``make checks`` on both 7_eco databases (checks code of commit
+4d590a8, run folder build/checks/run_7_eco_7_eco). The closing build replaces
+every pass A figure. Neither level is signed off in pass A (README, open
+items).
+
+2. Views and where make puts them
+=================================
+
+``make handoff`` writes one folder a level, ``build/handoff/ssu_slice/`` and
+``build/handoff/ssu_top/``, with a ``README.md`` naming the source commit and
+an ``MD5SUMS``, and then checks the set (``make check-handoff`` also shows the
+check failing on spoiled copies). BLOCK below is ``ssu_top`` or
+``ssu_slice``; both levels are handed over, since the top's netlist
+instantiates ``ssu_slice`` eight times and each slice ``fakeregfile_64x64``
+four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - view
+     - file in ``build/handoff/BLOCK/``
+     - made from
+   * - GDS
+     - ``BLOCK.gds``
+     - a copy of ``build/BLOCK/7_eco.gds`` (KLayout stream of 7_eco.def);
+       the top's holds the slices' layout, merged with their cells
+       prefixed; the staging SRAMs are empty cells (the kit ships no
+       layout)
+   * - abstract LEF
+     - ``BLOCK.lef``
+     - pins, supply pins and obstructions of the layers used; the slice's
+       from ``make slice-views`` on 7_eco, the top's written by the
+       hand-off from its final database
+   * - Liberty SS, TT, FF
+     - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
+     - timing model at one corner a session, ``func`` mode only
+       (``scan_en`` held at 0), from the SDC without ``set_driving_cell``;
+       the top's with the slice's view of the same corner and the top's
+       SPEF; each carries the kit's nominal voltage and temperature
+   * - final netlist
+     - ``BLOCK.v``
+     - a copy of ``build/BLOCK/7_eco.v`` (stitched chains, tree and repair
+       cells; no taps or fill)
+   * - SPEF
+     - ``BLOCK.spef``
+     - a copy of ``build/BLOCK/7_eco.spef``: the platform's one set of
+       extraction rules, so one SPEF serves SS, TT and FF
+   * - SDC, one a mode
+     - ``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
+     - the committed SDC of each mode with its case analysis, read on the
+       final database with its SPEF and written back
+   * - scan chain order
+     - not in the folder: ``build/BLOCK/reports/scan_chains.txt``
+     - traced from 7_eco by the flow (7)
+
+The hand-off stops unless the slice's views are of its final stage 7_eco,
+the views the top is built on for the closing build (pass A's top read
+views of 6_final; README, open items 6). The SRAM's own views are the
+kit's: ``fakeregfile_64x64.lef`` and its one Liberty (typical only, 10.1);
+the project's power view of it (``build/views/fakeregfile_64x64.lib``: the
+kit's arcs, no internal power or leakage) serves power analysis only.
+
+3. Placement
+============
+
+3.1 Outline (pass A): 500.688 x 267.840 um, origin at the lower left, core
+inset 1.08 um. The closing build's outline is smaller (specification 13.4,
+13.11). Place the block R0 on the chip's bump grid (4): the outline is not a
+multiple of 50 um, so a mirrored or rotated block moves its M9 bundles off
+the bump columns and swaps VDD and VSS columns.
+
+3.2 Layers: the block uses M1-M7 for signals and M8-M9 for its grid; nothing
+of the chip routes over it. The chip's bump pads sit above the block's M9.
+
+3.3 Pins (specification 13.9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - pins
+     - edge
+     - layer
+     - where
+   * - lane l (70 pins: ``lane_valid[l]``, ``lane_ready[l]``, 64 data,
+       4 tag), l = 0-3
+     - south
+     - M5
+     - under slice l, over the middle 60% of its width (x from
+       6 + l x (w_s + 8) um, w_s the slice width)
+   * - lane l, l = 4-7
+     - north
+     - M5
+     - over slice l, the same x as lane l - 4
+   * - ``lw_*``, ``lw_credit`` (626 pins)
+     - east
+     - M4
+     - the full height between the 6 um edge rows
+   * - ``uop_*``, ``st_*``, ``scan_*``, ``clk``, ``scan_clk``, ``rst_n``
+       (248 pins)
+     - west
+     - M4
+     - within the spine's height (y 83.8-183.8 um, pass A); ``clk`` and
+       ``uop_valid`` near y 139-142 um
+   * - VDD, VSS
+     - top face
+     - M9
+     - the bump bundles (4); no supply pin on an edge
+
+The register file that drives the lanes is adjacent to the north and south
+edges (lane budget 500 ps, requirements 6); issue is on the west (680 ps),
+the store queue on the east (560 ps).
+
+4. Supply hookup
+================
+
+4.1 One supply, VDD and VSS (requirements, reference documents). The block
+is fed only through its M9 straps from the package bumps (requirements 8):
+bumps at 50 um pitch from the block's origin, the first at (25, 25) um;
+columns at x = 25 + 50i um alternate VDD (even i) and VSS (odd i); rows at
+y = 25 + 50j um. Pass A's outline holds 10 columns and 5 rows: 25 VDD and
+25 VSS bumps. Under each column is a bundle of five 2.0 um M9 straps at
+2.2 um spacing (18.8 um wide) for a 16 um pad (specification 15.1, 15.2).
+
+4.2 Voltages: 0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C),
+the kit's corners.
+
+4.3 Load (pass A, own checks, peak window at TT): standard cells 76.76 mW,
+SRAMs 64 mW (2 mW each, requirements 8), 140.76 mW in all, about 200 mA at
+0.70 V, about 8 mA a VDD bump on average (estimate: mean over bumps, the
+east end draws most). Idle (clock running, no micro-ops): standard cells
+2.445 mW, 3.19% of peak.
+
+4.4 Static IR drop (pass A, own checks, sources spread over each pad as
+sign-off takes them): at peak VDD 1.585% (top at the slice pins 1.233% +
+slice 0.352%), VSS 1.192%; at 1.25 x peak VDD 1.981%, VSS 1.489%, against
+3% (Exit). The worst VDD drop is at the east end (485.0, 122.9 um). The
+figures assume ideal bumps: package and bump resistance are the chip's.
+
+5. Clock
+========
+
+5.1 ``clk`` (west edge, M4) is the core clock, 800 MHz, period 1.250 ns,
+uncertainty 35 ps setup and 8 ps hold (Exit), 5% OCV. The block's SDC
+expects a ``BUFx2_ASAP7_75t_R`` driving ``clk`` and every other input, and
+10 fF on every output.
+
+5.2 Latency seen at ``clk`` (pass A, flow, 7_eco): mean arrival at the top's
+flops 959 ps at SS and 530 ps at FF; the slices' flops 788-906 ps at SS
+(own checks, flat). The I/O budgets (specification 2.3) count from the mean
+arrival at the block's registers, not from the edge at ``clk``: the chip's
+registers that drive or capture the block's ports should be clocked at
+about the time the block's registers are, so the chip's tree takes ``clk``
+as a sink with this insertion delay. Skew over the
+block's flops is 358.8 ps at SS in pass A against 100 ps (Exit): the top's
+tree is rebuilt for the closing build (specification 10.9, 10.10), which
+changes these figures.
+
+5.3 ``scan_clk`` (west edge): 100 MHz, used only in ``shift`` mode through the
+root mux; in ``func`` mode it may run or be held. The block has no other
+clock and no clock output.
+
+6. Reset
+========
+
+6.1 ``rst_n`` (west edge, M4) is synchronous and active low; it lands on a
+flop (budget 680 ps) and reaches the top's flops through two more flops and
+each slice through one more (specification 10.2, 10.11). ``clk`` must run
+while it is low: the block has no asynchronous reset, and its clock gates
+are forced open during the reset.
+
+6.2 Length: at least 2 cycles low (specification 10.2). Outputs: counting as
+edge 1 the first rising edge that samples ``rst_n`` low, a line write or
+status word may still leave after edges 1-3; ``lw_valid``, ``st_valid`` and
+``uop_ready`` are 0 after edge 4 and ``lane_ready`` after edge 5, while
+``rst_n`` stays low.
+
+6.3 Release: with ``rst_n`` high from cycle c, ``uop_ready`` is high from
+cycle c + 4 (pass A's handshake; interface, 4.1 and 10.7); the slices leave
+reset 3 cycles after the top, before any descriptor can reach them.
+
+6.4 The store queue: reset it with the block, or make it return no credit
+for a line write made before the block's reset: after reset the block
+counts none outstanding, and a late credit either sets STATUS.credit_error
+or lets the block overdraw the queue (interface, 10.6).
+
+7. Scan chains
+==============
+
+7.1 40 chains (pass A, flow and own checks): ``scan_in[k]`` to
+``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 14 22
+
+   * - k
+     - where
+     - flops
+     - lockup latches
+     - ``scan_out`` vs ``scan_in``
+   * - 4s, 4s + 1, 4s + 2
+     - slice s (s = 0-7), chains 0-2
+     - 736
+     - 0
+     - not inverted
+   * - 4s + 3
+     - slice s, chain 3
+     - 744
+     - 1 (DLLx1)
+     - not inverted
+   * - 32, 33, 34, 36, 37
+     - top
+     - 807
+     - 0
+     - inverted
+   * - 35, 38
+     - top
+     - 808
+     - 0
+     - not inverted
+   * - 39
+     - top, ungated domain
+     - 491
+     - 0
+     - inverted
+
+29,758 flops in all, 8 lockup latches. SDFH scan flops have QN only, so each
+flop inverts the shifted bit; a lockup latch (transparent while its clock
+is low, on the launching flop's clock) does not. No chain crosses between a
+slice and the top. Each element's position, pins, clock domain and
+inversion: the chain order file (2).
+
+7.2 Shift: set ``scan_mode`` = 1 and ``scan_en`` = 1 (both static in the
+mode), then clock ``scan_clk`` at up to 100 MHz. The root clock mux (an
+INVx2 and an AO22x2) is not glitch-free: hold ``clk`` and ``scan_clk`` low
+while ``scan_mode`` changes, keep ``scan_clk`` low while unused, and reset
+the block after the return to ``func`` (review CK-9); ``clk`` is not used (the
+root mux selects ``scan_clk``). Every clock gate passes the clock by its
+test enable. Budgets in ``shift``: 40% of the period outside, each way, at
+every port. 808 shift cycles fill the longest chain. Pass A's final
+netlists flushed every chain with no error: 908 cycles of ``scan_clk``,
+6,602 bits checked, and the check fails on a copy with one SI pin tied off
+(own checks).
+
+7.3 Capture: the requirements name two modes, ``func`` and ``shift``; a
+capture with ``scan_en`` = 0 is not a timed mode of this block. Timing of
+``shift`` is signed off at SS with hold at SS and FF; pass A misses hold by
+5.1 ps at FF on one SI pin (README, open items 3).
+
+8. Memory BIST
+==============
+
+8.1 BIST runs in ``func`` mode (``scan_mode`` = 0, ``scan_en`` = 0) at the
+core clock, started by a configuration packet (requirements 5;
+specification 11). Sequence:
+
+1. Send BIST_START on the micro-op port: ``uop_data`` = 0x0000...000A (op
+   10, every other bit 0). It is a barrier: the block finishes every open
+   store first.
+2. ``uop_ready`` stays low and is high again exactly 650 cycles after the
+   BIST can start (the accepting cycle, or the last line write of the
+   stores open then). Lanes are not ready meanwhile.
+3. Read BIST_RESULT: CFG_READ of address 0x04, ``uop_data`` = 0x049.
+   ``st_valid`` comes 2 cycles after acceptance with ``st_data``:
+   [8] done, [9] pass, [7:0] one fail bit a slice, and for the
+   lowest-numbered failing slice [26:24] the slice, [17:16] the SRAM and
+   [23:18] the address of its first miscompare. STATUS (address 0x01,
+   ``uop_data`` = 0x019) gives done and pass in bits 2 and 3.
+
+8.2 The staging state of every slice is cleared when its BIST ends; stores
+after it run as usual. BIST_RESULT and STATUS keep the result until the next
+BIST or reset.
+
+8.3 Pass A: BIST passes on the final netlists of both levels and detects an
+injected stuck-at bit (sign-off ``gatesim``, 12 bench runs on the
+synthesised and final netlists from random and all-ones starts). The fault
+is injected through the bench's SRAM model, not on silicon.
+
+9. Constant outputs and reserved inputs
+=======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pins
+     - value and reason
+   * - ``lw_addr[5:0]``
+     - always 0: the byte address of a 64-byte line (specification 2);
+       tie cells
+   * - ``st_data[31:27]``
+     - always 0: no register has content above bit 26, unlisted bits read 0
+       (specification 4, 4.1); tie cells
+   * - ``uop_data[127:116]``
+     - reserved in every micro-op and packet (specification 3), not read
+       by the block: drive 0
+   * - ``lane_tag`` values 9-15
+     - reserved: a beat with one is taken, dropped and sets
+       STATUS.lane_error
+
+Sign-off lists these constant outputs and unread inputs as allowed, with
+these reasons.
+
+10. Estimates
+=============
+
+10.1 Figures that rest on the staging SRAM's kit model are estimates: its
+Liberty holds one typical corner (TT, 0.70 V, 25 C), used at SS and FF with
+a further 10% early and late derate in the slice's SDC, so SRAM arcs at SS
+and FF are not characterised; its power is the requirements' 2 mW each, not
+a model's; its layout is an empty cell in the GDS (abstract LEF only), so
+DRC and LVS see its abstract, and the chip must merge the SRAM's real
+layout.
+
+10.2 Other estimates: power is zero-delay gate-level power from the bench's
+activity at TT (no glitches); static IR drop only (no dynamic drop; ASAP7
+gives no current-density limits); the IR figures assume ideal bumps (4.4);
+the per-bump current (4.3) is a mean.
+
+10.3 Measured, pass A (flow, sign-off and own checks; the results):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - figure
+     - pass A
+     - run
+   * - top setup WNS, func, SS
+     - -171.4 ps (miss)
+     - sign-off
+   * - top hold WNS, func, FF
+     - -5.1 ps (miss)
+     - sign-off
+   * - slice setup / hold WNS, func, SS / FF
+     - +3.1 ps / +10.1 ps
+     - sign-off
+   * - flat setup / hold WNS over the hierarchy
+     - -135.0 ps / -26.5 ps (miss)
+     - own checks
+   * - core-clock skew over the hierarchy, SS
+     - 358.8 ps (miss, 100 ps)
+     - own checks
+   * - standard-cell power, peak / idle, TT
+     - 76.76 mW / 2.445 mW
+     - own checks
+   * - SLVT share, slice / top
+     - 1.74% / 10.11%
+     - own checks
+   * - placed cells, top (logic cells)
+     - 54,956 (32,099)
+     - flow, sign-off
+   * - latency, contiguous, scattered
+     - 9, 70, 261 cycles
+     - sign-off bench (commit 10564a1)
+
+11. Open at hand-off
+====================
+
+Pass A is not signed off at either level: the top misses setup at SS, hold
+at FF, clock skew and slews and electrical limits; the slice's mutants check
+is open (README, open items). The micro-op handshake and the top's clock
+tree change for the closing build (interface, 4.1; specification 10.9).

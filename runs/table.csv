@@ -1,0 +1,58 @@
+run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,setup_wns_ps,setup_tns_ps,hold_wns_ss_ps,hold_wns_ff_ps,grt_overflow,drc,die_um2,util_pct,cells,result,source,record
+001,a,2026-12-22 04:01,3584b3a,3584b3a,81c7646,ssu_slice,3_place,4,placement,20.5,0,59.1,-,0,-,7827.0,53.9,24469,placed; setup met,3584b3a:reports/place/ssu_slice_summary.txt,001_first_placement.rst
+001,b,2026-12-22 04:01,3584b3a,3584b3a,81c7646,ssu_top,3_place,4,placement,26.8,0,59.4,-,0,-,131025.8,53.1,40610,placed; setup met; east-end units in mid-spine,3584b3a:reports/place/ssu_top_summary.txt; ssu_top_congestion.txt,001_first_placement.rst
+001,c,2026-12-22 04:01,3584b3a,3584b3a,81c7646,both,signoff --early,-,-,-,-,-,-,-,-,-,-,-,"SIGNOFF PARTIAL; lock, sdc, constrained, exceptions pass",README 3.4 of 3584b3a,001_first_placement.rst
+001,d,2026-12-22 04:01,3584b3a,~3584b3a,81c7646,ssu_slice,3_place,4,placement,-,-,-,-,-,-,-,-,-,"ABC's default -D script: 35-level carry chain, 1,200 ps of cell delay",flow/lib/synth.tcl comment of 3584b3a,001_first_placement.rst
+001,e,2026-12-22 04:01,3584b3a,~3584b3a,81c7646,ssu_slice,3_place,4,placement,-,-,-,-,-,-,-,-,-,SLVT pass after an RVT/LVT pass: 0 SLVT cells,flow/ssu_slice/eco.tcl comment of 3584b3a,001_first_placement.rst
+001,f,2026-12-22 04:01,3584b3a,~3584b3a,81c7646,ssu_top,2_floorplan,4,-,-,-,-,-,-,-,-,-,-,M9 gaps up to 2.0 um: pdngen kept every other strap,flow/ssu_top/floorplan.tcl comment of 3584b3a,001_first_placement.rst
+002,a,2026-12-22 04:05,1bcdffc,3584b3a,81c7646,ssu_top,1_synth,-,-,-,-,-,-,-,-,-,-,34647,MERGE_PORTS = 2,reports/synth/ssu_top_mp2.txt,002_merge_ports_synthesis.rst
+002,b,2026-12-22 04:05,1bcdffc,3584b3a,81c7646,ssu_top,1_synth,-,-,-,-,-,-,-,-,-,-,34490,MERGE_PORTS = 3,reports/synth/ssu_top_mp3.txt,002_merge_ports_synthesis.rst
+002,c,2026-12-22 04:05,1bcdffc,3584b3a,81c7646,ssu_top,1_synth,-,-,-,-,-,-,-,-,-,-,34865,MERGE_PORTS = 4; chosen,reports/synth/ssu_top_mp4.txt,002_merge_ports_synthesis.rst
+003,a,2026-12-22 05:26,4a996a8,-,10564a1,ssu_slice,"signoff --only design,bench,coverage,mutants",-j 4,-,-,-,-,-,-,-,-,-,-,SIGNOFF PARTIAL; mutants 23 of 30 (bar 26) open,README 3.2 of 4a996a8,003_function_signoff.rst
+003,b,2026-12-22 05:26,4a996a8,-,10564a1,ssu_top,"signoff --only design,bench,coverage,mutants",-j 4,-,-,-,-,-,-,-,-,-,-,SIGNOFF PARTIAL; mutants 26 of 30 pass,README 3.2 of 4a996a8,003_function_signoff.rst
+004,a,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-,-,-,-,-,-,-,-,-,68 um east-end region: cells packed into its first 25-30 um,flow/ssu_top/floorplan.tcl comments of caa20a8,004_top_placement_scratch.rst
+004,b,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-,-,-,-,-,-,-,-,-,"160 um east-end region: DPL-0036, 36,717 buffers not legalised",flow/ssu_top/floorplan.tcl comments of caa20a8,004_top_placement_scratch.rst
+004,c,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-581.7,-,-,-,-,-,-,-,-,east-end flops alone in the region: logic along the spine,flow/ssu_top/floorplan.tcl comments of caa20a8,004_top_placement_scratch.rst
+004,d,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-62.3,-,-,-,-,-,-,-,-,shared cones in the east end: uop_valid to uop_ready_reg crosses the spine twice,flow/ssu_top/floorplan.tcl comments of caa20a8,004_top_placement_scratch.rst
+004,e,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-,-,-,-,-,-,-,-,-,regions kept: no first legalisation in 17 minutes,flow/ssu_top/floorplan.tcl comments of caa20a8,004_top_placement_scratch.rst
+004,f,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,3_place,4,placement,-,-,-,-,-,-,-,-,-,chain end 430 um from scan_out[36],flow/lib/scan.tcl comment of caa20a8,004_top_placement_scratch.rst
+005,a,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,4_cts,4,placement,-,-,-,-,-,-,-,-,-,"root mux left to the placer: 395 ps slew at the clk driver, latency 1,275 ps",flow/ssu_top/floorplan.tcl comments of caa20a8,005_top_clock_root_scratch.rst
+005,b,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,4_cts,4,placement,-,-,-,-,-,-,-,-,-,AO22x2 mux alone on the root net: 345 ps slew,flow/ssu_top/floorplan.tcl comments of caa20a8,005_top_clock_root_scratch.rst
+005,c,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,4_cts,4,placement,-,-,-,-110.8,-,-,-,-,-,datapath gate and enable flop in the east-end region (hold TNS at FF -11.4 ns),flow/ssu_top/floorplan.tcl comments of caa20a8,005_top_clock_root_scratch.rst
+005,d,2026-12-22 07:30,caa20a8,~caa20a8,81c7646,ssu_top,4_cts,4,placement,-,-,-,-31.0,-,-,-,-,-,datapath gate and enable flop free (hold TNS at FF -0.1 ns),flow/ssu_top/floorplan.tcl comments of caa20a8,005_top_clock_root_scratch.rst
+006,a,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,4_cts,4,placement,-,-,-,-,-,-,-,-,-,SRAMs on a macro tree: rclk 625 ps against 437-583 ps at the flops,flow/ssu_slice/clock.tcl comment of caa20a8,006_slice_first_clock_route.rst
+006,b,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,4_cts,4,placement,-,-,-,-,-,-,-,-,-,SRAM clock buffer BUFx8: 81 ps of skew,flow/ssu_slice/clock.tcl comment of caa20a8,006_slice_first_clock_route.rst
+006,c,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,5_route,4,grt,-,-,-,6.1,-,-,-,-,-,hold repaired to a 10 ps margin,flow/ssu_slice/clock.tcl comment of caa20a8,006_slice_first_clock_route.rst
+006,d,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,6_final,4,rcx,-,-,-,-1.4,-,-,-,-,-,hold repaired to a 10 ps margin,flow/ssu_slice/clock.tcl comment of caa20a8,006_slice_first_clock_route.rst
+006,e,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,signoff,-,signoff,-,-,-,-0.12,-,-,-,-,-,hold miss at scan_in[3] to u_ctl.lv_q_reg/SI; SRAM pins on leaf nets: 87 ps slew at TT,"flow/ssu_slice/clock.tcl, flow/lib/clock.tcl comments of caa20a8",006_slice_first_clock_route.rst
+006,f,2026-12-22 07:30,caa20a8,~caa20a8,-,ssu_slice,6_final,4,-,-,-,-,-,-,-,-,-,-,RVT fillers only: DPL-0050,flow/stages/final.tcl comment of caa20a8,006_slice_first_clock_route.rst
+007,a,2026-12-22 07:38,0598f1f,caa20a8,10564a1,ssu_slice,5_route,4,grt,0.6,0,39.9,15.8,0,0,7827.0,56.5,25850,routed; 0 router markers,caa20a8:reports/route/ssu_slice_5_route.summary.txt,007_slice_first_signoff.rst
+007,b,2026-12-22 07:38,0598f1f,caa20a8,10564a1,ssu_slice,6_final,4,rcx,-19.7,-,-,-,-,-,-,-,-,setup miss on the flow extraction,flow/stages/eco.tcl comment of 7170fc2,007_slice_first_signoff.rst
+007,c,2026-12-22 07:38,0598f1f,caa20a8,10564a1,ssu_slice,signoff,-j 8,signoff,-17.9,-,33.2,9.6,-,0,7827.0,56.5,25850,"SIGNOFF OPEN, 25 pass; open: setup (2 rows), mutants",0598f1f:runs/signoff.csv; README 3.5 of 04156d3,007_slice_first_signoff.rst
+008,a,2026-12-22 18:53,7170fc2,caa20a8,10564a1,ssu_slice,eco (before 7_eco),4,rcx,-,-,-,-,-,-,-,-,-,crash: signal 11 in grt::GlobalRouter::getPinGridPositions (rebuffering),7170fc2:flow/stages/eco.tcl; logs lost,008_eco_resizer_crash.rst
+008,b,2026-12-22 18:53,7170fc2,caa20a8,10564a1,ssu_slice,eco (before 7_eco),4,rcx,-,-,-,-,-,-,-,-,-,"global_route -start_incremental: GRT-0304, then RSZ-0074",7170fc2:flow/stages/eco.tcl; logs lost,008_eco_resizer_crash.rst
+008,c,2026-12-22 18:53,7170fc2,7170fc2,10564a1,ssu_slice,7_eco,8,rcx,-,-,-,-,-,-,-,-,-,crash: signal 11 in grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster,commit message of 7170fc2; logs lost,008_eco_resizer_crash.rst
+008,d,2026-12-22 22:34,b1be2b2,~b1be2b2,10564a1,ssu_slice,7_eco,8,rcx,-,-,-,-,-,-,-,-,-,after a fresh global route: RSZ-0074,b1be2b2:flow/stages/eco.tcl; logs lost,008_eco_resizer_crash.rst
+009,a,2026-12-22 18:53,7170fc2,7170fc2,10564a1,ssu_slice,6_final,8,rcx,-3.6,-3.6,32.0,9.4,-,0,7827.0,56.5,25853,THREADS 8 chosen as default,7170fc2:reports/route/ssu_slice_6_final_8threads.summary.txt,009_slice_eight_threads.rst
+010,a,2026-12-22 18:53,7170fc2,7170fc2 (no centring),10564a1,ssu_top,4_cts,-,placement,-209.7,-3829.8,9.7,-39.3,-,-,125879.3,56.4,54896,"datapath gate in the east end: mean latency 1,176 ps",reports/cts/ssu_top_4_cts_gate_free.summary.txt,010_top_cts_gate_centred.rst
+010,b,2026-12-22 18:53,7170fc2,7170fc2,10564a1,ssu_top,4_cts,-,placement,-157.8,-2597.1,8.0,4.9,-,-,125879.3,56.3,52173,datapath gate centred: mean latency 840 ps; chosen,reports/cts/ssu_top_4_cts_gate_centred.summary.txt,010_top_cts_gate_centred.rst
+011,a,2026-12-22 18:53,7170fc2,7170fc2 (no centring),10564a1,ssu_top,global route probe on 4_cts,-,-,-,-,-,-,8087,-,125879.3,56.4,54896,"overflow at the east mouth (90 um spine, 8 um gap); spine 100 um and gap 20 um chosen",reports/route/ssu_top_grt_probe_4_cts_gate_free.congestion.txt,011_top_grt_probe_90um_spine.rst
+012,a,2026-12-22 22:34,b1be2b2,~b1be2b2,10564a1,ssu_top,3_place,8,placement,-,-,-,-,-,-,-,-,-,"one TIELO on 24 outputs: 500 um, 1,552 ps slew",flow/ssu_top/floorplan.tcl comment of b1be2b2,012_top_tie_fanout.rst
+013,a,2026-12-22 22:34,b1be2b2,~b1be2b2,10564a1,ssu_top,3_place,8,placement,-166.3,-,-,-,-,-,-,-,-,"scan_in wire to u_slice_7 unbuffered: 430 um, 1,502 ps slew",flow/ssu_top/eco.tcl comment of b1be2b2,013_top_wire_limit.rst
+014,a,2026-12-22 22:34,b1be2b2,~b1be2b2,10564a1,ssu_slice,7_eco,8,rcx,-,-,-,-,-,-,-,-,-,41 hold buffers: DRT-1231 at sub_data[75]_reg/SE,flow/stages/eco.tcl comments of b1be2b2,014_slice_eco_hold_scratch.rst
+014,b,2026-12-22 22:34,b1be2b2,~b1be2b2,10564a1,ssu_slice,7_eco,8,rcx,-,-,-,-,-,-,-,-,-,all cells locked after repair: 36 overlaps,flow/stages/eco.tcl comments of b1be2b2,014_slice_eco_hold_scratch.rst
+015,a,2026-12-22 23:07,8958c91,0e8aa8e,10564a1,ssu_slice,3_place,8,placement,19.0,0,59.1,-,0,-,7827.0,54.2,24523,placed,reports/place/ssu_slice_summary.txt,015_pass_a_slice_flow.rst
+015,b,2026-12-22 23:07,8958c91,0e8aa8e,10564a1,ssu_slice,5_route,8,grt,-0.6,-0.9,40.0,13.6,0,0,7827.0,56.5,25853,routed,reports/route/ssu_slice_5_route.summary.txt,015_pass_a_slice_flow.rst
+015,c,2026-12-22 23:07,8958c91,0e8aa8e,10564a1,ssu_slice,6_final,8,rcx,-3.6,-3.6,32.0,9.4,-,0,7827.0,56.5,25853,final,reports/route/ssu_slice_7_eco.summary.txt (before_*),015_pass_a_slice_flow.rst
+015,d,2026-12-22 23:07,8958c91,0e8aa8e,10564a1,ssu_slice,7_eco,8,rcx,3.0,0,34.1,10.2,-,0,7827.0,56.5,25853,"8 Vt swaps, no new cell",reports/route/ssu_slice_7_eco.summary.txt; ssu_slice_7_eco.swaps.txt,015_pass_a_slice_flow.rst
+016,a,2026-12-22 23:07,8958c91,0e8aa8e,10564a1,ssu_slice,signoff,-j 6,signoff,3.1,0,34.0,10.1,-,0,7827.0,56.46,25853,"SIGNOFF OPEN, 26 pass; open: mutants",reports/signoff/ssu_slice_whole.txt; ssu_slice_items.txt; runs/signoff.csv,016_pass_a_slice_signoff.rst
+017,a,2026-12-23 00:24,1806af4,0e8aa8e,10564a1,ssu_top,3_place,8,placement,13.2,0,58.6,-,0,-,134104.3,52.7,50271,placed; east mouth 81.0% mean,reports/place/ssu_top_summary.txt; ssu_top_congestion.txt,017_pass_a_top_flow.rst
+017,b,2026-12-23 00:24,1806af4,0e8aa8e,10564a1,ssu_top,4_cts,8,placement,-120.8,-10674.5,11.1,5.0,-,-,134104.3,52.9,53071,clock tree built,reports/cts/ssu_top_4_cts.summary.txt,017_pass_a_top_flow.rst
+017,c,2026-12-23 00:24,1806af4,0e8aa8e,10564a1,ssu_top,5_route,8,grt,-194.3,-19370.2,-26.7,-53.5,0,0,134104.3,53.0,54784,routed,reports/route/ssu_top_5_route.summary.txt,017_pass_a_top_flow.rst
+017,d,2026-12-23 00:24,1806af4,0e8aa8e,10564a1,ssu_top,6_final,8,rcx,-178.4,-19917.6,-16.7,-42.6,-,0,134104.3,53.0,54784,final,reports/route/ssu_top_6_final.summary.txt,017_pass_a_top_flow.rst
+017,e,2026-12-23 00:24,1806af4,0e8aa8e,10564a1,ssu_top,7_eco,8,rcx,-167.9,-19665.5,22.7,-5.1,0,0 (router log; report missing),134104.3,53.1,54956,"138 Vt swaps, 172 new cells, RSZ-0064",reports/route/ssu_top_7_eco.summary.txt; ssu_top_7_eco.swaps.txt,017_pass_a_top_flow.rst
+018,a,2026-12-23 01:41,db35a51,0e8aa8e,10564a1,ssu_top,7_eco,8,-,-,-,-,-,-,report missing,-,-,-,DRC report written to a file named $drc; markers read as 0,0e8aa8e:flow/stages/eco.tcl; build/ssu_top/logs/7_eco.detailed_route_1.log,018_pass_a_eco_drc_report.rst
+019,a,2026-12-23 01:22,3070361,0e8aa8e,10564a1,both,checks,4,rcx,-135.0,-12163.0,-26.5,-25.4,-,-,-,-,-,"checks status 1: flat setup and hold, skew 358.8 ps, slice utilisation 52.41% miss; power, IR, SLVT, channels, outline, scan met","reports/timing, power, ir, figures, scan",019_pass_a_own_checks.rst
+020,a,2026-12-23 01:41,db35a51,0e8aa8e,10564a1,ssu_top,signoff,-j 8,signoff,-171.4,-20140,22.7,-5.1,-,0,134104.3,53.06,54956,"SIGNOFF FAIL, 25 pass; failed: structure, slack, clocks, electrical",build/signoff/ssu_top/report.json; runs/signoff.csv,020_pass_a_top_signoff.rst
+021,a,2026-12-23 00:40,9ffacd6,0e8aa8e,10564a1,ssu_top,signoff --only structure,-,-,-,-,-,-,-,-,-,-,-,SIGNOFF PARTIAL; structure passes with the [[allow]] entries,build/signoff/top_structure/report.json,021_top_structure_only.rst
+022,a,2026-12-23 02:55,df9572f,0e8aa8e,10564a1,ssu_top,signoff,-j 8,signoff,-171.4,-20140,22.7,-5.1,-,0,134104.3,53.06,54956,"SIGNOFF OPEN, 27 pass; open: slack, clocks, electrical",reports/signoff/ssu_top_whole.txt,022_pass_a_top_signoff_rerun.rst
