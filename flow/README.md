@@ -51,3 +51,24 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 4.5 GDS. `tools/def2gds.py` reads the DEF with the platform's KLayout technology and layer map and the LEF files by absolute path, fills the cells from the kit's cell GDS, merges the slice's GDS into the top (its inner cells prefixed), and leaves the staging SRAM empty (the kit ships no layout for it); any other empty cell fails the stream.
 
 4.6 ECO (stage 7_eco, `stages/eco.tcl`). Reads 6_final.odb and the stage's own extraction (6_final.spef); removes the fill. Setup: our own Vt swaps, one flavour faster (R to L, L to SL) on the cell with the largest stage delay of the worst path, else on its capturing flop, until the worst slack at SS is 5 ps or no cell on the 50 worst paths can be swapped; the flavours share footprint and pins, so no wire changes. The resizer is not used for setup on the routed database: it stopped with signal 11 in the global router's callbacks, and after a fresh global route with RSZ-0074. Hold: the resizer's buffers, only where hold is below 0 ps at SS or FF, placed with every earlier cell LOCKED and one site of padding; the nets whose pins changed and every net of the cells beside a new cell are unrouted, globally routed and detail-routed again (a DRT-1231 stop names a pin, whose net is unrouted too, up to three runs). Fill again; writes 7_eco.
+
+## 5. Hand-off and the whole sign-off
+
+5.1 `make handoff` (`mk/handoff.mk`) writes, from each level's final database (7_eco), build/handoff/ssu_slice/ and build/handoff/ssu_top/ (BLOCK the level), with `README.md` (files, sources, the run) and `MD5SUMS`:
+
+| file | content, source |
+|---|---|
+| `BLOCK.gds` | copy of `7_eco.gds` (the top's holds the slice's layout) |
+| `BLOCK.lef` | abstract LEF; slice: `make slice-views`; top: `stages/handoff.tcl` |
+| `BLOCK_SS.lib`, `_TT.lib`, `_FF.lib` | Liberty timing model, func mode, SDC without set_driving_cell, one OpenROAD session a corner (signoff help levels); slice: `make slice-views`; top: `stages/handoff.tcl`, with the slice's view of the same corner and the top's `7_eco.spef` read before the SDC |
+| `BLOCK.v` | copy of `7_eco.v` (no taps, no fill) |
+| `BLOCK.spef` | copy of `7_eco.spef`. The kit has one set of extraction rules (the platform's `rcx_patterns.rules`), so one SPEF a level serves SS, TT and FF: there is no SPEF per corner |
+| `BLOCK_func.sdc`, `BLOCK_shift.sdc` | the committed SDC of the mode, read by OpenROAD on the final database with its SPEF at SS, TT and FF, written back with the mode's case analysis (`stages/handoff.tcl`) |
+
+The slice's LEF and Liberty are the views the top was built on; the rule stops unless `SLICE_VIEW_STAGE` is 7_eco. Each level's files depend on a content stamp (build/handoff/stamps/BLOCK): the level's 7_eco files, the slice's views, the script, the SDC, the kit. `HANDOFF_THREADS` (2) is OpenROAD's thread count.
+
+5.2 Check (end of `make handoff`; `make handoff-check HANDOFF_CHECK_DIR=...` alone): every file above there and not empty; each Liberty names the library BLOCK_CORNER and the one cell BLOCK, with the nominal voltage and temperature of the kit's Liberty at that corner; each SDC creates its mode's clock (func `clk`, shift `scan_clk`) and holds `scan_en` (top: and `scan_mode`) at the mode's value. `make check-handoff` runs it on the hand-off and on three spoiled copies, which it must fail: the top's SS view under the FF library name, an empty slice SPEF, the func SDC as the top's shift SDC.
+
+5.3 First run: pass A's 7_eco databases and the slice's views of 6_final that its top was built on (records 015 and 017, runs/), copied to a scratch build folder; the hand-off rules and script on commit e3fa1f0; 2 threads. 10 min in all; a top view session 1.1-1.6 min (SS, with the LEF: 3.1 GB peak), a top SDC session (three corners) 2.0-2.4 min, a slice SDC session 0.8 min. The slice's hand-off SDC (func) timed its final database as the committed SDC does: setup WNS 2.97 ps at SS, 135.63 ps at FF; hold WNS 34.07 ps at SS, 10.19 ps at FF. The top's views: 500.688 x 267.840 um, 1,436 pins; clock to `lw_valid` at the first load index 1,303.8 ps at SS, 923.4 ps at TT, 700.0 ps at FF.
+
+5.4 `make signoff` (`mk/signoff.mk`) from a clean checkout runs, each as a make of its own and every one whatever the status of those before: `slice-final`, `slice-views`, `top-final` (every level to GDS, ECO stages included); `signoff run signoff/ssu_slice.toml -j 6 --record` into build/signoff/ssu_slice, then the top's with `-j 8` into build/signoff/ssu_top (the top's levels check reads the slice's run); `make checks`; `make fourstate` (the four-state simulation, by its target's name); `make handoff`. It prints a table of each step's status and time (also build/signoff/make_signoff/summary.txt, each step's log beside it) with each sign-off verdict, and fails if any step failed. After a failed build step the sign-off runs judge older databases: they still run, but without `--record`, so runs/signoff.csv keeps figures of complete builds only. B must be build: the sign-off configurations name build/.
