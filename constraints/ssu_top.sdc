@@ -91,3 +91,23 @@ if {$ssu_mode eq "func"} {
   set_output_delay {*}$outside -max [expr {0.4 * $ssu_period}] [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
+
+# ---- Exceptions, func mode (constraints/README.md, section 4) ----
+if {$ssu_mode eq "func"} {
+  # The scan_in ports that drive a pin: on the synthesised netlist only scan_in[31:0], to the
+  # slices' own scan_in pins (the flow stitches the chains at placement); all 40 once stitched.
+  set ssu_scan_in_used {}
+  foreach p [get_ports {scan_in[*]}] {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_name $p]] -filter "direction == input"]]} {
+      lappend ssu_scan_in_used $p
+    }
+  }
+  if {[llength $ssu_scan_in_used]} {
+    # No setup check from scan_in in func mode: with scan_en = 0 and scan_mode = 0 no register,
+    # latch, SRAM input or output of the top and the eight slices depends on any scan_in bit.
+    # Proof: checks/scan_func/prove.py on the top's and the slice's netlists, flat (make
+    # checks-scanfunc). The hold check stays: a clocked port keeps it.
+    set_false_path -setup -from $ssu_scan_in_used \
+      -comment "scan_in unused with scan_en = 0, scan_mode = 0: proof checks/scan_func/prove.py, make checks-scanfunc"
+  }
+}

@@ -58,3 +58,27 @@ checks: checks-export
 
 checks-reports:
 	$(PY) checks/excerpts.py $(CHECKS_RUN) reports
+
+# ---- scan_in in func mode (checks/scan_func/; constraints/README.md, section 4) ----
+# The proof behind the func-mode exception from scan_in in constraints/ssu_top.sdc: with scan_en = 0
+# and scan_mode = 0, scan_in reaches no register, latch, SRAM input or output (Yosys on the kit
+# cells' functions), on the slice alone and on the top and slices flat; then bad inputs that must
+# fail it. Two Yosys runs at a time (two threads).
+#   make checks-scanfunc           on the final netlists build/BLOCK/7_eco.v (CHECKS_*_STAGE), about 6 min
+#   make checks-scanfunc-synth     on the synthesised netlists build/BLOCK/1_synth.v, about 3 min
+#   make checks-scanfunc-example   on the small stitched example of checks/scan/make_example.py, 10 s
+# The last two run in checks-ci (make test), in their own folder: checks-ci empties its own.
+.PHONY: checks-scanfunc checks-scanfunc-synth checks-scanfunc-example
+
+checks-scanfunc: | $(KIT_LIBS)
+	$(CHECKS_ENV) SRAM_KIT_LIB=$(SRAM_KIT_LIB) bash checks/run_scanfunc.sh
+
+checks-scanfunc-synth: $(B)/ssu_slice/1_synth.v $(B)/ssu_top/1_synth.v | $(KIT_LIBS)
+	$(CHECKS_ENV) SLICE_STAGE=1_synth TOP_STAGE=1_synth CHECKS_DB=$(B) RUN=$(B)/checks/ci_scanfunc \
+	  SRAM_KIT_LIB=$(SRAM_KIT_LIB) bash checks/run_scanfunc.sh
+
+checks-scanfunc-example: | $(KIT_LIBS)
+	$(CHECKS_ENV) SCANFUNC_EXAMPLE=1 RUN=$(B)/checks/ci_scanfunc SRAM_KIT_LIB=$(SRAM_KIT_LIB) \
+	  bash checks/run_scanfunc.sh
+
+checks-ci: checks-scanfunc-example checks-scanfunc-synth

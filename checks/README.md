@@ -145,6 +145,52 @@ invert; one instance's power left out of the IR input; a figures file without `c
 judge's own 31 cases (`judge_selftest.py`: a good run of each check passes, each spoiled figure
 fails with 1 or 2 as it must); the scan run's broken copy.
 
+### 2.8 scan_in in func mode (`scan_func/`, `run_scanfunc.sh`)
+
+The proof behind the func-mode exception from `scan_in` (constraints/README.md 4.1). Statement:
+with `scan_en` = 0 and `scan_mode` = 0 (the slice has only `scan_en`) and every `scan_in` bit
+free, no register's next state, no latch, no SRAM input and no output depends on any `scan_in`
+bit. `prove.py`, Yosys on the netlist with the kit cells' own functions:
+
+1. `read_liberty` without `-lib` for every combinational, flop and latch cell of the kit (RVT,
+   LVT, SLVT at TT; functions do not depend on the corner); the clock gates, whose statetable
+   Yosys does not read, as own models written only once each cell's statetable and GCLK function
+   are found equal to the modelled ones (a latch open while CLK is low takes ENA | SE; GCLK =
+   CLK & latch; the same function as sim/seq_models.py); the staging SRAM as a black box, so that
+   any of its inputs is a sink. A cell without a model stops the run.
+2. A wrapper holds the ports and gives each `scan_in` bit a port of its own; flatten (the top
+   with its eight slices), bit-level nets, undriven nets and x constants made free signals.
+3. Constant propagation (no unused cell removed), then SAT sweeping of what is left of the
+   `scan_in` cones (ABC on those cells only): SDFH's next state `(!D & !SE) | (!D & !SI) |
+   (SE & !SI)` with SE = 0 keeps SI structurally after constant propagation, and ABC removes it.
+   The combinational forward cone of the `scan_in` bits must then reach no register, latch, macro
+   or output port, together and bit by bit.
+4. A second Yosys run, beside the first, traces each bit as wired: on stitched netlists every bit
+   must reach a register there (`--stitched`), or the proof is about ports that drive nothing.
+
+`run_scanfunc.sh` runs it on the slice alone and on the top with the slices flat, then on two bad
+inputs that must fail it, or the check ends with status 2: a copy of the slice's netlist with
+`scan_in[0]` on input A of its first two-input gate (`spoil.py`), and, on stitched netlists, the
+slice with `scan_en` left free. Targets (mk/checks.mk): `make checks-scanfunc` on the final
+netlists `build/BLOCK/7_eco.v` (`CHECKS_SLICE_STAGE`, `CHECKS_TOP_STAGE`), not part of `make
+checks`; `make checks-scanfunc-synth` on both levels' `1_synth.v` (not stitched: the scan_en-free
+case does not apply, and no scan path is asked for) and `make checks-scanfunc-example` on the
+example of scan/make_example.py, both in `make checks-ci`, in `build/checks/ci_scanfunc/` (so
+checks-ci now needs both levels' 1_synth.v, which make builds, and takes about 3 minutes more).
+Two Yosys runs at a time; each of the top's flat runs on 7_eco.v holds about 4.9 GB.
+
+Runs (commit 781d474 with this check; 2026-12-23): final netlists, the slice's 7_eco.v of 04:51
+and the top's of pass A (00:15), 315 s: slice and top prove (the top flat: 1,121,524 cells once the
+kit functions are expanded; 120 cone cells swept, then 0 sinks; as wired all 40 bits reach their chain's first flop); the spoiled copy reaches 32
+registers (`sub_data[118]_reg` first), `scan_en` free reaches the four first flops. Synthesised
+netlists: both prove, 0 of 40 bits drive anything as wired, the spoiled copy fails; 166 s. Example:
+both prove, both bad inputs fail; 8 s.
+
+Limits: the proof is structural after constant propagation and SAT sweeping, so a dependence that
+only reconverging logic cancels would fail it (a false alarm, never a false pass). ABC's sweeping
+is trusted as equivalence-preserving. The proof is about the netlists it reads, not about the
+flow that writes them.
+
 ## 3. Runs
 
 Run R2 (`make checks`, then `make checks-selftest`): commit 025b3dd with checks/ and mk/checks.mk

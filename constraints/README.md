@@ -43,9 +43,18 @@ These figures are the sign-off configuration's port limits for the slice. The fi
 
 ## 4. Exceptions
 
-Only case analysis, each with its comment right above it: `scan_mode` (top) and `scan_en` (both levels) per mode. No false paths, multicycle paths, disabled arcs or clock groups.
+Case analysis, each with its comment right above it: `scan_mode` (top) and `scan_en` (both levels) per mode. One false path, section 4.1. No multicycle paths, disabled arcs or clock groups. The project's rule: a false or multicycle path within one clock has a proof or a bench assertion, and its comment names it; sign-off's `exceptions` check asks for a written reason (a comment of three words or more right above or after the exception, or `-comment`), a path that it matches, and no blanket.
+
+4.1 `set_false_path -setup -from` the `scan_in` ports, `func` mode only, in the top's SDC. Case analysis holds `scan_en` at 0, but the scan flops' SI timing arcs are timed all the same: pass A's flat timing read its worst setup path there, `scan_in[13]` to `u_slice_3`'s first SI pin, -135.0 ps at SS (README 3.7). The exception rests on a proof: `checks/scan_func/prove.py` (`make checks-scanfunc`; checks/README.md 2.8) shows on the netlists, with the kit cells' own functions, that with `scan_en` = 0, `scan_mode` = 0 and `scan_in` free no register's next state, no latch, no SRAM input and no output depends on any `scan_in` bit. The comment above the exception and its `-comment` name the proof and its make target.
+
+- Setup only: the hold check from `scan_in` stays (sign-off: a clocked port keeps its hold check), so the flow, which reads the `func` SDC, still repairs hold there.
+- Only the `scan_in` ports that drive a pin get it. The synthesised netlists are not stitched (the slice's `scan_in` drives nothing, the top's `scan_in[31:0]` only the slices' pins), and an exception that matches no path fails sign-off's `exceptions` check.
+- The slice's SDC does not hold it: its own `scan_in` paths meet setup without it (+66.5 ps at SS, slice 7_eco of 2026-12-23 04:27 with the flow's SPEF), and the views written from an SDC with it keep only the hold arc at `scan_in[3:0]` (write_timing_model on that 7_eco: `setup_rising` and `hold_rising` without it, `hold_rising` with it), which would leave the top's shift-mode run with no setup check into the slices' `scan_in` pins.
+- Flat timing (checks/flat_timing.tcl) reads `constraints/ssu_top.sdc`, so the flat figure follows: func SS setup WNS -124.6 ps, TNS -11.56 ns (from -135.0 ps, -12.2 ns), the worst path now `g_addr_q[0]` landing flop to `u_merge_plan.hit0_reg`; pass A's export (build/checks/run_7_eco_7_eco/export), this SDC. Hold is unchanged (-26.5 ps at SS).
+- Runs: `signoff run signoff/ssu_top.toml --early build/ssu_top/1_synth.v` and the same for the slice: sdc, constrained and exceptions pass (the top: 5 exceptions, 32 endpoints excepted, the slices' `scan_in` pins through their views); the slice's runs with the exception in its SDC (early on its 3_place.odb, `--only sdc,constrained,exceptions,crossings` on its 7_eco.odb) passed too, before it was left out of the slice's SDC for the views' sake. The proof: both levels' 1_synth.v and 7_eco.v (slice of 2026-12-23 04:51, top of 00:15, flat: 1,121,524 cells) prove; a slice netlist with `scan_in[0]` on a gate's input, and the slice with `scan_en` left free, fail it.
 
 ## 5. Known limits
 
-- The slice's Liberty views are written in `func` mode (with `scan_en` held at 0). The top's shift-mode timing through a slice's scan ports is judged from them only once the chains are stitched.
+- The slice's Liberty views are written in `func` mode (with `scan_en` held at 0). The top's shift-mode timing through a slice's scan ports is judged from them only once the chains are stitched; flat timing in shift mode (checks/README.md 2.1) times those paths through the slice netlists.
+- The exception of 4.1 holds for the netlists the proof ran on. `make checks-scanfunc` runs on the final netlists and is not part of `make checks`; run it on every new 7_eco.
 - The slice SDC derates the SRAM by lib cell (`*/fakeregfile_64x64`); at the top the SRAMs are inside the slices' views, whose arcs carry that derate already, and the top's 5% comes on top.
