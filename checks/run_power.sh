@@ -19,7 +19,7 @@ check_models "$out"
 sim_slice=$(export_dir ssu_slice)/netlist.v
 say "gate-level build of the bench on $(export_dir ssu_top)/netlist.v and $sim_slice"
 verilate "$out/sim" chk_power_top --trace --trace-underscore \
-  rtl/ssu_pkg.sv tb/ssu_fault_pkg.sv tb/fakeregfile_64x64.sv tb/ssu_tb.sv checks/sim/chk_power_top.sv \
+  rtl/ssu_pkg.sv tb/ssu_fault_pkg.sv tb/fakeregfile_64x64.sv tb/ssu_gate_pkg.sv tb/ssu_tb.sv checks/sim/chk_power_top.sv \
   "$sim_slice" "$(export_dir ssu_top)/netlist.v" $models
 sim=$out/sim/Vchk_power_top
 

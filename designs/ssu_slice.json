@@ -41,6 +41,7 @@
       "rtl/top/ssu_top.sv",
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
+      "tb/ssu_gate_pkg.sv",
       "tb/ssu_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,7 @@
     ],
     "instance": "dut.u_slice_0"
   },
-  "spec": "spec/ssu.md",
+  "spec": "doc/specification.rst",
   "model": "model/ssu_model.py",
   "macros": [
     "fakeregfile_64x64"

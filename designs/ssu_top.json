@@ -46,6 +46,7 @@
     "files": [
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
+      "tb/ssu_gate_pkg.sv",
       "tb/ssu_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,7 @@
       "+test=cross"
     ]
   },
-  "spec": "spec/ssu.md",
+  "spec": "doc/specification.rst",
   "model": "model/ssu_model.py",
   "macros": [
     "fakeregfile_64x64",

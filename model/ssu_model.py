@@ -1,6 +1,6 @@
 """Astilbe-SSU reference model (Python 3.11, standard library only).
 
-Source: the specification (spec/ssu.md), sections 1 (terms), 3 (micro-op and
+Source: the specification (doc/specification.rst), sections 1 (terms), 3 (micro-op and
 configuration packet formats), 4 (registers), 5 (lane streams and staging)
 and 11 (memory BIST). The model has no timing: for a list of micro-ops and
 the lane beats it gives

@@ -60,6 +60,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
+# ---- Clock-gate checks (tb/ssu_gate_checks.sv, rules in tb/ssu_gate_pkg.sv; specification
+# 10.2-10.6, plan 4, DR-3 to DR-5). The gates' enables are inside the design, where the bench
+# may not reach: this bench is ssu_tb with monitors bound to the ICG cells and to ssu_slice,
+# and runs the same vector files. Its file list is the bench's in the design file, plus the
+# binding file; keep the two lists in step.
+[[extra_bench]]
+top = "ssu_gate_tb"
+files = ["tb/ssu_fault_pkg.sv",
+         "tb/fakeregfile_64x64.sv",
+         "tb/ssu_gate_pkg.sv",
+         "tb/ssu_tb.sv",
+         "tb/ssu_gate_checks.sv"]
+plusargs = ["+test=workload", "+test=scatter", "+test=strided", "+test=formats", "+test=vl_edges", "+test=credits",
+            "+test=stalls", "+test=config", "+test=reset", "+test=bist", "+test=bist_fault", "+test=cross"]
+
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"

@@ -203,6 +203,21 @@ module ssu_tb;
   // counts for the summary
   longint n_lw, n_bytes, n_status, n_beats, n_uops, n_exact, n_bist, n_rst_ready;
 
+  // ---- clock-gate checks (tb/ssu_gate_pkg.sv; specification 10.2-10.6) ----
+  // The datapath gate is judged against the top's ports and the stores this bench has
+  // handed over (accepted at uop_*, last line write not yet seen); the slices' gates by
+  // checkers bound to ssu_slice. The enables are read inside the design, so only the
+  // extra bench ssu_gate_tb (tb/ssu_gate_checks.sv) binds them; its misses are added to
+  // errors in finish_run, and the summary line says what was checked.
+  ssu_top_gate_chk u_gate_chk (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .lw_valid    (lw_valid),
+    .scan_en     (scan_en),
+    .stores_open (n_acc != cur_store)
+  );
+  // ---- end of clock-gate checks ----
+
   // ---------------------------------------------------------------- utilities
   function automatic int unsigned rnd();
     rng_s ^= rng_s << 13;
@@ -936,6 +951,7 @@ module ssu_tb;
     else $display("FIGURE latency_cycles %0d", lat_max_seen);
     $display("ssu_tb %s: checked %0d line writes, %0d bytes, %0d stores (%0d with exact line counts), %0d status words, %0d BIST durations, %0d reset cycles; %0d lane beats, %0d micro-ops, %0d cycles, %0d errors",
              test, n_lw, n_bytes, n_stores, n_exact, n_status, n_bist, n_rst_ready, n_beats, n_uops, cyc, errors);
+    errors += ssu_gate_pkg::finish(test);   // clock-gate checks: summary line and misses
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -1,6 +1,6 @@
 # Astilbe-SSU: reference model, vector generator and bench
 
-Scope: the Python reference model of the segment store sequencer, the generator of the bench's vector files and the self-checking bench `tb/ssu_tb.sv` of `ssu_top`. Sources: the specification (spec/ssu.md, cited by section), the requirements (R1-R9) and the design review (DR-1 to DR-14).
+Scope: the Python reference model of the segment store sequencer, the generator of the bench's vector files and the self-checking bench `tb/ssu_tb.sv` of `ssu_top`. Sources: the specification (doc/specification.rst, cited by section), the requirements (R1-R9) and the design review (DR-1 to DR-14).
 
 ## 1. Files
 
