@@ -9,18 +9,18 @@ ssu_slice,bench_merge_ports,4
 ssu_slice,bench_peak_end_ns,831
 ssu_slice,bench_peak_start_ns,271
 ssu_slice,bench_scatter_cycles,261
-ssu_slice,cell_area_um2,3229.08
-ssu_slice,core_area_um2,7446.3
-ssu_slice,die_area_um2,7827.01
+ssu_slice,cell_area_um2,3198.88
+ssu_slice,core_area_um2,7219.2
+ssu_slice,die_area_um2,7594.08
 ssu_slice,excepted_endpoints,0
 ssu_slice,exceptions,2
-ssu_slice,hold_slack_ns,0.010129
+ssu_slice,hold_slack_ns,0.010766
 ssu_slice,period_ns,1.25
-ssu_slice,power_mw,14.5497
-ssu_slice,setup_slack_ns,0.00308
+ssu_slice,power_mw,13.846
+ssu_slice,setup_slack_ns,0.004582
 ssu_slice,synth_cells,23337
 ssu_slice,timed_endpoints,13598
-ssu_slice,wire_length_um,173605
+ssu_slice,wire_length_um,175554
 ssu_top,bench_busy_pct,100
 ssu_top,bench_contig_cycles,70
 ssu_top,bench_contig_misaligned_cycles,70
