@@ -30,6 +30,7 @@
     "top": "ssu_tb",
     "files": [
       "rtl/top/clk_rst.sv",
+      "rtl/top/uop_buf.sv",
       "rtl/top/uop_dec.sv",
       "rtl/top/seq.sv",
       "rtl/top/addr_q.sv",

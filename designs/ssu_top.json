@@ -13,6 +13,7 @@
     "rtl/slice/mbist.sv",
     "rtl/slice/ssu_slice.sv",
     "rtl/top/clk_rst.sv",
+    "rtl/top/uop_buf.sv",
     "rtl/top/uop_dec.sv",
     "rtl/top/seq.sv",
     "rtl/top/addr_q.sv",

@@ -225,16 +225,22 @@ Runs of pass A are as the results name them.
      - 3
      - none: the gate stays open one cycle after reset, while every flop is
        freshly reset and idle: power only
-     - sign-off mutants (slice)
-     - open as a check: slice mutants 23 of 30 caught against a bar of 26
-       (pass A, the results, 5; signoff/pending)
+     - sign-off mutants (slice), with the clock-gate bench
+       (``tb/ssu_gate_checks.sv``, specification 10.3, 10.4)
+     - closed in the slice's function runs: caught by the clock-gate bench
+       (``ssu_gate_tb``, ``+test=config``); slice mutants 29 of 30 against a
+       bar of 26 (commit 7c9f084, and again with the micro-op buffer's RTL).
+       Open at a ``--release`` run: the extra bench does not count there, and
+       this mutant survives again (23 of 30 without it, as pass A)
    * - M2
      - Slice mutant 7, top mutant 15: root gate enable stuck at 1
      - 3
      - none: the clock never stops; every gated flop is at its idle fixed
        point when the gate would close (10.6): power only
-     - sign-off mutants
-     - slice: as M1; top: the top's mutants check passes, 26 of 30
+     - sign-off mutants; slice: with the clock-gate bench
+     - slice: as M1; top: survives, since the top's mutants check flattens
+       the slices and the slice rules do not run there (10.3); the top's
+       check passes, 26 of 30
    * - M3
      - Slice mutant 8: ``ctl_busy || lane_busy`` inverted in the slice's
        busy term
@@ -242,21 +248,23 @@ Runs of pass A are as the results name them.
      - none: idle, the gate stays open (power only); busy with a store,
        ``ctl_wake`` already holds the gate open, since a store stays open
        until its last line write (8.1)
-     - sign-off mutants (slice)
+     - sign-off mutants (slice), with the clock-gate bench
+       (``tb/ssu_gate_checks.sv``, specification 10.3, 10.4)
      - as M1
    * - M4
      - Slice mutant 16, top mutant 16: descriptor-queue busy or slice busy
        stuck at 1
      - 3
      - none: the gate never closes: power only
-     - sign-off mutants
+     - sign-off mutants; slice: with the clock-gate bench
      - slice: as M1; top: as M2
    * - M5
      - Slice mutant 25: registered ``lane_valid`` wake stuck at 0
      - 3
      - none: a beat is accepted only for a held descriptor, which comes after
        2 cycles of ``ctl_wake`` (7.1): the wake term is always covered
-     - sign-off mutants (slice)
+     - sign-off mutants (slice), with the clock-gate bench
+       (``tb/ssu_gate_checks.sv``, specification 10.3, 10.4)
      - as M1
    * - M6
      - Slice mutant 29: case label of EEW 16 in the field assembly, bit 0
@@ -266,34 +274,40 @@ Runs of pass A are as the results name them.
        zero-extended 16-bit field, always 0; it differs only with grants to
        one slice in consecutive cycles, which 7.3 forbids (asserted)
      - sign-off mutants (slice)
-     - as M1
+     - open, accepted: the one survivor of the slice's check, which passes
+       at 29 of 30 with the clock-gate bench (bar 26; runs as M1)
    * - M7
      - Slice mutant 30: BIST-end clear of the staging-done flags stuck off
      - 3
      - none: BIST starts only with no store open, and each slice clears the
        flags at its last read, so they are already clear when BIST ends
      - sign-off mutants (slice)
-     - as M1
+     - not drawn with the clock-gate bench: mutants 1 and 10 (index-buffer
+       bank enables), proved equivalent and replaced without it, are caught
+       by it, so the draw ends at 29; without it (a ``--release`` run) this
+       mutant is drawn again and survives, as in pass A
    * - M8
      - Top mutant 12: column valid register stuck at 1
      - 3
      - none: slices deliver ``sub_valid`` exactly when the plan record says
        (7.4, asserted in ``steer``): the term equals the record's bit
      - sign-off mutants (top)
-     - as M2
+     - open, accepted: the top's mutants check passes, 26 of 30 (commit
+       7c9f084, and again with the micro-op buffer's RTL)
    * - M9
-     - Top mutant 19: column valid dropped from the datapath gate enable
+     - Top mutant 19 (20 in the draw of the micro-op buffer's RTL): column
+       valid dropped from the datapath gate enable
      - 3
      - none: a column is valid only while its store is open, which already
        holds the enable
      - sign-off mutants (top)
-     - as M2
+     - as M8
    * - M10
      - Top mutant 101: lane busy stuck at 1
      - 3
      - none: the slice gate never closes: power only
      - sign-off mutants (top)
-     - as M2
+     - as M8
    * - I1
      - VL field 257-511: the RTL takes 256, the model a VL of up to 511; the
        first edition of the specification said only 1-256
@@ -309,8 +323,8 @@ Runs of pass A are as the results name them.
        CREDIT_DEPTH
      - open: model and RTL differ (interface, 11.3)
    * - I3
-     - STATUS.bist_running never reads 1: BIST_START holds the decoder's
-       entry until the BIST ends, so no read executes meanwhile
+     - STATUS.bist_running never reads 1: BIST_START holds the micro-op
+       buffer's head until the BIST ends, so no read executes meanwhile
      - 3
      - none: the bit is kept; software learns of the end from ``uop_ready``
        and BIST_RESULT
@@ -329,12 +343,20 @@ Runs of pass A are as the results name them.
      - open (interface, 10.6)
    * - I5
      - A micro-op offered in the first cycles after reset (cycles c + 1 to
-       c + 3) is not offered by any bench run
+       c + 3), or held on ``uop_*`` through the reset, meets the micro-op
+       buffer as the reset leaves it; pass A's bench offered none before
+       cycle c + 5
      - 3
-     - none needed in pass A's RTL (``uop_ready`` 0 until cycle c + 4); the
-       micro-op buffer of the closing RTL restates the case
-     - none
-     - open (interface, 10.7)
+     - none needed: ``uop_ready`` is 0 up to cycle c + 3 and 1 from c + 4
+       with the buffer empty; micro-ops held at the reset are dropped (3.2,
+       10.11; interface, 4.1, 10.7)
+     - ``+test=reset`` (a store held on ``uop_*`` through a reset in
+       mid-traffic; a read and a store offered from the first cycle after
+       a reset from idle; ``uop_ready`` checked in every cycle against the
+       bench's model of the buffer)
+     - closed: ``+test=reset`` passes, each micro-op taken 4 cycles after
+       ``rst_n`` rose (function sign-off of the top with the micro-op
+       buffer's RTL)
    * - I6
      - The first edition of the specification gave the EEW 64 staging address
        without mod 2 (past the SRAM for buffer 1, fields 4-7), CREDIT_STATE's

@@ -198,7 +198,7 @@ status word may still leave after edges 1-3; ``lw_valid``, ``st_valid`` and
 ``rst_n`` stays low.
 
 6.3 Release: with ``rst_n`` high from cycle c, ``uop_ready`` is high from
-cycle c + 4 (pass A's handshake; interface, 4.1 and 10.7); the slices leave
+cycle c + 4, the micro-op buffer empty (interface, 4.1 and 10.7); the slices leave
 reset 3 cycles after the top, before any descriptor can reach them.
 
 6.4 The store queue: reset it with the block, or make it return no credit
@@ -280,11 +280,15 @@ specification 11). Sequence:
 1. Send BIST_START on the micro-op port: ``uop_data`` = 0x0000...000A (op
    10, every other bit 0). It is a barrier: the block finishes every open
    store first.
-2. ``uop_ready`` stays low and is high again exactly 650 cycles after the
-   BIST can start (the accepting cycle, or the last line write of the
-   stores open then). Lanes are not ready meanwhile.
+2. BIST_START waits at the head of the micro-op buffer and leaves it exactly
+   650 cycles after the BIST can start (the accepting cycle for a
+   BIST_START taken into an empty buffer, or the last line write of the
+   stores open then); one more micro-op is taken behind it, and
+   ``uop_ready`` is low until cycle 651 (interface, 4.1). Lanes are not
+   ready meanwhile.
 3. Read BIST_RESULT: CFG_READ of address 0x04, ``uop_data`` = 0x049.
-   ``st_valid`` comes 2 cycles after acceptance with ``st_data``:
+   ``st_valid`` comes in the cycle after the read executes (cycle 652 for a
+   read right behind BIST_START) with ``st_data``:
    [8] done, [9] pass, [7:0] one fail bit a slice, and for the
    lowest-numbered failing slice [26:24] the slice, [17:16] the SRAM and
    [23:18] the address of its first miscompare. STATUS (address 0x01,

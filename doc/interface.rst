@@ -6,7 +6,8 @@ Scope: every port of ``ssu_top`` and ``ssu_slice`` and every register that
 software reads or writes, with what is seen at them cycle by cycle, and the
 outcome wherever two requests meet on one address or resource. Sources: the
 specification (cited by section), the RTL as frozen at commit 10564a1
-(``rtl/``, unit names below) and the reference model (cited "the model").
+(``rtl/``, unit names below), for the micro-op port (section 4) the closing
+RTL with its buffer ``uop_buf``, and the reference model (cited "the model").
 Where RTL, model and specification disagree, section 11 says so. Timing given
 here is read from the RTL; the bench run that shows it is named where one
 exists, and "read from the RTL only" says where none does.
@@ -113,8 +114,8 @@ with at most the port buffer between.
      - out
      - 1
      - west, 560 ps
-     - flop; one cycle for each CFG_READ, 2 cycles after its acceptance
-       (specification 3.2); never otherwise; 0 from reset edge 4
+     - flop; one cycle for each CFG_READ, in the cycle after it executes
+       (specification 3.2; 4.1); never otherwise; 0 from reset edge 4
    * - ``st_data``
      - out
      - 32
@@ -209,52 +210,95 @@ side is named in the last column.
 4. Micro-op port
 ================
 
-4.1 Handshake timing.
+4.1 Handshake timing (the closing RTL: ``uop_buf``, ``uop_dec``;
+specification 2.2, 3.2). A micro-op is taken in cycle a; ``rst_n`` is high
+from cycle c (1.2).
 
-.. attention::
+a. Flops. ``u_uop_buf.a_q[115:0]`` (entry A: D = ``uop_data[115:0]``,
+   enable = ``hs`` = ``uop_valid & uop_ready``) and ``b_q[115:0]`` (entry
+   B: D = ``a_q``, enable = the move from A to B); ``a_v_q``, ``b_v_q`` and
+   ``ready_q`` (= ``uop_ready``); ``u_uop_dec.exe_q`` (the head was taken
+   in the cycle before and leaves now). ``uop_data[127:116]`` reach no flop.
+b. ``uop_ready`` falls in cycle a + 1 when a micro-op is taken in cycle a
+   while another is held that does not leave in cycle a: the buffer is then
+   full.
+c. ``uop_ready`` rises in cycle x + 1, where x is the cycle in which the
+   head of the full buffer leaves.
+d. The head leaves: CFG_READ, the other CFG_WRITEs and unknown op codes in
+   their first head cycle; a store in the cycle after ``seq`` accepts it
+   (specification 8.1), so the micro-op behind it executes 2 cycles after
+   the acceptance, as with pass A's handshake; the CREDIT_DEPTH write in the
+   cycle after it executes; BIST_START in cycle 650 counted from the cycle
+   in which the BIST can start (specification 11.3).
+e. Reset: ``uop_ready`` is 0 after reset edge 4 and stays 0 up to cycle
+   c + 3; it is 1 from cycle c + 4, with the buffer empty (10.7). Micro-ops
+   held in the buffer at the reset are dropped.
+f. Rate: one micro-op a cycle while each head leaves in its first head
+   cycle, with ``uop_ready`` staying high (``+test=stalls``: eight reads
+   back to back, each answered 2 cycles after its acceptance).
+g. Against pass A's handshake (``uop_dec`` alone, commit 10564a1:
+   ``uop_ready`` 0 in the cycle after each acceptance and while the entry
+   waited): ``st_valid`` comes 2 cycles after the acceptance only for a
+   read at the head in the cycle after it, otherwise in the cycle after the
+   read executes; one micro-op more is taken behind a waiting store or
+   barrier, where ``uop_ready`` fell at once; after BIST, ``uop_ready``
+   rises in cycle 651 (was 650), and the micro-op behind still executes in
+   cycle 651 and a read there still returns in 652; the rate is one
+   micro-op a cycle (was one every 2). For a stream offered continuously,
+   the micro-op right behind a store or a barrier executes in the same
+   cycle as before; one behind a micro-op that executes at once executes in
+   the cycle after it (was 2 cycles after).
+h. Synthesis (the flow's synthesis of ``ssu_top``, MERGE_PORTS = 4):
+   35,548 cells and 6,260 flops, against 34,609 and 6,142 for the RTL of
+   commit 10564a1 (+939 cells, +118 flops). Fan-in of ``uop_ready_reg``:
+   only ``uop_valid``, the buffer's own flops, ``u_uop_dec.exe_q`` and the
+   reset flop; before, also ``u_seq.open_q``, ``u_seq.wake_d1_q``,
+   ``ctl_wake`` and ``u_bist_ctl.armed_q``, ``done_q`` and ``state_q``.
+   Unplaced, ideal clock, SS, with the 680 ps input delay (specification
+   2.3): ``uop_valid`` to ``uop_ready_reg`` 188 ps of logic, slack
+   +320 ps; ``uop_valid`` to ``a_q`` 60 ps, +446 ps.
+i. Bench figures with the buffer (sign-off function runs of both levels):
+   unchanged at latency 9, contiguous 70, scattered 261, misaligned 70,
+   busy 100%, merge ports 4; the peak window is 266-826 ns (was
+   271-831 ns).
 
-   To be written with the closing RTL: the micro-op port becomes a
-   registered two-entry buffer at the west edge, and ``uop_ready`` depends
-   only on its occupancy. This subsection then gives when ``uop_ready``
-   rises and falls, how many micro-ops are taken back to back, the first
-   cycle after reset in which a micro-op is taken (10.7), and the cycle from
-   which the delays counted "from acceptance" run: ``st_valid`` 2 cycles
-   after a CFG_READ (specification 3.2) and the BIST duration
-   (specification 11.3).
-
-For the record, pass A's RTL (``uop_dec``, commit 10564a1): ``uop_ready`` is
-a flop; it is 0 in the cycle after each acceptance and while the entry
-register holds a micro-op that waits, so at most one micro-op is taken every
-2 cycles.
-
-4.2 Decode (specification 3). A micro-op in the entry executes in the cycle
-after its acceptance, or waits there:
+4.2 Decode (specification 3). A micro-op at the head of the buffer executes
+in its first head cycle, or waits there:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 18 30 22 30
 
    * - op
      - executes
+     - leaves the buffer
      - effect
    * - store (1, 2)
      - when fewer than two stores are open and ``ctl_wake`` has been high
-       in this cycle and the one before
+       in this cycle and the one before (``seq`` accepts it)
+     - in the next cycle
      - the store opens; descriptor to the slices in the next cycle
    * - CFG_WRITE (8) to CREDIT_DEPTH
      - when no store is open (barrier)
+     - in the next cycle
      - D = ``uop_data[17:12]``, 0 taken as 1; W kept
    * - CFG_WRITE (8) elsewhere
      - at once
+     - in the same cycle
      - clear-on-write monitors cleared; other addresses: none
    * - CFG_READ (9)
      - at once
-     - ``st_valid`` with the register's value in the executing cycle
+     - in the same cycle
+     - ``st_valid`` in the next cycle, with the register's value in the
+       executing cycle
    * - BIST_START (10)
-     - when no store is open, then until every slice reports done
+     - requests the BIST when no store is open
+     - in the cycle after ``bist_ctl`` reports the end: 650 cycles after
+       the BIST can start
      - section 11 of the specification
    * - 0, 3-7, 11-15
      - at once
+     - in the same cycle
      - STATUS.bad_op set
 
 Field decode: VL 0 is taken as 1 and 257-511 as 256; IEW code 3 as 32 bits;
@@ -483,10 +527,11 @@ in PM_CREDIT_STALLS, and PM_LAT_MAX leaves the delayed lines out.
 8. Status port
 ==============
 
-``st_valid`` is high for one cycle 2 cycles after each CFG_READ's acceptance
-(pass A's handshake; 4.1), with the register's value in ``st_data``. Reads
-leave in the order they are accepted, one at most a cycle. No other event
-raises ``st_valid``.
+``st_valid`` is high for one cycle in the cycle after each CFG_READ executes
+at the buffer's head (4.1, 4.2): 2 cycles after its acceptance when it is at
+the head in the cycle after, later behind a waiting head. The register's
+value is in ``st_data``. Reads leave in the order they are accepted, one at
+most a cycle. No other event raises ``st_valid``.
 
 9. Test ports and modes
 =======================
@@ -543,20 +588,27 @@ against D at every line write).
 CFG_READ executes at once and returns the value of its executing cycle
 (STATUS.busy = 1; CREDIT_STATE with W counting the lines planned so far).
 A clear-on-write CFG_WRITE executes at once. A CFG_WRITE of CREDIT_DEPTH
-waits in the entry until no store is open, holding ``uop_ready`` low, so
-every micro-op behind it waits too; the new D holds from the cycle after.
-While two stores are open, a third store waits in the entry in the same way,
-and a read behind it returns only after the oldest store's last line write.
-Shown by ``+test=config`` (reads during a drain) and ``+test=credits``
-(CREDIT_DEPTH written right behind a store).
+waits at the buffer's head until no store is open; one micro-op more is
+taken behind it, and ``uop_ready`` is then low until the cycle after the
+write leaves, so the micro-ops behind wait too; the new D holds from the
+cycle after the write executes. While two stores are open, a third store
+waits at the head in the same way, and a read right behind it returns in
+cycle L + 4, where L is the cycle of the oldest store's last line write (the
+third store accepted in L + 1, leaving in L + 2, the read executing in
+L + 3). Shown by ``+test=config`` (reads during a drain), ``+test=credits``
+(CREDIT_DEPTH written right behind a store) and ``+test=stalls`` (the buffer
+full behind two open stores and behind a CREDIT_DEPTH write; ``uop_ready``
+checked in every cycle against the bench's model of the buffer).
 
-10.5 BIST started with stores open. BIST_START waits in the entry with
-``uop_ready`` low; the open stores take their lane beats and drain as usual.
-The BIST can start in the cycle of the last of their line writes on
-``lw_*``; ``uop_ready`` is high again exactly 650 cycles later
-(specification 11.3). Lanes are not ready during the BIST; the stores'
-writes are intact (DR-8); each slice's staging state is cleared at its end,
-and the next store takes the buffer its descriptor count gives. Shown by
+10.5 BIST started with stores open. BIST_START waits at the buffer's head;
+one micro-op more is taken and ``uop_ready`` is then low; the open stores
+take their lane beats and drain as usual. The BIST can start in the cycle of
+the last of their line writes on ``lw_*``; BIST_START leaves exactly 650
+cycles later, and the next micro-op executes 651 cycles after the BIST could
+start, with ``uop_ready``, if low, high again in that cycle (specification
+11.3). Lanes are not ready during the BIST; the stores' writes are intact
+(DR-8); each slice's staging state is cleared at its end, and the next store
+takes the staging buffer its descriptor count gives. Shown by
 ``+test=bist`` (BIST_START right behind a 256-element store; exact
 duration).
 
@@ -571,13 +623,17 @@ reset (reset it with the block; the integration guide, 6). Shown by
 ``+test=reset`` (held credits, reset, CREDIT_STATE read back: W 0, available
 16); a late credit across the reset is read from the RTL only.
 
-10.7 A micro-op in the first cycle after reset. With pass A's handshake
-(4.1), ``uop_ready`` is high from cycle c + 4 (``rst_n`` high from cycle c):
-a micro-op offered in cycles c + 1 to c + 3 waits and is taken in cycle
-c + 4. A store taken then reaches the slices after their own reset has ended
-(specification 10.11). No bench run offers a micro-op before cycle c + 5
-(the bench starts 4 cycles after its first release and 10 after a reset of
-the run): read from the RTL only. The buffer of 4.1 restates this case.
+10.7 A micro-op in the first cycle after reset. ``uop_ready`` is 0 after
+reset edge 4 and high from cycle c + 4 (``rst_n`` high from cycle c), the
+buffer empty then (4.1): a micro-op offered in cycles c + 1 to c + 3, or
+held on ``uop_*`` through the reset, waits and is taken in cycle c + 4.
+Micro-ops in the buffer at the reset are dropped. A store taken in cycle
+c + 4 reaches the slices after their own reset has ended (specification
+10.11). Shown by ``+test=reset``: a store held on ``uop_*`` through a reset
+in mid-traffic (two stores open, a store and a read in the buffer), and a
+read and a store offered from the first cycle after a reset from idle, each
+taken 4 cycles after ``rst_n`` rose; ``uop_ready`` is checked in every cycle
+against the bench's model of the buffer.
 
 10.8 Other meetings. Lane beats offered before their store's micro-op wait
 (``lane_ready`` 0) and are taken once the descriptor is held
@@ -608,8 +664,9 @@ CREDIT_STATE after such a write, not CREDIT_DEPTH, so no run shows the
 difference.
 
 11.4 STATUS.bist_running. The specification lists it, but BIST_START holds
-the decoder's entry from its acceptance to the BIST's end, so no CFG_READ
-executes while it is 1: the bit always reads 0 (so does the model's).
+the buffer's head from its first head cycle to the BIST's end, so no
+CFG_READ executes while it is 1: the bit always reads 0 (so does the
+model's).
 
 11.5 Slice reset. The first edition of specification 10.4 forced the slice's
 enables on for 2 cycles after reset; the RTL (``slice_ctl``) also holds the
@@ -626,9 +683,10 @@ counts mod 2^16; the first edition of the specification was silent. Now in
 specification 4.1 and section 5 here. The model does not model the
 monitors.
 
-11.8 Micro-op rate. Pass A's RTL takes at most one micro-op every 2 cycles
-(4.1); the specification gives no rate. To be replaced by the buffer's
-timing.
+11.8 Micro-op rate. Pass A's RTL took at most one micro-op every 2 cycles;
+the first edition of the specification gave no rate. The closing RTL's
+buffer takes one micro-op a cycle while each head executes at once (4.1),
+and the specification now says so (3.2).
 
 11.9 CREDIT_STATE at reset. The first edition of specification 4 gave its
 reset value as 0; RTL and model read W = 0 and 16 credits available,

@@ -146,12 +146,15 @@ crosses when off + S > 64: bytes [off, 64) go to L and bytes
 Positions and layers: 13.9.
 
 2.2 Every input lands on a flop in the receiving unit before any logic
-except the handshake AND of ``lane_valid & lane_ready`` and
-``uop_valid & uop_ready``, which enable input registers; every output is
-driven from a flop. The receiving unit of the lane streams is the slice:
-``lane_valid``, ``lane_data`` and ``lane_tag`` go straight to the slice's
-input flops and ``lane_ready`` comes straight from the slice's ungated
-``lane_ready`` flop (5.3).
+except the handshake AND of ``lane_valid & lane_ready`` and of
+``uop_valid & uop_ready``. The first enables the slice's input registers.
+The second enables entry A of the micro-op buffer (3.2) and sets the
+buffer's occupancy flags, ``uop_ready`` among them; ``uop_valid`` and
+``uop_data`` reach nothing else. Every output is driven from a flop,
+``uop_ready`` from the buffer's. The receiving unit of the lane streams is
+the slice: ``lane_valid``, ``lane_data`` and ``lane_tag`` go straight to
+the slice's input flops and ``lane_ready`` comes straight from the slice's
+ungated ``lane_ready`` flop (5.3).
 
 2.3 Budgets (R6): lanes 500 ps, micro-ops 680 ps, line writes, credit and
 status 560 ps, each way, from the mean clock arrival at the block's
@@ -224,15 +227,33 @@ the fields marked "-" are not read.
 
 3.1 Other op codes are accepted and ignored, and set STATUS.bad_op.
 
-3.2 Micro-ops execute in order. A store is accepted while fewer than two
-stores are open (section 8.1). CFG_WRITE of CREDIT_DEPTH and BIST_START are
-barriers: each is taken into the decoder's entry register and executed once
-no store is open, and ``uop_ready`` stays low for the micro-ops behind it
-until then (for BIST_START, until the BIST has ended). CFG_READ and other
-CFG_WRITEs execute at acceptance; ``st_valid`` rises 2 cycles after the
-accepting cycle. The handshake's own timing (when ``uop_ready`` rises after
-an acceptance, and how many micro-ops are taken back to back) is given in
-the interface, 4.1.
+3.2 Micro-ops execute in order from the head of the micro-op buffer
+``uop_buf`` at the west edge. It has two entries: ``uop_data[115:0]`` lands
+on entry A, enabled by the handshake AND; entry B loads from A; the head is
+B while it holds a micro-op, else A. ``uop_ready`` is a flop, high in a
+cycle iff the buffer holds at most one micro-op at its start. Reset empties
+the buffer; ``uop_ready`` is low while the internal reset acts and in the
+first cycle after it, and high from cycle c + 4 (10.11). A micro-op taken in
+cycle a is at the head in cycle a + 1 if no earlier one is held then, else
+in the cycle after the one before it leaves.
+
+- CFG_READ, CFG_WRITEs other than CREDIT_DEPTH, and other op codes execute
+  in their first head cycle and leave in it. A CFG_READ's ``st_valid``
+  rises in the cycle after it executes (cycle a + 2 for a read taken in
+  cycle a and at the head in cycle a + 1).
+- A store leaves in the cycle after ``seq`` accepts it (8.1).
+- CFG_WRITE of CREDIT_DEPTH and BIST_START are barriers. The depth write
+  executes in its first head cycle with no store open and leaves in the
+  next. BIST_START requests BIST in its first head cycle with no store open
+  and leaves in the cycle after ``bist_ctl`` reports the BIST's end (11.3).
+
+``uop_dec`` registers the cycle of ``seq``'s acceptance, of the depth write
+or of ``bist_ctl``'s end, and the head leaves in the next cycle. So no term
+of ``seq``, ``bist_ctl`` or ``lw_out`` reaches ``uop_ready`` except through
+that flop. Behind a waiting head one more micro-op is taken; ``uop_ready``
+is then low until the cycle after the head leaves. With heads that execute
+at once, the buffer takes one micro-op a cycle. Cycle by cycle: the
+interface, 4.1.
 
 4. Registers (CFG_READ / CFG_WRITE address)
 ===========================================
@@ -517,11 +538,14 @@ be lost or overtaken (DR-1 and DR-2, C1).
 8. Top units
 ============
 
-8.1 ``seq``: accepts stores while fewer than two are open; a store is open
-from its acceptance until its last line write has left (so a slice, which
-frees a descriptor after its last read, always has room for the next). It
-sends the descriptor (7.1) and gives ``merge_plan`` each store's kind, NF,
-EEW and VL in order.
+8.1 ``seq``: accepts the store at the buffer's head (3.2) in the first
+cycle in which fewer than two stores are open and ``ctl_wake`` is high in
+that cycle and the one before (``ctl_wake``: high in the cycle after one
+with a store open, a store waiting at the head, or ``bist_ctl`` busy with a
+BIST, 11.1); a store is open from its acceptance until its last line write
+has left (so a slice, which frees a descriptor after its last read, always
+has room for the next). It sends the descriptor (7.1) and gives
+``merge_plan`` each store's kind, NF, EEW and VL in order.
 
 8.2 ``merge`` plan stage (``merge_plan``, the one-cycle open-line loop of
 Risks): each cycle it looks at the next in-order elements e, e+1, ...
@@ -560,10 +584,11 @@ address loop and the data loop always agree.
 issued with a segment taken in the same plan cycle. Line writes leave in
 plan order, so bytes keep element order (per-byte write order).
 
-8.6 ``uop_dec``: decode, registers (section 4), ``st_*``. ``bist_ctl``: BIST
-barrier and results (section 11). ``clk_rst``: root clock mux (kit cells;
-select ``scan_mode``), root clock gate, reset pipeline (2 flops after the
-landing flop; section 10).
+8.6 ``uop_buf``: the micro-op buffer (3.2). ``uop_dec``: decode and
+execution of the buffer's head, registers (section 4), ``st_*``.
+``bist_ctl``: BIST barrier and results (section 11). ``clk_rst``: root clock
+mux (kit cells; select ``scan_mode``), root clock gate, reset pipeline (2
+flops after the landing flop; section 10).
 
 8.7 Parameter ``MERGE_PORTS`` (2-4, R3), read back in CAP. The bench reads
 it there.
@@ -660,14 +685,62 @@ outstanding, BIST running) or the reset force, through the registered
 gate-enable flop. Top: one gate for the datapath (address queues,
 ``merge_plan`` pipeline, column selects, port registers, ``merge_data``,
 ``lw_out``); enable = a store open or the pipeline not empty or ``lw_valid``
-or the reset force. Ungated: ``uop_dec``, configuration and status, ``seq``
-control, the credit counter and its input flop, ``bist_ctl``, gate enables,
-each slice's ``lane_ready``, wake and reset flops.
+or the reset force. Ungated: ``uop_buf``, ``uop_dec``, configuration and
+status, ``seq`` control, the credit counter and its input flop,
+``bist_ctl``, gate enables, each slice's ``lane_ready``, wake and reset
+flops.
+
+Figures the bench checks (the clock-gate rules of ``tb/ssu_gate_pkg.sv``,
+judged at the kit ICG cells at every rising edge by the extra bench
+``ssu_gate_tb`` on the bench's runs; edges counted as in 10.2, values as
+sampled at the edge). This section names the enables' terms but no figure
+for how soon a gate closes or opens; the rules hold each gate to the
+tightest figure that its enable flop and registered terms give. Slice
+(``ssu_slice`` ports; ``rst_n`` is the slice's, the top's internal reset):
+
+- S-C: the root is closed at every edge whose 2 edges before it sampled
+  ``ctl_wake`` and ``lane_valid`` low, from the 4th edge after the first
+  edge that samples ``rst_n`` high;
+- S-W: the root is open 2 edges after an edge that samples ``ctl_wake`` or
+  ``lane_valid`` high outside the reset force (10.4);
+- S-O: the root is open at every edge with ``ctl_desc_valid``,
+  ``ctl_bist_start``, ``ctl_grant``, ``lane_ready``, ``sub_valid`` or
+  ``sub_avalid`` high;
+- S-B: outside the reset force, a bank is open only at the edge after an
+  accepted index beat (tag 8), at most one at a time, and exactly one when
+  the beat was taken.
+
+Top (``ssu_top`` ports):
+
+- T-C: the datapath gate is closed at every edge whose edge before it saw
+  ``lw_valid`` low and every store given on ``uop_*`` complete (its last
+  line write seen), from the 6th edge after the first edge that samples
+  ``rst_n`` high;
+- T-O: the datapath gate is open at every edge with ``lw_valid``, or any
+  slice's ``sub_avalid``, ``sub_valid``, ``ctl_grant`` or
+  ``ctl_desc_valid``, high, and at every edge from a store's descriptor to
+  its last line write.
+
+S-T and T-T: every gate's test enable equals ``scan_en`` (10.5). All rules
+run in the RTL runs and in the slice's mutants check. In the top's mutants
+check the top is flattened, so the slice rules and the slice-port terms of
+T-O do not run; in a gate-level netlist the ICG cells are not seen and the
+bench's summary says which gates were checked.
 
 10.4 Reset force (DR-3): while the internal reset is asserted and for 2
 cycles after, every root and bank enable is 1. In the slice the 2 cycles
 after are part of the slice's internal reset: its gated flops are held in
 reset for them too (10.11).
+
+Figures the bench checks (``tb/ssu_gate_pkg.sv``, as in 10.3):
+
+- S-F: a slice's root and both banks are open at every edge after one that
+  samples the slice's ``rst_n`` low, and at the 2 edges after the first
+  edge that samples it high;
+- T-F: the top's datapath gate is open at every edge from the 5th that
+  samples ``rst_n`` low up to the 5th edge after the first edge that
+  samples it high (the landing flop and the 2-flop pipeline, 10.2, the 2
+  cycles of force and the enable flop).
 
 10.5 Every ICG's test enable is ``scan_en`` (plan 4).
 
@@ -788,10 +861,11 @@ west end, the credit counter and its input flop at E.
 10.11 Reset release. Counting as edge 1 the first rising edge of ``clk``
 that samples ``rst_n`` high (``rst_n`` high in cycle c, the cycle that edge
 ends): the internal reset (active low) is released after edge 3; the top's
-flops work from edge 4, and ``uop_ready`` is high from cycle c + 4, so a micro-op
-offered earlier waits (interface, 10.7). Each slice registers the internal
-reset at edge 4 and holds its gated flops in reset for 2 cycles more
-(10.4): they work from edge 7. The top's datapath gate passes every edge up
+flops work from edge 4, and ``uop_ready`` is high from cycle c + 4, the
+micro-op buffer empty then (3.2), so a micro-op offered earlier waits
+(interface, 10.7). Each slice registers the internal reset at edge 4 and
+holds its gated flops in reset for 2 cycles more (10.4): they work from
+edge 7. The top's datapath gate passes every edge up
 to edge 6 (reset force) and follows its registered busy term after it. A store accepted in
 cycle c + 4 sends its descriptor after 2 cycles of ``ctl_wake`` (7.1), in
 the cycle after edge 8, which each slice captures at edge 9, after its own
@@ -800,10 +874,12 @@ reset.
 11. Memory BIST (R5, DR-8)
 ==========================
 
-11.1 BIST_START is a barrier: ``uop_ready`` stays low until no store is
-open; then ``ctl_wake`` and ``ctl_bist_start`` go to every slice; lanes stay
-not-ready (no descriptor is held); ``uop_ready`` stays low until every slice
-reports done. Each slice's staging state is cleared when its BIST ends.
+11.1 BIST_START is a barrier: it waits at the buffer's head until no store
+is open (3.2); then ``ctl_wake`` and ``ctl_bist_start`` go to every slice;
+lanes stay not-ready (no descriptor is held); it leaves the buffer once
+every slice reports done. Until then the micro-op behind it waits in the
+buffer and later ones on ``uop_*`` (``uop_ready`` low while two are held).
+Each slice's staging state is cleared when its BIST ends.
 
 11.2 Each slice's ``mbist`` runs March C- on its four SRAMs at once, writing
 by the write port and reading by the read port: up(w0); up(r0,w1);
@@ -812,14 +888,18 @@ up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with the data background
 records the first failing SRAM and address.
 
 11.3 BIST_RESULT gathers the slices' results (section 4); STATUS.bist_done
-and bist_pass summarise. Duration: ``uop_ready`` is high again exactly 650
-cycles after the cycle in which the BIST can start, which is the cycle that
-accepts BIST_START, or, with stores open then, the cycle of their last line
-write on ``lw_*`` (8.1). Counted from that cycle: decode, barrier and the
-2-cycle wake lead (7.1) put ``ctl_bist_start`` in cycle 5; each slice runs
-March C- in cycles 7-646 (10 x 64 operations, one a cycle); the last compare
-is in cycle 647, ``bist_done`` rises in cycle 648, lands in the top in cycle
-649, and ``uop_ready`` is high in cycle 650.
+and bist_pass summarise. Duration: BIST_START leaves the buffer exactly
+650 cycles after the cycle in which the BIST can start. That is the cycle
+before it is at the head (the accepting cycle, for a BIST_START taken into
+an empty buffer), or, with stores open then, the cycle of their last line
+write on ``lw_*`` (8.1). Counted from that cycle: the request in cycle 1,
+``bist_ctl``'s wake state from cycle 2 and the 2-cycle wake lead (7.1) put
+``ctl_bist_start`` in cycle 5; each slice runs March C- in cycles 7-646
+(10 x 64 operations, one a cycle); the last compare is in cycle 647,
+``bist_done`` rises in cycle 648 and lands in the top in cycle 649, where
+``bist_ctl`` reports the end; BIST_START leaves in cycle 650. The micro-op
+behind it executes in cycle 651 (a CFG_READ there returns ``st_valid`` in
+cycle 652). ``uop_ready``, if low, is high again in cycle 651.
 
 11.4 The staging SRAM model reads a stuck-at fault from a package variable
 that the bench sets (slice, SRAM, address, bit, value); with none set it
@@ -975,6 +1055,16 @@ the last slice column and the east end is new (13.7).
 and top; here no chain crosses the partition edge (each slice's chains have
 their own ports), and the lockup latches sit where a chain crosses between
 clock-gate domains inside a slice (12.3).
+
+14.8 Micro-op port: a registered two-entry buffer (3.2). The plan holds
+``uop_ready`` low from a barrier on (plan 2, ``bist_ctl``); here one more
+micro-op is taken behind a waiting head before ``uop_ready`` falls, and the
+barriers still execute only with no store open. Reason: on pass A the
+worst setup paths of the top ran from ``uop_valid`` (680 ps budget, 2.3)
+through the west end's decode and stall logic (the results, 6). With the
+buffer the fan-in of the ``uop_ready`` flop is ``uop_valid``, the buffer
+and one flop of ``uop_dec`` (2.2; interface, 4.1), and the port takes one
+micro-op a cycle.
 
 15. Power grid (R8, plan 6, DR-12)
 ==================================

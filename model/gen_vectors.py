@@ -609,6 +609,7 @@ def run_stalls(r: Run):
         if i % 4 == 3:
             r.read(m.REG_STATUS, 'eq', 0, 0xFE)
             r.read(m.REG_CAP, 'cap', m.cap_word(0), 0xFFFFFFF0)
+    uop_backpressure(r)
     r.epilogue()
 
 
@@ -722,6 +723,7 @@ def run_reset(r: Run):
     r.read_eq(m.REG_CREDIT_STATE)
     r.credits('imm', 1)
     r.store(contig(rng, vl=96, off=8))
+    uop_reset(r)
     r.epilogue()
 
 
@@ -790,6 +792,110 @@ def run_cross(r: Run):
     r.store(m.StoreOp(indexed=False, nf=8, eew=64, vl=9, base=rand_base(rng, off=8), stride=0))
     r.store(m.StoreOp(indexed=False, nf=6, eew=16, vl=31, base=rand_base(rng, off=57), stride=-52))
     r.epilogue()
+
+
+# ---- micro-op buffer sections (specification 3.2, 10.2) ------------------------
+# Added to the stalls and reset runs, each from its own random stream (Run.own_rng).
+
+def uop_backpressure(r: Run):
+    """uop_valid held with uop_ready low while stores drain: back-to-back
+    stores with reads, writes and bad op codes between, so that the buffer
+    fills behind two open stores, behind a CREDIT_DEPTH barrier and behind a
+    store in its wake lead; then a burst of reads, one a cycle (3.2)."""
+    with r.own_rng('uop_backpressure') as rng:
+        r.quiesce()
+        for lane in range(8):
+            r.stall(lane, 0)
+        r.credits('imm', 1)
+        r.note('micro-op back-pressure: stores back to back with reads and writes between; '
+               'the buffer fills behind two open stores and the next micro-op waits with '
+               'uop_valid high and uop_ready low while they drain (3.2)')
+        r.store(contig(rng, vl=128, off=0), order='slot')
+        r.read(m.REG_STATUS, 'eq', 1, 0x1)                 # busy: the store before it is open
+        r.store(m.StoreOp(indexed=False, nf=2, eew=64, vl=64, base=rand_base(rng), stride=-16))
+        r.read(m.REG_CAP, 'cap', m.cap_word(0), 0xFFFFFFF0)
+        r.store(m.StoreOp(indexed=True, nf=3, eew=16, vl=90, base=rand_base(rng), iew=16),
+                order='random')
+        r.raw(0xB | rng.getrandbits(124) << 4)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.store(contig(rng, nf=2, eew=32, vl=200, off=0), order='slot')
+        r.write(m.REG_PM_CREDIT_STALLS, 0)
+        r.store(m.StoreOp(indexed=False, nf=1, eew=8, vl=33, base=rand_base(rng), stride=0))
+        r.read(m.REG_STATUS, 'eq', 1, 0x1)
+        r.note('a CREDIT_DEPTH write behind two open stores, a read and a store behind it (barrier, 3.2)')
+        r.store(contig(rng, vl=64, off=0), order='slot')
+        r.write(m.REG_CREDIT_DEPTH, 16)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.store(m.StoreOp(indexed=False, nf=4, eew=16, vl=50, base=rand_base(rng), stride=24))
+        r.quiesce()
+        r.note('eight reads back to back: one micro-op a cycle, each answered in the cycle after '
+               'the one after its acceptance (3.2)')
+        for a in (m.REG_CAP, m.REG_CREDIT_DEPTH, m.REG_BIST_RESULT, m.REG_CAP, 0x0A,
+                  m.REG_CREDIT_DEPTH, m.REG_BIST_RESULT, 0x3C):
+            if a == m.REG_CAP:
+                r.read(a, 'cap', m.cap_word(0), 0xFFFFFFF0)
+            elif a in (0x0A, 0x3C):
+                r.read(a, 'eq', 0)
+            else:
+                r.read_eq(a)
+        r.note('a store after idle with reads right behind it: they wait in the buffer through '
+               'its 2-cycle wake lead (7.1)')
+        r.idle(50)
+        r.store(m.StoreOp(indexed=False, nf=2, eew=16, vl=40, base=rand_base(rng), stride=4))
+        r.read(m.REG_STATUS, 'eq', 1, 0x1)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.read(m.REG_CAP, 'cap', m.cap_word(0), 0xFFFFFFF0)
+
+
+def reset_held(r: Run, n: int, post: int, hold: bool):
+    """A reset whose Z line gives the cycles after the release and whether the
+    next micro-op is held on uop_* through it (model/README.md, section 3)."""
+    r.reset(n)
+    r.lines[-1] = f'Z {n} {post} {int(hold)}'
+
+
+def uop_reset(r: Run):
+    """Resets in mid-traffic and micro-ops in the first cycle after a reset:
+    the buffer is empty and uop_ready low until the top has left reset, and
+    nothing taken before the reset executes after it (3.2, 10.2)."""
+    with r.own_rng('uop_reset') as rng:
+        r.quiesce()
+        r.credits('imm', 1)
+        r.note('reset in mid-traffic: two stores open, a store and a read waiting in the buffer, '
+               'the next store held on uop_* through the reset and taken in the first cycle that '
+               'uop_ready is high after it')
+        r.store(contig(rng, vl=256, off=0), order='slot')
+        r.store(contig(rng, vl=256, off=0), order='slot')
+        r.store(m.StoreOp(indexed=False, nf=2, eew=32, vl=30, base=rand_base(rng), stride=8))
+        r.read(m.REG_CAP, 'info')                          # flushed by the reset: never answered
+        reset_held(r, 8, 0, True)
+        r.store(m.StoreOp(indexed=False, nf=3, eew=16, vl=45, base=rand_base(rng), stride=6))
+        r.read_eq(m.REG_STATUS, 0xFE)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.quiesce()
+        r.read(m.REG_PM_LINES, 'lines', 0, 0xFFFF)
+        r.note('a read in the first cycle after a reset from idle: taken when uop_ready rises, '
+               'answered in the cycle after the next')
+        reset_held(r, 6, 0, False)
+        r.read(m.REG_CAP, 'cap', m.cap_word(0), 0xFFFFFFF0)
+        r.read_eq(m.REG_STATUS)
+        r.read_eq(m.REG_CREDIT_STATE)
+        r.note('a store in the first cycle after a reset from idle')
+        reset_held(r, 8, 0, False)
+        r.store(m.StoreOp(indexed=True, nf=2, eew=32, vl=37, base=rand_base(rng), iew=32),
+                order='random')
+        r.read(m.REG_STATUS, 'eq', 1, 0x1)
+        r.quiesce()
+        r.note('reset with the buffer full behind a CREDIT_DEPTH barrier: the write is lost, the '
+               'depth stays at its reset value')
+        r.store(contig(rng, vl=128, off=0), order='slot')
+        r.write(m.REG_CREDIT_DEPTH, 5)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.idle(20)
+        r.reset(8)
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.read_eq(m.REG_STATUS)
+        r.credits('imm', 1)
 
 
 BUILDERS = {name: globals()['run_' + name] for name in RUNS}

@@ -323,9 +323,10 @@ def march_elements() -> list[tuple[list[int], list[str]]]:
 
 
 MARCH_OPS = sum(len(order) * len(ops) for order, ops in march_elements())   # one a cycle
-# BIST duration at uop_ready (specification 11.3): March C- in cycles 7 to 6 + MARCH_OPS after
-# the cycle in which the BIST can start, then last compare, bist_done, its landing flop in the
-# top, and uop_ready high again.
+# BIST duration (specification 11.3): March C- in cycles 7 to 6 + MARCH_OPS after the cycle in
+# which the BIST can start, then last compare, bist_done, its landing flop in the top, and
+# BIST_START leaving the micro-op buffer (3.2); uop_ready, if the buffer is full behind it, is
+# high again in the cycle after.
 BIST_LEAD = 6
 BIST_TAIL = 4
 BIST_CYCLES = BIST_LEAD + MARCH_OPS + BIST_TAIL

@@ -254,7 +254,7 @@ class TestStatusWords(unittest.TestCase):
         self.assertEqual(m.bist_result_word([f]), 0x01 | 0x100 | 3 << 16 | 9 << 18)
 
     def test_bist_duration(self):
-        # 11.3: 10 operations a word over 64 words, one a cycle; uop_ready high again in cycle 650
+        # 11.3: 10 operations a word over 64 words, one a cycle; BIST_START leaves the buffer in cycle 650
         self.assertEqual(m.MARCH_OPS, 640)
         self.assertEqual(m.BIST_CYCLES, 650)
 

@@ -74,6 +74,7 @@ load_ff = 10.0
 [[extra_bench]]
 top = "ssu_gate_tb"
 files = ["rtl/top/clk_rst.sv",
+         "rtl/top/uop_buf.sv",
          "rtl/top/uop_dec.sv",
          "rtl/top/seq.sv",
          "rtl/top/addr_q.sv",

@@ -16,15 +16,20 @@
 //     line writes where the model gives it (9.2);
 //   - a line write with no open store, or after a reset before a new store;
 //   - line writes outstanding never above the store-queue depth (4.2);
-//   - each CFG_READ answered exactly 2 cycles after acceptance, no other
-//     st_valid (3.2); status words against the model or the bench's counts;
-//   - lane_ready high only while the lane's next beat belongs to an
-//     accepted store (5.3); CREDIT_DEPTH and BIST_START barriers (3.2, 11.1);
-//   - the BIST duration at uop_ready, exactly as the vector file gives it
-//     (11.3);
+//   - uop_ready in every cycle against the bench's model of the micro-op
+//     buffer (3.2): high iff at most one micro-op is held, with the head
+//     leaving as 3.2, 8.1 and 11.3 give; so the CREDIT_DEPTH and BIST_START
+//     barriers (3.2, 11.1) and the BIST duration, exactly as the vector file
+//     gives it (11.3);
+//   - each CFG_READ answered in the cycle after it executes at the head of
+//     the buffer, no other st_valid (3.2); status words against the model or
+//     the bench's counts;
+//   - lane_ready high only while the lane's next beat belongs to a store
+//     that seq has accepted (5.3, 8.1);
 //   - outputs while rst_n is low: no line write after the reset has reached
 //     the top, lw_valid, st_valid and uop_ready 0 from cycle 4 and lane_ready
-//     0 from cycle 5 after rst_n falls (10.2).
+//     0 from cycle 5 after rst_n falls (10.2); uop_ready 0 until the 4th
+//     cycle after rst_n rises, and the buffer empty then.
 // Each miscompare prints a line that starts with %Error and is counted (the
 // simulator's own $error would stop the run at the first one); the last line
 // is BENCH PASS or BENCH FAIL.
@@ -92,7 +97,6 @@ module ssu_tb;
   localparam longint ResetDrain  = 3;    // line writes may still leave in cycles c+1 to c+3
   localparam longint ResetTopCycles   = 4;  // lw_valid, st_valid, uop_ready 0 from cycle c+4
   localparam longint ResetSliceCycles = 5;  // lane_ready 0 from cycle c+5
-  localparam longint BistMinCycles = 6 * 64;
   localparam longint QuietCycles = 8;
 
   // ---------------------------------------------------------------- vectors
@@ -185,16 +189,44 @@ module ssu_tb;
   bit     in_reset;
   longint reset_cyc;
   bit     post_reset_block;
-  bit     bist_guard;
-  int     bist_wait;          // stores accepted before BIST_START
-  bit     barrier_guard;      // the next micro-op must find no store open
   int     depth_next;         // CREDIT_DEPTH written, held until the stores before it close
   int     depth_wait;
-  longint bist_acc_cyc;
-  bit     bist_meas;          // BIST_START accepted, uop_ready not yet high again
-  int     bist_exp;           // its exact duration (vector file, specification 11.3)
+  bit     post_first;         // Z: first cycle after rst_n rose
   bit     quiet_inputs;
   int     drain_cnt;
+
+  // ---- micro-op buffer model (specification 3.2, 8.1, 11.3) ----
+  // The bench's copy of the two-entry buffer at uop_* and of the rules that
+  // take its head: the micro-ops taken and not yet left, oldest first. Stepped
+  // once a cycle, after the handshake, for the next cycle t: the head is the
+  // oldest; CFG_READ, other CFG_WRITEs and other op codes execute and leave in
+  // t; a store is accepted by seq in t when fewer than two stores are open and
+  // ctl_wake is high in t and t - 1 (ctl_wake: a store open, a store at the
+  // head or BIST running in the cycle before; 7.1, 8.1), and leaves in t + 1;
+  // a CREDIT_DEPTH write executes in the first cycle with no store open and
+  // leaves in the next; BIST_START starts BIST in the first cycle c with no
+  // store open (the BIST can start in c - 1, 11.3) and leaves n cycles after
+  // c - 1, n from its B line. uop_ready is then high in a cycle iff the buffer
+  // holds at most one micro-op at its start, and low until the top has left
+  // reset (10.2).
+  byte    uq_op  [$];         // S store, R read, W write, D CREDIT_DEPTH write, B BIST_START, U other
+  int     uq_cmd [$];         // its command
+  string  uq_mark [$];        // M lines after it: printed in the cycle it executes
+  string  mark_name [$];      // marks due, and the cycle to print them in
+  longint mark_cyc [$];
+  bit     m_exe;              // the head was taken in the cycle before: it leaves in this one
+  bit     m_wake_q;           // ctl_wake in the cycle stepped next, and in the one before
+  bit     m_wake_d1;
+  int     m_acked;            // stores accepted by seq: store numbers below it
+  longint m_bist_from;        // bist_ctl busy from this cycle to m_bist_to
+  longint m_bist_to;
+  longint m_bist_pop;         // the cycle BIST_START leaves, -1 not started
+  longint m_block_to;         // the top's reset acts until this cycle (10.2)
+  longint m_rel_cyc;          // the cycle rst_n rose, until the next micro-op is taken (-1)
+  longint m_pred_cyc;         // uop_ready is predicted for this cycle
+  bit     m_pred;
+  longint n_ready_chk, n_exec, n_held;   // n_held: cycles with uop_valid high and uop_ready low
+  // ---- end of micro-op buffer model declarations ----
 
   // lanes
   bit     pres [8];
@@ -305,9 +337,17 @@ module ssu_tb;
           if (n != 1 || i0 <= 0) err({"bad BIST line: ", line});
           push_cmd("B", i0, 0, 0, 0, 0, 0, 128'(ssu_pkg::OpBistStart), "", "", 0, 0);
         end
-        "I", "Q", "Z": begin
+        "I", "Q": begin
           n = $sscanf(line, "%s %d", tok, i0);
           push_cmd(c, i0, 0, 0, 0, 0, 0, '0, "", "", 0, 0);
+        end
+        "Z": begin   // Z n [post [hold]]: post cycles after rst_n rises (10 if not given)
+          i0 = -1;   // fields not given keep these (the count $sscanf returns is not portable here)
+          i1 = 10;
+          i2 = 0;
+          n = $sscanf(line, "Z %d %d %d", i0, i1, i2);
+          if (i0 < 2 || i1 < 0 || (i2 != 0 && i1 != 0)) err({"bad reset line: ", line});
+          push_cmd("Z", i0, i1, i2, 0, 0, 0, '0, "", "", 0, 0);
         end
         "M": begin
           n = $sscanf(line, "M %s", s2);
@@ -481,16 +521,17 @@ module ssu_tb;
 
   task automatic mon_st();
     if (rd_cyc.size() != 0 && rd_cyc[0] + 2 < cyc) begin
-      err($sformatf("no st_valid 2 cycles after the CFG_READ of 0x%02h accepted in cycle %0d",
-                    cmd_w[rd_cmd[0]][11:4], rd_cyc[0]));
+      err($sformatf("no st_valid in the cycle after the CFG_READ of 0x%02h executed in cycle %0d (spec 3.2)",
+                    cmd_w[rd_cmd[0]][11:4], rd_cyc[0] + 1));
       void'(rd_cyc.pop_front());
       void'(rd_cmd.pop_front());
       void'(rd_cap0.pop_front());
       void'(rd_cap1.pop_front());
     end
     if (!st_valid) return;
+    if (in_reset && (cyc - reset_cyc) <= ResetDrain) return;  // may still leave (10.2)
     if (rd_cyc.size() == 0 || rd_cyc[0] + 2 != cyc) begin
-      err($sformatf("st_valid (0x%08h) with no CFG_READ accepted 2 cycles before", st_data));
+      err($sformatf("st_valid (0x%08h) with no CFG_READ executed in the cycle before", st_data));
       return;
     end
     check_read(rd_cmd[0], st_data, rd_cap0[0], rd_cap1[0], rd_cyc[0]);
@@ -591,26 +632,152 @@ module ssu_tb;
       end
       hd = lq[l][0];
       s = int'(hd[83:68]);
-      if (s >= n_acc || s_acc_cyc[s] >= cyc)
-        err($sformatf("lane_ready[%0d] high before store %0d is accepted (spec 5.3)", l, s));
+      if (s >= n_acc || !s_acc[s] || s_acc_cyc[s] >= cyc)
+        err($sformatf("lane_ready[%0d] high before seq accepts store %0d (spec 5.3, 8.1)", l, s));
     end
   endtask
 
-  // BIST duration (specification 11.3): uop_ready, low from the cycle after BIST_START is
-  // accepted, rises again exactly bist_exp cycles after the BIST could start (the accepting
-  // cycle, or the last line write of the stores open then, whichever is later)
-  task automatic mon_bist();
-    longint ref_cyc;
-    if (!bist_meas || !uop_ready) return;
-    ref_cyc = (bist_wait > 0 && s_last_lw[bist_wait - 1] > bist_acc_cyc) ? s_last_lw[bist_wait - 1] : bist_acc_cyc;
-    n_bist++;
-    if (cyc - ref_cyc != longint'(bist_exp))
-      err($sformatf("uop_ready high again %0d cycles after BIST could start, the specification gives exactly %0d (11.3)",
-                    cyc - ref_cyc, bist_exp));
-    else
-      note($sformatf("BIST ended: uop_ready high again %0d cycles after BIST could start", cyc - ref_cyc));
-    bist_meas = 0;
+  // ---- micro-op buffer model (specification 3.2, 8.1, 11.3) ----
+  // uop_ready against the model, in every cycle outside the reset (10.2 judges that).
+  task automatic mon_uop_ready();
+    if (in_reset || m_pred_cyc != cyc) return;
+    n_ready_chk++;
+    if (uop_ready != m_pred) begin
+      if (cyc < m_block_to)
+        err($sformatf("uop_ready %0d %0d cycles after rst_n rose, before the top has left reset (spec 10.2)",
+                      uop_ready, cyc - m_rel_cyc));
+      else
+        err($sformatf("uop_ready %0d, the micro-op buffer model gives %0d (spec 3.2)", uop_ready, m_pred));
+    end
   endtask
+
+  // Step the model for cycle t = cyc + 1, after this cycle's handshake.
+  task automatic uq_step();
+    longint t;
+    int  open_n, k;
+    bit  sreq, take, pop, busy;
+    byte op;
+    t = cyc + 1;
+    m_pred_cyc = t;
+    m_pred = (uq_op.size() < 2) && t >= m_block_to;
+    if (t < m_block_to) return;
+    open_n = m_acked - cur_store;          // accepted before t, last line write before t
+    busy = (t >= m_bist_from) && (t <= m_bist_to);
+    sreq = 0;
+    take = 0;
+    pop  = 0;
+    if (uq_op.size() != 0) begin
+      op = uq_op[0];
+      k  = uq_cmd[0];
+      if (m_exe) pop = 1;
+      else begin
+        case (op)
+          "R", "W", "U": begin
+            on_exec(k, t);
+            pop = 1;
+          end
+          "D": if (open_n == 0) begin
+            on_exec(k, t);
+            take = 1;
+          end
+          "S": begin
+            sreq = 1;
+            if (open_n < 2 && m_wake_q && m_wake_d1) begin
+              on_exec(k, t);
+              take = 1;
+            end
+          end
+          "B": begin
+            if (m_bist_pop < 0 && open_n == 0) begin
+              m_bist_from = t + 1;
+              m_bist_to   = t + longint'(cmd_i[k][0]) - 2;
+              m_bist_pop  = t + longint'(cmd_i[k][0]) - 1;
+              note($sformatf("BIST can start in cycle %0d: BIST_START leaves in cycle %0d (spec 11.3)",
+                             t - 1, m_bist_pop));
+            end
+            if (m_bist_pop >= 0 && t == m_bist_pop - 1) take = 1;
+          end
+          default: err($sformatf("micro-op buffer model: unknown entry %c", op));
+        endcase
+      end
+      if ((take || pop) && uq_mark[0] != "" && (op != "B" || pop)) begin
+        mark_name.push_back(uq_mark[0]);
+        mark_cyc.push_back(t);
+        uq_mark[0] = "";
+      end
+      if (pop) begin
+        if (op == "B") begin
+          n_bist++;
+          n_exec++;
+          m_bist_pop = -1;
+        end
+        void'(uq_op.pop_front());
+        void'(uq_cmd.pop_front());
+        void'(uq_mark.pop_front());
+      end
+    end
+    m_exe     = take;
+    m_wake_d1 = m_wake_q;
+    m_wake_q  = (open_n > 0) || sreq || busy;
+  endtask
+
+  // A micro-op executes at the head in cycle t (called in cycle t - 1): the bench state it reads
+  // is the state of cycle t - 1, as for a micro-op taken into an empty buffer in that cycle.
+  task automatic on_exec(input int k, input longint t);
+    logic [7:0] ad;
+    int s;
+    n_exec++;
+    ad = cmd_w[k][11:4];
+    case (cmd_op[k])
+      "S": begin
+        s = cmd_i[k][0];
+        s_acc[s] = 1;
+        s_acc_cyc[s] = t;
+        m_acked = s + 1;
+      end
+      "R": begin
+        rd_cyc.push_back(t - 1);
+        rd_cmd.push_back(k);
+        case (cmd_mode[k])
+          "lat":    rd_cap0.push_back(lat_lines);
+          "lines":  rd_cap0.push_back(lines_since_clear);
+          "credit": rd_cap0.push_back(lw_total - credits_given);
+          "stcyc":  rd_cap0.push_back(longint'(last_done));
+          "busy":   rd_cap0.push_back(busy_clear_cyc);
+          default:  rd_cap0.push_back(0);
+        endcase
+        rd_cap1.push_back(longint'(depth_eff));
+      end
+      "W": begin
+        if (ad == ssu_pkg::RegCreditDepth) begin
+          // a barrier (spec 3.2): it executes with no store open, so the new depth holds now
+          depth_next = (cmd_w[k][17:12] == 0) ? 1 : int'(cmd_w[k][17:12]);
+          depth_wait = cur_store;
+        end
+        if (ad == ssu_pkg::RegPmLines) lines_since_clear = 0;
+        if (ad == ssu_pkg::RegPmLatMax) lat_lines = 0;
+        if (ad == ssu_pkg::RegPmBusy) busy_clear_cyc = t - 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Z with hold: uop_valid stays high with the next micro-op through the reset. The vectors fill
+  // the buffer before it, so uop_ready is low while rst_n is low, and the top holds it low until
+  // it has left reset (3.2, 10.2).
+  task automatic z_hold(input int z);
+    int k;
+    k = z + 1;
+    if (k >= cmd_op.size() || !(cmd_op[k] inside {"S", "R", "W", "U", "B"})) begin
+      err("Z with hold and no micro-op after it");
+      return;
+    end
+    uop_valid = 1;
+    uop_data  = (cmd_op[k] == "S") ? s_uop[cmd_i[k][0]] : cmd_w[k];
+    if (uop_ready)
+      err("uop_ready high with the buffer full or the top in reset, a micro-op held through the reset (spec 3.2, 10.2)");
+  endtask
+  // ---- end of micro-op buffer model ----
 
   // Outputs while rst_n is low (specification 10.2): 0 once the reset has reached the
   // flops that drive them, whatever the unit was doing.
@@ -660,72 +827,28 @@ module ssu_tb;
     if (cur_store != n_acc) return 0;
     for (int l = 0; l < 8; l++)
       if (lq[l].size() != 0 && int'(lq[l][0][83:68]) < released) return 0;
-    if (rd_cyc.size() != 0) return 0;
+    if (rd_cyc.size() != 0 || uq_op.size() != 0) return 0;
     if (kmode != "hold" && credit_due.size() != 0) return 0;
     return 1;
   endfunction
 
+  // A micro-op taken at uop_* goes into the buffer model; it acts when it executes (on_exec).
   task automatic on_accept(input int k);
-    logic [7:0] ad;
+    byte op;
     n_uops++;
-    if (barrier_guard && cur_store != n_acc)
-      err($sformatf("micro-op accepted behind a barrier (CREDIT_DEPTH write or BIST_START) while store %0d is open (spec 3.2)",
-                    cur_store));
-    barrier_guard = 0;
-    if (bist_guard) begin
-      // BIST may start at the last line write of the stores open at BIST_START
-      longint ref_cyc;
-      ref_cyc = (bist_wait > 0 && s_last_lw[bist_wait - 1] > bist_acc_cyc) ? s_last_lw[bist_wait - 1] : bist_acc_cyc;
-      note($sformatf("BIST held micro-ops for %0d cycles after its barrier", cyc - ref_cyc));
-      if (cyc - ref_cyc < BistMinCycles)
-        err($sformatf("micro-op accepted %0d cycles after BIST could start, before it can have ended (spec 11.1)",
-                      cyc - ref_cyc));
-      bist_guard = 0;
+    op = cmd_op[k];
+    if (op == "W" && cmd_w[k][11:4] == ssu_pkg::RegCreditDepth) op = "D";
+    uq_op.push_back(op);
+    uq_cmd.push_back(k);
+    uq_mark.push_back("");
+    if (m_rel_cyc >= 0) begin
+      note($sformatf("first micro-op after the reset taken %0d cycles after rst_n rose", cyc - m_rel_cyc));
+      m_rel_cyc = -1;
     end
-    ad = cmd_w[k][11:4];
-    case (cmd_op[k])
-      "S": begin
-        s_acc[cmd_i[k][0]] = 1;
-        s_acc_cyc[cmd_i[k][0]] = cyc;
-        n_acc = cmd_i[k][0] + 1;
-        post_reset_block = 0;
-      end
-      "R": begin
-        rd_cyc.push_back(cyc);
-        rd_cmd.push_back(k);
-        case (cmd_mode[k])
-          "lat":    rd_cap0.push_back(lat_lines);
-          "lines":  rd_cap0.push_back(lines_since_clear);
-          "credit": rd_cap0.push_back(lw_total - credits_given);
-          "stcyc":  rd_cap0.push_back(longint'(last_done));
-          "busy":   rd_cap0.push_back(busy_clear_cyc);
-          default:  rd_cap0.push_back(0);
-        endcase
-        rd_cap1.push_back(longint'(depth_eff));
-      end
-      "W": begin
-        if (ad == ssu_pkg::RegCreditDepth) begin
-          // a barrier (spec 3.2): the new depth holds once every open store has closed
-          depth_next = (cmd_w[k][17:12] == 0) ? 1 : int'(cmd_w[k][17:12]);
-          depth_wait = n_acc;
-          barrier_guard = 1;
-        end
-        if (ad == ssu_pkg::RegPmLines) lines_since_clear = 0;
-        if (ad == ssu_pkg::RegPmLatMax) lat_lines = 0;
-        if (ad == ssu_pkg::RegPmBusy) busy_clear_cyc = cyc;
-      end
-      "B": begin
-        // a barrier (spec 11.1): it may be taken while a store is open, but BIST starts only
-        // after that store's last line write, and no micro-op follows until it has run
-        bist_guard = 1;
-        bist_acc_cyc = cyc;
-        bist_meas = 1;
-        bist_exp = cmd_i[k][0];
-        bist_wait = n_acc;
-        barrier_guard = 1;
-      end
-      default: ;
-    endcase
+    if (cmd_op[k] == "S") begin
+      n_acc = cmd_i[k][0] + 1;
+      post_reset_block = 0;
+    end
   endtask
 
   task automatic flush_for_reset();
@@ -748,21 +871,39 @@ module ssu_tb;
     credits_given = 0;
     depth_eff = ssu_pkg::CreditDefault;
     depth_next = -1;
-    barrier_guard = 0;
     lines_since_clear = 0;
     lat_lines = 0;
     rd_cyc.delete();
     rd_cmd.delete();
     rd_cap0.delete();
     rd_cap1.delete();
-    bist_guard = 0;
-    bist_meas = 0;
+    uq_flush();
+  endtask
+
+  // The buffer model after a reset: empty, nothing taken until the release sets m_block_to.
+  task automatic uq_flush();
+    uq_op.delete();
+    uq_cmd.delete();
+    uq_mark.delete();
+    m_exe       = 0;
+    m_wake_q    = 0;
+    m_wake_d1   = 0;
+    m_acked     = n_acc;
+    m_bist_from = -1;
+    m_bist_to   = -2;
+    m_bist_pop  = -1;
+    m_block_to  = 64'h7fff_ffff_ffff_ffff;
   endtask
 
   task automatic seq_step();
     int guard;
     uop_valid = 0;
     guard = 0;
+    while (mark_cyc.size() != 0 && mark_cyc[0] <= cyc) begin
+      $display("FIGURE %s %0d", mark_name[0], longint'($realtime));
+      void'(mark_name.pop_front());
+      void'(mark_cyc.pop_front());
+    end
     while (pc < cmd_op.size() && !finished) begin
       byte op;
       op = cmd_op[pc];
@@ -789,6 +930,8 @@ module ssu_tb;
             on_accept(pc);
             pc++;
             sq_state = 0;
+          end else begin
+            n_held++;
           end
           return;
         end
@@ -832,7 +975,11 @@ module ssu_tb;
         end
         "Z": begin
           if (sq_state == 0) begin
-            note($sformatf("reset for %0d cycles", cmd_i[pc][0]));
+            if (cmd_i[pc][2] != 0)
+              note($sformatf("reset for %0d cycles, the next micro-op held on uop_* through it", cmd_i[pc][0]));
+            else
+              note($sformatf("reset for %0d cycles, next command %0d cycles after rst_n rises", cmd_i[pc][0],
+                             cmd_i[pc][1]));
             rst_n = 0;
             in_reset = 1;
             reset_cyc = cyc;
@@ -840,21 +987,26 @@ module ssu_tb;
             sq_cnt = cmd_i[pc][0];
             sq_state = 1;
           end
+          if (cmd_i[pc][2] != 0) z_hold(pc);
           if (sq_state == 1) begin
             if (sq_cnt > 1) begin
               sq_cnt--;
               return;
             end
             rst_n = 1;
+            m_block_to = cyc + ResetTopCycles;   // the top leaves reset at the 4th edge (10.2)
+            m_rel_cyc = cyc;
             sq_state = 2;
-            sq_cnt = 10;
+            sq_cnt = cmd_i[pc][1];
+            post_first = 1;
             return;
           end
           if (sq_state == 2) begin
-            if (sq_cnt == 10) begin
+            if (post_first) begin
               in_reset = 0;
               post_reset_block = 1;
               busy_clear_cyc = cyc;
+              post_first = 0;
             end
             if (sq_cnt > 0) begin
               sq_cnt--;
@@ -865,7 +1017,10 @@ module ssu_tb;
           pc++;
         end
         "M": begin
-          $display("FIGURE %s %0d", cmd_name[pc], longint'($realtime));
+          // printed in the cycle the micro-op before it executes (buffer model), now if it has
+          if (uq_op.size() == 0) $display("FIGURE %s %0d", cmd_name[pc], longint'($realtime));
+          else if (uq_mark[$] == "") uq_mark[$] = cmd_name[pc];
+          else err($sformatf("two M lines after one micro-op: %s %s", uq_mark[$], cmd_name[pc]));
           pc++;
         end
         "N": begin
@@ -946,7 +1101,9 @@ module ssu_tb;
     for (int l = 0; l < 8; l++) open_beats += lq[l].size();
     if (open_beats != 0) err($sformatf("%0d lane beats never accepted", open_beats));
     if (rd_cyc.size() != 0) err($sformatf("%0d CFG_READs never answered", rd_cyc.size()));
-    if (bist_meas) err("BIST_START accepted and uop_ready never high again (spec 11.3)");
+    if (uq_op.size() != 0) err($sformatf("%0d micro-ops taken and never executed (spec 3.2)", uq_op.size()));
+    $display("ssu_tb %s: micro-op buffer: uop_ready checked in %0d cycles (%0d with a micro-op held on uop_valid), %0d micro-ops executed as the model gives",
+             test, n_ready_chk, n_held, n_exec);
     if (lat_max_seen < 0) err("no PM_LAT_MAX read in this run");
     else $display("FIGURE latency_cycles %0d", lat_max_seen);
     $display("ssu_tb %s: checked %0d line writes, %0d bytes, %0d stores (%0d with exact line counts), %0d status words, %0d BIST durations, %0d reset cycles; %0d lane beats, %0d micro-ops, %0d cycles, %0d errors",
@@ -993,8 +1150,10 @@ module ssu_tb;
     lines_since_clear = 0; lat_lines = 0; busy_clear_cyc = 0; lat_max_seen = -1;
     merge_ports = 0; cap_printed = 0;
     pc = 0; sq_state = 0; sq_cnt = 0; in_reset = 0; reset_cyc = 0; post_reset_block = 0;
-    bist_guard = 0; bist_acc_cyc = 0; bist_meas = 0; bist_exp = 0; quiet_inputs = 0; drain_cnt = 0;
-    bist_wait = 0; barrier_guard = 0; depth_next = -1; depth_wait = 0;
+    quiet_inputs = 0; drain_cnt = 0; post_first = 0;
+    depth_next = -1; depth_wait = 0;
+    uq_flush();
+    m_block_to = 0; m_rel_cyc = -1; m_pred_cyc = 1; m_pred = 1; n_ready_chk = 0; n_exec = 0; n_held = 0;
     n_lw = 0; n_bytes = 0; n_status = 0; n_beats = 0; n_uops = 0; n_exact = 0; n_bist = 0; n_rst_ready = 0;
     watchdog = 100000; rng_s = 1;
     for (int l = 0; l < 8; l++) begin
@@ -1029,12 +1188,13 @@ module ssu_tb;
       end
       mon_lw();
       mon_st();
-      mon_bist();
+      mon_uop_ready();
       if (in_reset) mon_reset();
       if (!in_reset && !post_reset_block) mon_ready();
       else if (post_reset_block && lane_ready != 0) err("lane_ready high after reset before a store");
       drive_credit();
       seq_step();
+      uq_step();
       if (!uop_valid && !quiet_inputs) uop_data = {rnd(), rnd(), rnd(), rnd()};
       lanes_step();
       // after the last command: wait for reads, line writes and beats to finish

@@ -1,12 +1,15 @@
 // Astilbe-SSU: top level, the block (specification 2, 7, 8, 9, 10, 12).
 //
 // Eight ssu_slice partitions u_slice_0..u_slice_7 under the top units:
-// clk_rst (root clock mux, datapath root gate, reset pipeline), uop_dec
-// (micro-ops, registers, status), seq (store acceptance, descriptors, wake),
-// bist_ctl (BIST barrier and results), and the east-end datapath: addr_q (one
-// a slice), merge_plan, steer, merge_data and lw_out.
+// clk_rst (root clock mux, datapath root gate, reset pipeline), uop_buf (the
+// micro-op buffer at the west edge), uop_dec (micro-op decode, registers,
+// status), seq (store acceptance, descriptors, wake), bist_ctl (BIST barrier
+// and results), and the east-end datapath: addr_q (one a slice), merge_plan,
+// steer, merge_data and lw_out.
 //
-// Port rules (2.2, 6.1). uop_*, lw_credit and rst_n land on top flops; every
+// Port rules (2.2, 6.1). uop_valid and uop_data land on uop_buf's entry and
+// occupancy flops, with only the handshake AND before them, and uop_ready
+// leaves from its flop; lw_credit and rst_n land on top flops; every
 // top output except lane_ready and scan_out leaves from a top flop. Every
 // ctl_* slice input is driven by a top flop and every sub_* and bist_*
 // slice output lands on a top flop. The lane streams are the exception that
@@ -20,13 +23,13 @@
 // are not read in the RTL and scan_out[39:32] is tied low until the flow
 // stitches the chains.
 //
-// Clock domains (10.3). Ungated, on the root clock: uop_dec, seq, bist_ctl,
-// the credit counter and its input flop (lw_out), the reset pipeline and the
-// datapath gate enable. Gated by the datapath root gate: addr_q, merge_plan
-// (with ctl_grant), steer, merge_data and the line-write register of lw_out.
-// The gate's enable is a store open or waiting, or any datapath state not
-// idle, or the reset force; so it closes only with lw_valid, the grants and
-// every valid bit at 0 (10.6).
+// Clock domains (10.3). Ungated, on the root clock: uop_buf, uop_dec, seq,
+// bist_ctl, the credit counter and its input flop (lw_out), the reset
+// pipeline and the datapath gate enable. Gated by the datapath root gate:
+// addr_q, merge_plan (with ctl_grant), steer, merge_data and the line-write
+// register of lw_out. The gate's enable is a store open or waiting, or any
+// datapath state not idle, or the reset force; so it closes only with
+// lw_valid, the grants and every valid bit at 0 (10.6).
 module ssu_top #(
   parameter int unsigned MERGE_PORTS = 4   // merge ports, 2-4 (requirements 3)
 ) (
@@ -92,6 +95,11 @@ module ssu_top #(
   logic [NS-1:0]              bist_pass;
   logic [NS-1:0][7:0]         bist_fail_info;
 
+  // uop_buf - uop_dec
+  logic         uop_head_v;
+  logic [115:0] uop_head;
+  logic         uop_pop;
+  logic         unused_uop_reserved;
   // uop_dec - seq
   logic        store_req;
   logic        store_indexed;
@@ -196,14 +204,30 @@ module ssu_top #(
   );
 
   // ---------------------------------------------------------------- west end
+  // uop_data[127:116] are reserved in every packet (specification 3) and not read.
+  uop_buf #(
+    .Width (116)
+  ) u_uop_buf (
+    .clk_i       (clk_root),
+    .rst_ni      (rst_int_n),
+    .uop_valid_i (uop_valid),
+    .uop_ready_o (uop_ready),
+    .uop_data_i  (uop_data[115:0]),
+    .head_v_o    (uop_head_v),
+    .head_o      (uop_head),
+    .pop_i       (uop_pop)
+  );
+
+  assign unused_uop_reserved = ^uop_data[127:116];
+
   uop_dec #(
     .MergePorts (MERGE_PORTS)
   ) u_uop_dec (
     .clk_i             (clk_root),
     .rst_ni            (rst_int_n),
-    .uop_valid_i       (uop_valid),
-    .uop_ready_o       (uop_ready),
-    .uop_data_i        (uop_data),
+    .head_v_i          (uop_head_v),
+    .head_i            (uop_head),
+    .pop_o             (uop_pop),
     .st_valid_o        (st_valid),
     .st_data_o         (st_data),
     .store_req_o       (store_req),

@@ -1,19 +1,24 @@
-// Astilbe-SSU top: micro-op handshake and decode, configuration and status
-// registers, status return (specification 3, 4; ungated, 10.3).
+// Astilbe-SSU top: micro-op decode, configuration and status registers,
+// status return (specification 3, 4; ungated, 10.3).
 //
-// Handshake (2.2, 3.2): uop_data lands on the entry register when
-// uop_valid & uop_ready (the handshake AND is the only logic before it). The
-// entry executes in the next cycle, or waits there with uop_ready low:
-// - a store waits until seq accepts it (fewer than two open, wake lead of
-//   7.1);
-// - CFG_WRITE of CREDIT_DEPTH waits until no store is open (barrier);
-// - BIST_START waits until no store is open and then until every slice has
-//   reported done (11.1);
-// - CFG_READ, the other CFG_WRITEs and unknown op codes execute at once.
-// uop_ready is a registered output: low in the cycle after an acceptance
-// and while the entry waits, so at most one micro-op every 2 cycles is taken.
+// Micro-ops reach this unit through uop_buf, the two-entry buffer at the west
+// edge (2.2, 3.2). This unit decodes and executes the buffer's head and pops
+// it:
+// - CFG_READ, the other CFG_WRITEs and unknown op codes execute in the
+//   head's first cycle and pop it in that cycle;
+// - a store is taken when seq accepts it (store_ack_i: fewer than two open,
+//   wake lead of 7.1);
+// - CFG_WRITE of CREDIT_DEPTH is taken in the first cycle with no store open
+//   (barrier);
+// - BIST_START requests BIST in the first cycle with no store open and is
+//   taken when bist_ctl reports its end (bist_ack_i, 11.1).
+// The cycle in which a store, the depth write or BIST_START is taken is
+// registered in exe_q, which masks the request and pops the head in the next
+// cycle: seq, bist_ctl and the credit counter reach the buffer's pop, and so
+// uop_ready, only through that flop.
 // st_valid and st_data are registers loaded in the executing cycle, so a
-// CFG_READ accepted in cycle a returns in cycle a + 2.
+// CFG_READ that executes in cycle e returns in cycle e + 1 (in cycle a + 2
+// for one accepted in cycle a into an empty buffer).
 //
 // Packet fields (3): store NF-1 [6:4], EEW [8:7], IEW [10:9], VL [19:11],
 // base [67:20], stride [115:68]; CFG register address [11:4], CFG_WRITE data
@@ -32,10 +37,10 @@ module uop_dec
 ) (
   input  logic         clk_i,
   input  logic         rst_ni,
-  // micro-op port
-  input  logic         uop_valid_i,
-  output logic         uop_ready_o,
-  input  logic [127:0] uop_data_i,
+  // head of the micro-op buffer (uop_buf)
+  input  logic         head_v_i,
+  input  logic [115:0] head_i,
+  output logic         pop_o,
   // status port
   output logic         st_valid_o,
   output logic [31:0]  st_data_o,
@@ -78,35 +83,15 @@ module uop_dec
 
   localparam int unsigned EntryW = 116;
 
-  // ---------------------------------------------------------------- entry
-  logic              ready_q;
-  logic              ent_v_q;
-  logic [EntryW-1:0] ent_q;
-  logic              hs;
-  logic              exec;
+  // ---------------------------------------------------------------- head
+  logic [EntryW-1:0] ent;
+  logic              run;     // a head not yet taken
+  logic              exe_d;   // the head is taken by seq, the depth write or bist_ctl
+  logic              exe_q;   // taken in the previous cycle: pop now
+  logic              imm;     // executes in its first head cycle
 
-  assign hs = uop_valid_i & ready_q;
-
-  always_ff @(posedge clk_i) begin
-    if (hs) begin
-      ent_q <= uop_data_i[EntryW-1:0];
-    end
-  end
-
-  always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      ent_v_q <= 1'b0;
-      ready_q <= 1'b0;
-    end else begin
-      ent_v_q <= hs | (ent_v_q & ~exec);
-      ready_q <= ~hs & ~(ent_v_q & ~exec);
-    end
-  end
-
-  assign uop_ready_o = ready_q;
-
-  logic unused_reserved;
-  assign unused_reserved = ^uop_data_i[127:EntryW];
+  assign ent = head_i;
+  assign run = head_v_i & ~exe_q;
 
   // ---------------------------------------------------------------- decode
   logic [3:0]  op;
@@ -119,9 +104,9 @@ module uop_dec
   logic        is_bad;
   logic        depth_write;
 
-  assign op        = ent_q[3:0];
-  assign cfg_addr  = ent_q[11:4];
-  assign cfg_wdata = ent_q[17:12];
+  assign op        = ent[3:0];
+  assign cfg_addr  = ent[11:4];
+  assign cfg_wdata = ent[17:12];
 
   assign is_store = (op == OpStoreStrided) | (op == OpStoreIndexed);
   assign is_cfgw  = (op == OpCfgWrite);
@@ -131,33 +116,36 @@ module uop_dec
 
   assign depth_write = is_cfgw & (cfg_addr == RegCreditDepth);
 
-  always_comb begin
-    exec = 1'b0;
-    if (ent_v_q) begin
-      if (is_store)         exec = store_ack_i;
-      else if (depth_write) exec = ~open_any_i;
-      else if (is_bist)     exec = bist_ack_i;
-      else                  exec = 1'b1;   // CFG_READ, other CFG_WRITE, bad op
+  assign imm   = ~is_store & ~depth_write & ~is_bist;   // CFG_READ, other CFG_WRITE, bad op
+  assign exe_d = (store_req_o & store_ack_i) | depth_we_o | (run & is_bist & bist_ack_i);
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      exe_q <= 1'b0;
+    end else begin
+      exe_q <= exe_d;
     end
   end
 
+  assign pop_o = exe_q | (run & imm);
+
   // store fields to seq
   logic [8:0] vl_raw;
-  assign vl_raw = ent_q[19:11];
+  assign vl_raw = ent[19:11];
 
-  assign store_req_o     = ent_v_q & is_store;
+  assign store_req_o     = run & is_store;
   assign store_indexed_o = (op == OpStoreIndexed);
-  assign store_nf_o      = ent_q[6:4];
-  assign store_eew_o     = ent_q[8:7];
-  assign store_iew_o     = (ent_q[10:9] == 2'd3) ? 2'd2 : ent_q[10:9];
+  assign store_nf_o      = ent[6:4];
+  assign store_eew_o     = ent[8:7];
+  assign store_iew_o     = (ent[10:9] == 2'd3) ? 2'd2 : ent[10:9];
   assign store_vl_o      = (vl_raw == 9'd0)   ? 9'd1   :
                            (vl_raw > 9'd256)  ? 9'd256 : vl_raw;
-  assign store_base_o    = ent_q[67:20];
-  assign store_stride_o  = ent_q[115:68];
+  assign store_base_o    = ent[67:20];
+  assign store_stride_o  = ent[115:68];
 
   // barriers
-  assign bist_req_o    = ent_v_q & is_bist & ~open_any_i;
-  assign depth_we_o    = ent_v_q & depth_write & ~open_any_i;
+  assign bist_req_o    = run & is_bist & ~open_any_i;
+  assign depth_we_o    = run & depth_write & ~open_any_i;
   assign depth_wdata_o = cfg_wdata;
 
   // clear-on-write strobes
@@ -167,7 +155,7 @@ module uop_dec
   logic clr_busy;
   logic clr_stall;
 
-  assign wr_exec   = ent_v_q & is_cfgw;
+  assign wr_exec   = run & is_cfgw;
   assign clr_lat   = wr_exec & (cfg_addr == RegPmLatMax);
   assign clr_lines = wr_exec & (cfg_addr == RegPmLines);
   assign clr_busy  = wr_exec & (cfg_addr == RegPmBusy);
@@ -183,7 +171,7 @@ module uop_dec
       sub_err_q <= '0;
     end else begin
       sub_err_q <= sub_err_i;
-      if (ent_v_q & is_bad) bad_op_q <= 1'b1;
+      if (run & is_bad) bad_op_q <= 1'b1;
     end
   end
 
@@ -253,8 +241,8 @@ module uop_dec
       st_valid_q <= 1'b0;
       st_data_q  <= '0;
     end else begin
-      st_valid_q <= ent_v_q & is_cfgr;
-      if (ent_v_q & is_cfgr) st_data_q <= rdata;
+      st_valid_q <= run & is_cfgr;
+      if (run & is_cfgr) st_data_q <= rdata;
     end
   end
 
@@ -280,8 +268,10 @@ module uop_dec
     a_rst_seen <= a_rst_seen | (a_rst_low & !rst_ni);
   end
 
-  // The entry is never overwritten: uop_ready is low while it is occupied.
-  assert property (@(posedge clk_i) disable iff (!rst_ni || !a_rst_seen) !ent_v_q || !ready_q);
+  // A head is taken once and popped in the next cycle; one that executes at
+  // once is popped in its first cycle.
+  assert property (@(posedge clk_i) disable iff (!rst_ni || !a_rst_seen) !exe_q || head_v_i);
+  assert property (@(posedge clk_i) disable iff (!rst_ni || !a_rst_seen) !exe_d || !imm);
 `endif
 
 endmodule
