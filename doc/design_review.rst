@@ -14,7 +14,10 @@ One table for every finding against the plan and the design:
   specification for the interface;
 - CK-1 to CK-15: the review of the clock plan (specification 10.7-10.11),
   by reading the requirements, the plan and the specification only, before
-  the plan's first build (pass B).
+  the plan's first build (pass B);
+- UB-1 to UB-6: the review of the micro-op buffer (specification 3.2,
+  interface 4.1), by reading the requirements, the plan, the specification
+  and the interface only.
 
 Each row gives the failing case, its severity, the fix (specification
 section) or the reason for none, the test or run that covers it, and its
@@ -459,3 +462,39 @@ Runs of pass A are as the results name them.
      - timed as every net by sign-off; repair buffers it
      - sign-off slack at both levels
      - open until pass B's sign-off
+   * - UB-1
+     - When entry A moves to B was not defined: read as 'whenever B is free', a head that leaves in the cycle it is copied runs twice
+     - 1
+     - 3.2: A moves to B when A holds a micro-op that does not leave and B is empty or leaves; uop_valid not in the enable (as uop_buf's move term)
+     - assertions in uop_buf; bench +test=stalls (2,039 held cycles)
+     - closed (text follows the RTL)
+   * - UB-2
+     - A head that stays one more cycle could be accepted again (a second store, a second BIST) if the execute rule is level-sensitive
+     - 1
+     - 3.2: at most once; the cycle after acceptance masks the request (u_uop_dec.exe_q) and pops
+     - bench runs (every store's writes against the model); uop_dec assertions
+     - closed (text follows the RTL)
+   * - UB-3
+     - A handshake in the cycles that reset edges 1-4 sample is taken and then dropped; the interface's 10.7 held only for a full buffer
+     - 2
+     - 3.2: such a handshake is void, the issuer treats outstanding micro-ops as lost
+     - bench +test=reset (micro-ops held through reset with the buffer full)
+     - closed (text); the case with a free buffer has no bench run
+   * - UB-4
+     - A store right behind BIST_START or a depth write may execute later than cycle 651, by the wake rule of 8.1
+     - 3
+     - none yet: 651 is stated for the micro-op behind; the wake term's end is not specified
+     - bench +test=bist (a read behind BIST_START)
+     - open
+   * - UB-5
+     - Stale text: the interface's 5 and 3 and the specification's 3.2 and 11.3 in places
+     - 3
+     - 3.2 corrected; the interface's 3 and 5 not yet
+     - none
+     - open
+   * - UB-6
+     - Counts stale after the buffer's 118 flops (specification 8.8, 10.8, 12.3)
+     - 3
+     - to be taken from the first top built with the buffer
+     - the top's next pass
+     - open

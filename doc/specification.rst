@@ -229,8 +229,10 @@ the fields marked "-" are not read.
 
 3.2 Micro-ops execute in order from the head of the micro-op buffer
 ``uop_buf`` at the west edge. It has two entries: ``uop_data[115:0]`` lands
-on entry A, enabled by the handshake AND; entry B loads from A; the head is
-B while it holds a micro-op, else A. ``uop_ready`` is a flop, high in a
+on entry A, enabled by the handshake AND; entry B loads from A at the end
+of a cycle in which A holds a micro-op that does not leave then and B is
+empty or its micro-op leaves (``uop_valid`` is not in that enable); the head
+is B while it holds a micro-op, else A. ``uop_ready`` is a flop, high in a
 cycle iff the buffer holds at most one micro-op at its start. Reset empties
 the buffer; ``uop_ready`` is low while the internal reset acts and in the
 first cycle after it, and high from cycle c + 4 (10.11). A micro-op taken in
@@ -247,6 +249,11 @@ in the cycle after the one before it leaves.
   next. BIST_START requests BIST in its first head cycle with no store open
   and leaves in the cycle after ``bist_ctl`` reports the BIST's end (11.3).
 
+Each micro-op executes, or requests, at most once: nothing executes from a
+head in the cycle after its acceptance, depth write or BIST end, when it
+leaves. A handshake in a cycle that reset edges 1-4 sample (10.2) is void:
+the micro-op may partly execute and a read may or may not return
+``st_valid``; an issuer treats micro-ops outstanding at reset as lost.
 ``uop_dec`` registers the cycle of ``seq``'s acceptance, of the depth write
 or of ``bist_ctl``'s end, and the head leaves in the next cycle. So no term
 of ``seq``, ``bist_ctl`` or ``lw_out`` reaches ``uop_ready`` except through
