@@ -56,3 +56,10 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 020,a,2026-12-23 01:41,db35a51,0e8aa8e,10564a1,ssu_top,signoff,-j 8,signoff,-171.4,-20140,22.7,-5.1,-,0,134104.3,53.06,54956,"SIGNOFF FAIL, 25 pass; failed: structure, slack, clocks, electrical",build/signoff/ssu_top/report.json; runs/signoff.csv,020_pass_a_top_signoff.rst
 021,a,2026-12-23 00:40,9ffacd6,0e8aa8e,10564a1,ssu_top,signoff --only structure,-,-,-,-,-,-,-,-,-,-,-,SIGNOFF PARTIAL; structure passes with the [[allow]] entries,build/signoff/top_structure/report.json,021_top_structure_only.rst
 022,a,2026-12-23 02:55,df9572f,0e8aa8e,10564a1,ssu_top,signoff,-j 8,signoff,-171.4,-20140,22.7,-5.1,-,0,134104.3,53.06,54956,"SIGNOFF OPEN, 27 pass; open: slack, clocks, electrical",reports/signoff/ssu_top_whole.txt,022_pass_a_top_signoff_rerun.rst
+023,a,2026-12-23 04:54,7f21fba,~7f21fba,10564a1,ssu_slice,4_cts (tree only),2,placement,-,-,-,-,-,-,7827.0,-,-,"mean latency 515.4 ps stock, 428.8 ps chosen (v7)",reports/cts/ssu_slice_probe_variants.txt,023_slice_clock_probes.rst
+024,a,2026-12-23 04:54,7f21fba,~7f21fba,10564a1,ssu_top,4_cts (tree only),4,placement,-,-,-,-,-,-,134104.3,-,-,"s4: top groups 790-843 ps, slices' flops about 780-847 ps at placement",reports/cts/ssu_top_probe_s4.balance.txt,024_top_clock_probes.rst
+025,a,2026-12-23 06:05,d515de4,7f21fba,10564a1,ssu_slice,7_eco,8,rcx,4.6,0,29.0,10.8,0,0,7594.1,57.8,25586,"54.0% at floorplan; 56 Vt swaps, 1 slew swap",reports/route/ssu_slice_7_eco.summary.txt,025_pass_b_slice.rst
+026,a,2026-12-23 08:20,-,7f21fba,10564a1,ssu_top,7_eco,8,rcx,-58.7,-6056.8,22.9,3.3,0,182,131299.2,52.8,55642,"178 Vt swaps, 35 hold cells; 182 router markers at the south slices' pin edge",reports/route/ssu_top_7_eco.summary.txt; ssu_top_7_eco.drc_summary.txt,026_pass_b_top_flow.rst
+027,a,2026-12-23 06:40,3a300a4,7f21fba,6529632,ssu_top,4_cts,4,placement,-15.3,-,9.9,5.0,-,-,-,-,56380,"side build with the micro-op buffer: uop_valid to uop_ready_reg +10.8 ps",reports/cts/ssu_top_b2_4_cts.summary.txt,027_top_b2_uop_buffer_cts.rst
+028,a,2026-12-23 06:20,416c988,7f21fba,10564a1,ssu_slice,signoff,-j 6,signoff,4.6,0,29.0,10.8,-,0,7594.1,57.8,25586,"SIGNOFF PASS, 28 pass",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,028_pass_b_slice_signoff.rst
+030,a,2026-12-23 08:45,-,7f21fba,10564a1,both,checks,4,rcx,-58.9,-6197.2,23.0,-7.5,-,-,-,-,-,"checks status 1: flat setup SS and hold FF miss; skew 79.3 / 82.9 ps, idle 4.68%, IR 2.599% at 1.25x met","reports/timing, power, ir, figures, scan",030_pass_b_own_checks.rst

@@ -60,6 +60,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
+# scan_in in func mode: its setup check is false there, by proof (constraints/README.md 4.1;
+# make checks-scanfunc), so sign-off takes the ports as asynchronous inputs. They are static in func
+# mode: with scan_en = 0 no register's next state depends on them. Pass B's whole run listed the 32
+# slice-bound bits as unlisted crossings (runs/).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan_in is static in func mode: scan_en = 0 holds every scan flop on D; proof in checks/scan_func (make checks-scanfunc)"
+
 # ---- Clock-gate checks (tb/ssu_gate_checks.sv, rules in tb/ssu_gate_pkg.sv; specification
 # 10.2-10.6, plan 4, DR-3 to DR-5). The gates' enables are inside the design, where the bench
 # may not reach: this bench is ssu_tb with monitors bound to the ICG cells and to ssu_slice,
