@@ -417,3 +417,32 @@ IR maps: ``doc/pictures/ssu_top_7_eco_ir_{VDD,VSS}_x1p0.png``,
 ``_x1p25.png``, and the slice's (``ssu_slice_7_eco_ir_*.png``). The top's
 worst VDD drop is at the east end (485.0, 122.9 um), where the merge and
 line-write logic draws most current.
+
+8. Pass B
+=========
+
+Flow of commit 7f21fba (the top's SDC of 7100307), THREADS 8, RTL of commit
+10564a1, signoff 1.6d; sign-off and own checks at commit 7c9f084. Records
+025 to 030 in ``runs/``; excerpts under ``reports/``.
+
+8.1 Slice (records 025, 028). Outline 99.036 x 76.680 um (7,594.1 um2),
+54.05% at floorplan, 57.8% routed; clock: ICGx4 root, BUFx16f tree, mean
+413.6 ps at SS with the port's driver model, 52.4 ps over its sinks, the
+views' clock tree path 254.3-320.9 ps at SS. 7_eco: 56 Vt swaps for setup,
+one for slew. Whole sign-off: SIGNOFF PASS, 28 checks pass; setup +4.6 ps
+(SS), hold +29.0 / +10.8 ps (SS / FF), mutants 29 of 30.
+
+8.2 Top (record 026). Die 494.208 x 265.680 um (1.860:1); clock structure of
+the specification 10.9: 7 trunk repeaters, 14 subtrees, 140 delay buffers,
+target 813.8 ps at placement; mean latency of the top's own flops 760.9 ps
+at SS and 440.1 ps at FF (7_eco). Setup WNS at SS by stage: 3_place
+-80.7 ps, 4_cts -39.0 ps, 5_route -60.6 ps after its repair, 6_final
+-72.8 ps, 7_eco -58.7 ps (178 Vt swaps); hold +22.9 / +3.3 ps in 7_eco.
+Router DRC markers: 182, all but one on M5 at the south slices' pin edge.
+
+8.3 Own checks over the hierarchy (record 030): flat setup -58.9 ps func at
+SS; flat hold +23.0 / -7.5 ps func, +13.9 / -23.9 ps shift (SS / FF);
+core-clock skew 79.3 ps at SS and 82.9 ps at FF over every flop of the top
+and the eight slices (limit 100 ps); standard-cell power 69.88 mW at peak,
+3.267 mW idle (4.68%); IR 2.080% / 1.584% at peak and 2.599% / 1.979% at
+1.25 x peak (VDD / VSS); SLVT 2.04% / 10.40%; chain flush passes.

@@ -860,7 +860,8 @@ clock tree path of 305-387 ps at SS and 160-204 ps at FF (minimum to
 maximum, rising edge), the figure the top's tree is balanced to. In the flat
 check the slices' flops sit at 788-906 ps at SS, about 100 ps before the
 top's. Pass A misses the limit: 358.8 ps at SS and 239.5 ps at FF over all
-flops (the results, 7). The
+flops (the results, 7). Pass B, with the structure of 10.9, meets it: 79.3 ps at SS and
+82.9 ps at FF over all flops (the results, 8.3). The
 slice's ungated flops are few and beside its root (DR-14); the top's 491
 ungated flops belong to the trunk node nearest them (10.9 d): most at the
 west end, the credit counter and its input flop at E.

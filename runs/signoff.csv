@@ -31,16 +31,16 @@ ssu_top,bench_merge_ports,4
 ssu_top,bench_peak_end_ns,831
 ssu_top,bench_peak_start_ns,271
 ssu_top,bench_scatter_cycles,261
-ssu_top,cell_area_um2,7336.63
+ssu_top,cell_area_um2,7331.41
 ssu_top,contig_excess_cycles,6
-ssu_top,core_area_um2,132449
-ssu_top,die_area_um2,134104
-ssu_top,excepted_endpoints,0
-ssu_top,exceptions,4
-ssu_top,hold_slack_ns,-0.005147
+ssu_top,core_area_um2,129664
+ssu_top,die_area_um2,131301
+ssu_top,excepted_endpoints,40
+ssu_top,exceptions,5
+ssu_top,hold_slack_ns,-0.000541
 ssu_top,period_ns,1.25
-ssu_top,power_mw,25.1615
-ssu_top,setup_slack_ns,-0.171421
+ssu_top,power_mw,23.8557
+ssu_top,setup_slack_ns,-0.053056
 ssu_top,synth_cells,34601
-ssu_top,timed_endpoints,29018
-ssu_top,wire_length_um,1.35095e+06
+ssu_top,timed_endpoints,28990
+ssu_top,wire_length_um,1.33604e+06

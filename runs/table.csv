@@ -63,3 +63,4 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 027,a,2026-12-23 06:40,3a300a4,7f21fba,6529632,ssu_top,4_cts,4,placement,-15.3,-,9.9,5.0,-,-,-,-,56380,"side build with the micro-op buffer: uop_valid to uop_ready_reg +10.8 ps",reports/cts/ssu_top_b2_4_cts.summary.txt,027_top_b2_uop_buffer_cts.rst
 028,a,2026-12-23 06:20,416c988,7f21fba,10564a1,ssu_slice,signoff,-j 6,signoff,4.6,0,29.0,10.8,-,0,7594.1,57.8,25586,"SIGNOFF PASS, 28 pass",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,028_pass_b_slice_signoff.rst
 030,a,2026-12-23 08:45,-,7f21fba,10564a1,both,checks,4,rcx,-58.9,-6197.2,23.0,-7.5,-,-,-,-,-,"checks status 1: flat setup SS and hold FF miss; skew 79.3 / 82.9 ps, idle 4.68%, IR 2.599% at 1.25x met","reports/timing, power, ir, figures, scan",030_pass_b_own_checks.rst
+029,a,2026-12-23 09:10,-,7f21fba,10564a1,ssu_top,signoff,-j 8,signoff,-53.1,-5457,20.0,1.9,-,27,131301.2,52.8,55642,"SIGNOFF FAIL, 22 pass; failed: crossings, routing, drc, lvs, slack, electrical (stale row); open: clocks",reports/signoff/ssu_top_whole.txt; runs/signoff.csv,029_pass_b_top_signoff.rst
