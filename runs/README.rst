@@ -85,6 +85,14 @@ No.    Run                                                Decided
 020    Pass A: ssu_top whole sign-off, recorded            pending rows
 021    Top sign-off, structure only                        [[allow]] entries
 022    Pass A: ssu_top whole sign-off, second run          top OPEN
+023    Slice clock tree probes                            ICGx4, BUFx16f tree
+024    Top clock structure probes                         specification 10.9
+025    Pass B: ssu_slice at 54%, to 7_eco                 -
+026    Pass B: ssu_top to 7_eco                           strap at pin edge next
+027    Top with the micro-op buffer, to 4_cts (side)      buffer lands
+028    Pass B: ssu_slice whole sign-off, recorded         slice PASS
+029    Pass B: ssu_top whole sign-off, recorded           top FAIL, pending rows
+030    Pass B: own checks over the hierarchy              skew met
 =====  =================================================  ==========================
 
 4. Sources, and what is lost
