@@ -69,9 +69,13 @@ if {$ssu_mode eq "func"} {
   set ssu_spine_in [get_ports {ctl_* rst_n scan_en scan_in[*]}]
   set_input_delay  {*}$outside -max 900 $ssu_spine_in
   set_input_delay  {*}$outside -min 0   $ssu_spine_in
-  set ssu_spine_out [get_ports {sub_* bist_* scan_out[*]}]
+  set ssu_spine_out [get_ports {sub_* bist_*}]
   set_output_delay {*}$outside -max 900 $ssu_spine_out
   set_output_delay {*}$outside -min 0   $ssu_spine_out
+  # scan_out leaves the block at the top's west edge: the top's 680 ps functional budget plus 360 ps
+  # across the top from the farthest slice and for the flat reading (constraints/README.md, 3).
+  set_output_delay {*}$outside -max 1040 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 } else {
   # Shift mode: every port 40% of the scan clock's period outside, as at the top.
   set_input_delay  {*}$outside -max [expr {0.4 * $ssu_period}] $ssu_data_inputs

@@ -491,8 +491,8 @@ flop's clock-to-output (about 90 ps at SS for SDFHx1, derated) or setup time
 (about 30 ps), the slice's port buffer and a short wire: about 150-250 ps.
 The rest of the cycle goes to the top, where the long wires are:
 
-- ``ctl_*``, ``rst_n``, ``scan_en``, ``scan_in`` in; ``sub_*``, ``bist_*``,
-  ``scan_out`` out: 900 ps outside the slice, leaving
+- ``ctl_*``, ``rst_n``, ``scan_en``, ``scan_in`` in; ``sub_*``, ``bist_*``
+  out: 900 ps outside the slice, leaving
   1,250 - 35 - 900 = 315 ps inside (margin 65-165 ps over the 150-250 ps
   above). The top's part runs up to about 420 um of spine (slice 0 to the
   east end, 13.4), about 650-750 ps at SS with repeaters and the column
@@ -500,6 +500,17 @@ The rest of the cycle goes to the top, where the long wires are:
 - ``lane_*``: 600 ps outside, the top's 500 ps lane budget (2.3) plus about
   100 ps for its port buffer and the 6 um edge wire between the die edge and
   the slice's lane edge (13.1); 615 ps inside.
+- ``scan_out`` out (functional mode): 1,040 ps outside, the top's 680 ps for
+  ``scan_out`` (2.3) plus 360 ps for the top's wire from the farthest slice
+  to the west edge (293 ps at SS from ``u_slice_7`` to ``scan_out[28]``,
+  pass C) and for the flat reading over the hierarchy, whose mean arrival
+  counts every flop (the own checks, record 037, read -15.8 ps there with
+  900 ps); 175 ps inside, which the chain's last flop, next to the pin,
+  meets with a faster flop and port buffer.
+- Hold: the slice's flow repairs the ``lane_*`` inputs with 30 ps more
+  margin than its other paths, for the flat reading at the top (record 037:
+  -13.2 ps in shift mode at FF on ``lane_data`` into ``u_slice_4``); the
+  SDCs keep 0 ps.
 - ``shift``: 40% of 10 ns outside, every port, as at the top. Hold: 0 ps
   outside.
 
@@ -1216,7 +1227,7 @@ them.
      - 13.8
    * - slice port budgets
      - project's own
-     - 900 ps / 600 ps outside
+     - 900 ps / 600 ps outside; ``scan_out`` 1,040 ps
      - 6.3
    * - core-clock skew over the hierarchy
      - at most 100 ps (Exit)

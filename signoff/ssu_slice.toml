@@ -55,6 +55,13 @@ modes = ["func"]
 input_ns = [0.0, 0.90]
 output_ns = [0.0, 0.90]
 
+# scan_out leaves at the top's west edge: the top's 0.68 ns functional budget plus 0.36 ns across
+# the top from the farthest slice and for the flat reading (constraints/README.md, section 3).
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.04]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -10,7 +10,7 @@ proc ssu_begin {stage} {
   set ::ssu_stage $stage
   set ::ssu_build $::env(BUILD_DIR)/$::ssu_block
   source flow/$::ssu_block/setup.tcl
-  # Thread count from make's THREADS (default 4): a fixed count makes runs repeat exactly.
+  # Thread count from make's THREADS (default 8): a fixed count makes runs repeat exactly.
   set_thread_count $::env(THREADS)
   file mkdir $::ssu_build/reports $::ssu_build/pictures
   file delete $::ssu_build/reports/$stage.summary.txt

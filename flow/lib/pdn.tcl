@@ -64,12 +64,6 @@ proc ssu_pdn_bump_straps {grid x0 pitch w s n cx0} {
   return $span
 }
 
-# A hardened slice at the top: the top's M7 straps land on its M6 supply pins.
-proc ssu_pdn_slice_macro {} {
-  define_pdn_grid -name slices -voltage_domains CORE -macro -cells ssu_slice -grid_over_pg_pins
-  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
-}
-
 # M9 strap shapes of a net in the database: list of {x0 y0 x1 y1} in um.
 proc ssu_pdn_m9_boxes {net_name} {
   set boxes {}

@@ -69,12 +69,31 @@ proc ssu_repair_timing {parasitics} {
   ssu_repair_electrical
   ssu_parasitics $parasitics
   repair_timing -setup -setup_margin $::ssu_setup_margin -skip_last_gasp
+  ssu_port_hold_margin 1
   repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin $::ssu_setup_margin
+  ssu_port_hold_margin 0
   # Setup repair clones and rebuffers: in pass A's top, its clones drove 464 ps of slew against
   # 320 ps right after it (5_route.grt_repaired.electrical.rpt), and 338 pins missed after
   # extraction. Slew, capacitance and fanout are repaired again last.
   ssu_parasitics $parasitics
   ssu_repair_electrical
+}
+
+# Extra hold margin on some of the block's input ports (ps), where the block sets one
+# (ssu_port_hold_margin, on the ports ssu_port_hold_ports): during the hold repair their min input
+# delay is the SDC's 0 ps less the margin, against the SDC's own reference register (the SDC's
+# 'outside'); with on 0 the SDC's 0 ps is put back, so the stages write and report the committed
+# budgets. Only ports with setup room: the buffers that hold adds are on their setup paths too.
+proc ssu_port_hold_margin {on} {
+  if {![info exists ::ssu_port_hold_margin]} return
+  if {![info exists ::outside] || [lsearch -exact $::outside -reference_pin] < 0} {
+    error "ssu_port_hold_margin: the SDC's port reference ('outside') is not a register pin: read the SDC with the tree built first"
+  }
+  set ports [get_ports -quiet $::ssu_port_hold_ports]
+  if {![llength $ports]} { error "ssu_port_hold_margin: no input port matches $::ssu_port_hold_ports" }
+  set d [expr {$on ? -$::ssu_port_hold_margin : 0}]
+  set_input_delay {*}$::outside -min $d $ports
+  puts "ssu: port hold margin: [llength $ports] input ports at $d ps min input delay"
 }
 
 # Slew, capacitance and fanout repair with margins (percent of the Liberty limits), so that

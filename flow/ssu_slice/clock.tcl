@@ -25,6 +25,16 @@ set ::ssu_cts_gate_master ICGx4_ASAP7_75t_R
 # 10 ps, the first routed slice read +6.1 ps at FF on global-route parasitics, -1.4 ps extracted
 # and -0.12 ps at sign-off (scan_in[3] to u_ctl.lv_q_reg/SI; runs/).
 set ::ssu_hold_margin 18
+# The lane inputs are repaired with 30 ps more (flow/lib/place.tcl, ssu_port_hold_margin): the
+# own checks' flat reading of the top put lane_data[262] to u_slice_4/stg_wdata[6]_reg at -13.2 ps
+# of hold in shift mode at FF, 31 ps under the slice's own 18 ps (record 037, hold_shift_FF): flat,
+# the input delay counts from a top register's clock pin with no reconvergence credit on the 200 ps
+# of trunk that it shares with the slice's clock, and the slice's own clock path carries the late
+# derate. Sign-off at the top read the same path at +39.7 ps (record 036). Only the lane inputs:
+# they have 615 ps inside the slice for setup; on every input the ctl_* ports (315 ps inside) fell
+# to -27.6 ps of setup at global route (scratch run on this commit's parent).
+set ::ssu_port_hold_margin 30
+set ::ssu_port_hold_ports {lane_valid lane_data[*] lane_tag[*]}
 # Macros whose clock pins join the register tree after CTS (closing notes: the tree builder put
 # the staging SRAMs on a macro tree of their own; first slice run, 4_cts: SRAM rclk at 625 ps
 # against 437-583 ps at the flops; runs/).

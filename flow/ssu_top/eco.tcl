@@ -28,10 +28,10 @@ proc ssu_block_repair {} {
   if {$pct > 32.0} { error "ssu_block_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
 }
 
-# Setup margin of the routed ECO (7_eco; the stage's default is 5 ps). The stage sources the SDC
-# before it reads the SPEF, so the port budgets' reference register (the one nearest the mean
-# clock arrival) is picked on other parasitics than sign-off's: in pass C the ECO timed
-# scan_out[27] against iss_line[19]_reg, 14 ps later than the register sign-off picked, and left
-# it at -2.5 ps at sign-off (runs/ records 031, 033). 20 ps covers that offset on the top's
-# port paths until the stage reads the SDC after its parasitics.
+# Setup margin of the routed ECO (7_eco; the stage's default is 5 ps). The own checks time the
+# hierarchy flat, where a path through a slice can read worse than sign-off reads it on
+# the slice's views (u_slice_7 to scan_out[28]: -15.8 ps flat, record 037); 20 ps at the top keeps
+# the top's share of such paths away from 0. (It first covered the ECO's port reference register,
+# picked before the SPEF was read, 14 ps off sign-off's on scan_out[27]; records 031, 033. The
+# stage now reads the SDC after its parasitics.)
 set ::ssu_eco_setup_margin 20

@@ -259,8 +259,11 @@ ssu_begin 7_eco
 source flow/$::ssu_block/eco.tcl
 source flow/$::ssu_block/clock.tcl
 ssu_load_db $::ssu_build/6_final.odb {SS FF}
-ssu_resource_sdc
 foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/6_final.spef }
+# The SDC with the tree built is read after the parasitics, as sign-off reads it: the port budgets'
+# reference register is then the one that sign-off chooses (read before the SPEF, the top's ECO
+# timed scan_out[27] against another register, 14 ps apart; records 033 and 035).
+ssu_resource_sdc
 set ::ssu_parasitics_kind rcx
 ssu_figure 7_eco before_setup_wns_ps [format %.1f [ssu_corner_slack SS max]]
 ssu_figure 7_eco before_hold_wns_ps [format %.1f [ssu_corner_slack SS min]]

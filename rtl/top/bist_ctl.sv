@@ -6,8 +6,9 @@
 // ctl_wake has been high for 2 cycles (wake_ok_i, as for descriptors, 7.1),
 // sends one ctl_bist_start to every slice. It waits until every slice has
 // dropped its bist_done for the new run and raised it again, then
-// acknowledges, and uop_dec retires the micro-op (uop_ready stays low until
-// then). The slices' bist_* outputs land on flops here.
+// acknowledges, and uop_dec pops the micro-op from the head of uop_buf (the
+// buffer takes one more micro-op behind it and then holds uop_ready low). The
+// slices' bist_* outputs land on flops here.
 //
 // BIST_RESULT (4): [7:0] fail per slice, [8] done, [9] pass, [17:16] first
 // failing slice's SRAM, [23:18] its address, [26:24] first failing slice

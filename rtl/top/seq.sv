@@ -1,11 +1,11 @@
 // Astilbe-SSU top: store sequencer (specification 7.1, 8.1; ungated, 10.3).
 //
-// - Acceptance: a store waiting in uop_dec's entry is accepted when fewer
-//   than two stores are open and ctl_wake has been high in this cycle and the
-//   one before, so the descriptor, registered in the accepting cycle, follows
-//   at least 2 cycles of ctl_wake (7.1). A store is open from its acceptance
-//   until its last line write is on lw_* (lw_done_i), so the slices never
-//   hold more than two descriptors.
+// - Acceptance: a store at the head of uop_buf (decoded by uop_dec) is
+//   accepted when fewer than two stores are open and ctl_wake has been high in
+//   this cycle and the one before, so the descriptor, registered in the
+//   accepting cycle, follows at least 2 cycles of ctl_wake (7.1). A store is
+//   open from its acceptance until its last line write is on lw_* (lw_done_i),
+//   so the slices never hold more than two descriptors.
 // - Store n (counted from reset, like the slices' descriptor count) has
 //   parity n mod 2; its VL and segment size S = NF x EEW / 8 are kept by
 //   parity for merge_plan, with a pending flag that merge_plan clears when it

@@ -34,10 +34,11 @@ Every slice port but `clk` lands on a flop or leaves from one (specification 6.1
 
 | ports | outside the slice, func `-max` | left inside (1,250 - 35 - outside) | the top's part |
 |---|---|---|---|
-| `ctl_*`, `rst_n`, `scan_en`, `scan_in` in; `sub_*`, `bist_*`, `scan_out` out | 900 ps | 315 ps | the spine: `ctl_grant` from `merge_plan` at the east end, and `sub_*` to the column port registers there, run up to about 420 um (floorplan: slice 0 to the east end), about 650-750 ps at SS with repeaters and the column select |
+| `ctl_*`, `rst_n`, `scan_en`, `scan_in` in; `sub_*`, `bist_*` out | 900 ps | 315 ps | the spine: `ctl_grant` from `merge_plan` at the east end, and `sub_*` to the column port registers there, run up to about 420 um (floorplan: slice 0 to the east end), about 650-750 ps at SS with repeaters and the column select |
 | `lane_*` (lane valid, data, tag in; `lane_ready` out) | 600 ps | 615 ps | the top's 500 ps lane budget (section 2) plus about 100 ps for its port buffer and the edge wire between the die edge and the slice's lane edge (6 um of rows, specification 13.1) |
+| `scan_out` out | 1,040 ps | 175 ps | the top's 680 ps functional budget for `scan_out` (section 2) plus 360 ps: 293 ps across the top from `u_slice_7`'s pin to `scan_out[28]` at the west edge, and the flat reading, which counts the budget from the mean over every flop of the hierarchy (own checks, record 037: -15.8 ps on that path with the 900 ps split, where the slice's arc was 245 ps from its flop's clock, 145 ps of it an SDFHx1's clock-to-QN). The chain's last flop ends next to the pin (flow/lib/scan.tcl); at 980 ps the slice's repair left that arc untouched (+41 ps at 4_cts, scratch run) |
 
-Shift mode: 40% of 10 ns outside, every port, as at the top. Hold: `-min` 0 at both levels.
+Shift mode: 40% of 10 ns outside, every port, as at the top. Hold: `-min` 0 at both levels. The slice's flow repairs hold on the lane inputs with 30 ps more than elsewhere (flow/ssu_slice/clock.tcl): the flat reading of those paths at the top is about 31 ps worse than the slice's own (record 037: `lane_data[262]` to `u_slice_4`, -13.2 ps in shift mode at FF), since an input delay counted from a register's clock pin gets no reconvergence credit for the clock trunk that the port's reference register and the slice share. The SDC keeps 0 ps.
 
 These figures are the sign-off configuration's port limits for the slice. The first placed top (this flow on the RTL of commit 81c7646, func mode, SS, placement parasitics, slice views from the slice's 4_cts) used less than its share: from a slice's `sub_data` pin to the column port register 377 ps (slack 507.6 ps, u_slice_4 to `col_data[346]_reg`), with 295.4 ps of slack left into `ctl_*` pins and 317.1 ps into `lane_*` pins. The split stands until the top is routed; a slice port path in the top that needs more than its share moves it, and this table with it.
 
