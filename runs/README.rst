@@ -101,6 +101,8 @@ No.    Run                                                Decided
 036    Pass C: ssu_top whole sign-off, recorded           top PASS
 037    Pass C: own checks on 035                          flat misses listed
 038    Pass C: ssu_slice whole sign-off at e05b231        slice PASS
+039    Slice budgets for the flat reading (scratch)       scan_out 1,040 ps, lane hold
+040    Slice ECO with a hold floor (scratch)              not landed
 =====  =================================================  ==========================
 
 4. Sources, and what is lost
