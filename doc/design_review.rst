@@ -491,7 +491,7 @@ Runs of pass A are as the results name them.
      - 3
      - specification 3.2 (corrected at the review) and 11.3 read again: they follow the RTL; changed, specification 10.11 (a store taken in c + 4 is accepted by ``seq`` in c + 7), 11.1 (BIST_START leaves the cycle after ``bist_ctl`` reports the end), 13.1 (``uop_buf`` at the spine's west end); interface: sources (the RTL at 448e061), 3 (``ctl_wake``: a store at the buffer's head, not in the decoder), 5 (executing cycle = first head cycle, not the cycle after acceptance; bist_done falls the cycle after BIST_START's request), 6.2 (a store is at the head in a + 1 only into an empty buffer)
      - read against the RTL at commit 448e061 (``uop_buf``, ``uop_dec``, ``seq``, ``bist_ctl``, ``ssu_top``)
-     - open: the three documents follow the RTL; left, the header comments of ``seq`` (a store "waiting in uop_dec's entry") and ``bist_ctl`` ("uop_ready stays low until then"), which still describe pass A's entry
+     - closed: the three documents follow the RTL, and the header comments of ``seq`` and ``bist_ctl`` describe the buffer's head (commit df85e2a; comments only, the release run of record 042 synthesised them)
    * - UB-6
      - Counts stale after the buffer's 118 flops (specification 8.8, 10.8, 12.3)
      - 3

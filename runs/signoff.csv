@@ -9,18 +9,18 @@ ssu_slice,bench_merge_ports,4
 ssu_slice,bench_peak_end_ns,826
 ssu_slice,bench_peak_start_ns,266
 ssu_slice,bench_scatter_cycles,261
-ssu_slice,cell_area_um2,3198.88
+ssu_slice,cell_area_um2,3212.31
 ssu_slice,core_area_um2,7219.2
 ssu_slice,die_area_um2,7594.08
 ssu_slice,excepted_endpoints,0
 ssu_slice,exceptions,2
-ssu_slice,hold_slack_ns,0.010766
+ssu_slice,hold_slack_ns,0.006503
 ssu_slice,period_ns,1.25
-ssu_slice,power_mw,13.846
-ssu_slice,setup_slack_ns,0.004582
+ssu_slice,power_mw,13.9177
+ssu_slice,setup_slack_ns,0.00165
 ssu_slice,synth_cells,23337
 ssu_slice,timed_endpoints,13598
-ssu_slice,wire_length_um,175554
+ssu_slice,wire_length_um,177134
 ssu_top,bench_busy_pct,100
 ssu_top,bench_contig_cycles,70
 ssu_top,bench_contig_misaligned_cycles,70
@@ -31,16 +31,16 @@ ssu_top,bench_merge_ports,4
 ssu_top,bench_peak_end_ns,826
 ssu_top,bench_peak_start_ns,266
 ssu_top,bench_scatter_cycles,261
-ssu_top,cell_area_um2,7700.66
+ssu_top,cell_area_um2,7735.27
 ssu_top,contig_excess_cycles,6
 ssu_top,core_area_um2,129664
 ssu_top,die_area_um2,131301
 ssu_top,excepted_endpoints,40
 ssu_top,exceptions,5
-ssu_top,hold_slack_ns,0.013084
+ssu_top,hold_slack_ns,0.018184
 ssu_top,period_ns,1.25
-ssu_top,power_mw,24.7461
-ssu_top,setup_slack_ns,0.014608
+ssu_top,power_mw,24.7932
+ssu_top,setup_slack_ns,-0.010431
 ssu_top,synth_cells,35540
 ssu_top,timed_endpoints,29462
-ssu_top,wire_length_um,1.34338e+06
+ssu_top,wire_length_um,1.3456e+06

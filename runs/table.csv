@@ -72,7 +72,7 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 036,a,2026-12-23 15:43,e05b231,d985e06,6529632,ssu_top,signoff,-j 8,signoff,14.6,0,-,13.1,-,0,131300,53.0,59753,"SIGNOFF PASS, 29 pass",reports/signoff/ssu_top_whole.txt; runs/signoff.csv,036_pass_c_top_signoff.rst
 037,a,2026-12-23 15:22,e05b231,d985e06,6529632,both,checks,4,rcx,-15.8,-,33.9,10.7,-,-,-,-,-,"status 1: flat setup -15.8 ps (scan_out[28]), shift FF hold -13.2 ps; IR 2.599/1.981%, skew 93.2 ps, idle 5.12%","reports/timing, ir, power, figures, scan",037_pass_c_own_checks.rst
 038,a,2026-12-23 15:55,-,7f21fba,10564a1,ssu_slice,signoff,-j 6,signoff,4.6,0,29.0,10.8,-,0,7594.1,57.8,25586,"SIGNOFF PASS, 28 pass, at e05b231",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,038_pass_c_slice_signoff_final.rst
-039,a,2026-12-23 19:20,df85e2a,~df85e2a,6529632,ssu_slice,5_route (grt),8,grt,-27.6,-1558.1,-,-,none,-,7594.1,-,-,"30 ps hold margin on every input: ctl_* setup -12.4 ps after repair; stopped",build (replaced),039_slice_flat_budgets.rst
-039,b,2026-12-23 19:20,df85e2a,~df85e2a,6529632,ssu_slice,4_cts,8,placement,-,-,-,-,-,-,7594.1,-,-,"scan_out at 980 ps: +41.3 ps, arc untouched (210 ps); stopped",build (replaced),039_slice_flat_budgets.rst
-039,c,2026-12-23 19:20,df85e2a,df85e2a,6529632,ssu_slice,7_eco,8,rcx,1.7,0,19.6,6.5,none,0,7594.1,58.0,25772,"scan_out at 1,040 ps, lane hold margin 30 ps; 139 Vt swaps",build (release build is the same),039_slice_flat_budgets.rst
-040,a,2026-12-23 19:20,-,~df85e2a,6529632,ssu_slice,7_eco,8,rcx,2.5,0,22.9,9.0,none,269,7594.1,58.0,25781,"hold floor 10 ps: 9 buffers, DRT-1231 retry, 269 markers; not landed",build (replaced),040_slice_eco_hold_floor.rst
+039,a,2026-12-23 19:20,ba56510,~df85e2a,df85e2a,ssu_slice,5_route (grt),8,grt,-27.6,-1558.1,-,-,none,-,7594.1,-,-,"30 ps hold margin on every input: ctl_* setup -12.4 ps after repair; stopped",build (replaced),039_slice_flat_budgets.rst
+039,b,2026-12-23 19:20,ba56510,~df85e2a,df85e2a,ssu_slice,4_cts,8,placement,-,-,-,-,-,-,7594.1,-,-,"scan_out at 980 ps: +41.3 ps, arc untouched (210 ps); stopped",build (replaced),039_slice_flat_budgets.rst
+039,c,2026-12-23 19:20,ba56510,df85e2a,df85e2a,ssu_slice,7_eco,8,rcx,1.7,0,19.6,6.5,none,0,7594.1,58.0,25772,"scan_out at 1,040 ps, lane hold margin 30 ps; 139 Vt swaps",build (release build is the same),039_slice_flat_budgets.rst
+040,a,2026-12-23 19:20,ba56510,~df85e2a,df85e2a,ssu_slice,7_eco,8,rcx,2.5,0,22.9,9.0,none,269,7594.1,58.0,25781,"hold floor 10 ps: 9 buffers, DRT-1231 retry, 269 markers; not landed",build (replaced),040_slice_eco_hold_floor.rst
