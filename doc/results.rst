@@ -474,3 +474,41 @@ SS (``scan_out[28]``), +2,910.7 ps shift; flat hold +33.9 / +10.7 ps func,
 at FF (limit 100 ps); standard-cell power 70.76 mW at peak, idle 5.12%; IR
 2.080% / 1.585% at peak and 2.599% / 1.981% at 1.25 x peak (VDD / VSS), the
 top's own cells 1.344% / 0.944%; SLVT 2.04% / 13.40%; chain flush passes.
+
+10. Release run of commit df85e2a
+=================================
+
+``make signoff`` from a clean clone with an empty build folder (record 042;
+THREADS 8, signoff 1.6d). The commit's changes over pass C: the slice's
+``scan_out`` budget 1,040 ps outside in func mode (from 900 ps), the slice's
+lane inputs hold-repaired with 30 ps more, the 7_eco stage reading its SDC
+after its SPEF, and two RTL header comments (records 039, 040).
+
+10.1 Slice. 7_eco setup +1.7 ps, hold +19.6 / +6.5 ps (SS / FF), 139 Vt
+swaps, 0 router markers, 25,772 cells, 58.0% routed, SLVT 2.1%. The last
+chain flop's arc to ``scan_out`` 158 ps at 4_cts (210 ps at 980 ps, record
+039). Sign-off: SIGNOFF PASS, 28 checks; setup +1.65 ps, hold +6.50 ps,
+13.918 mW.
+
+10.2 Top. Setup WNS at SS by stage: 3_place -118.0 ps, 4_cts -7.0 ps, global
+route -61.5 ps after repair (``scan_out[38]``, an east-end chain), 5_route
+-34.6 ps, 6_final -48.0 ps (stage reading); 7_eco 131 Vt swaps, 335 new
+cells for hold at FF, 2,705 nets routed again, 0 markers, hold +44.1 / +7.8
+ps; 60,159 cells, 53.1%, SLVT 13.3%. Sign-off: SIGNOFF FAIL, 26 checks
+pass; setup -10.4 ps (``st_col_v[0]_reg`` to ``col_data[214]_reg``), two
+slew pins at 332.9 and 323.2 ps, port-register skew 63.9 ps (TT) and
+66.9 ps (FF); hold +18.2 ps, 24.793 mW.
+
+10.3 Own checks (``make checks`` in the same run): flat setup -10.4 ps func
+at SS (``col_data[214]_reg``, as sign-off), +2,895.3 ps shift; flat hold
++19.6 / +6.5 ps func, +19.6 / +5.9 ps shift (SS / FF); core-clock skew
+109.9 ps at SS (miss, the top's own flops) and 93.0 ps at FF; standard-cell
+power 71.365 mW at peak, idle 5.08%; IR 2.087% / 1.591% at peak and
+2.608% / 1.988% at 1.25 x peak (VDD / VSS), the top's own cells 1.345% /
+0.961%; SLVT 2.15% / 13.31%; slice utilisation 54.05%; channels 8.004 um;
+aspect 1.860; every chain flushes. Status 1 (two limits).
+
+Pictures: ``doc/pictures/ssu_top_7_eco.png``,
+``ssu_top_7_eco_congestion.png``, ``ssu_slice_7_eco.png``,
+``ssu_slice_7_eco_congestion.png`` are this run's (earlier passes' pictures
+of the same names are in git history).

@@ -1,7 +1,7 @@
 042 Release run of commit df85e2a: make signoff from a clean checkout
 =====================================================================
 
-1. Date and commit: 2026-12-23 18:30 to END, commit df85e2a, a clean clone
+1. Date and commit: 2026-12-23 18:30 to 23:38 (5 hours 8 minutes), commit df85e2a, a clean clone
    with an empty build folder (every stage from synthesis); signoff 1.6d.
 2. Configuration: ``make signoff`` (THREADS 8; sign-off ``-j 6`` for the
    slice, ``-j 8`` for the top, both with ``--record``; the own checks at 4
@@ -40,4 +40,14 @@
       DRC, LVS, routing, crossings, goals, mutants, coverage pass.
       ``runs/signoff.csv`` holds both runs' figures (written by
       ``--record``, which writes on a failed run too).
-   e. Own checks: CHECKS
+   e. Own checks (``reports/timing``, ``power``, ``ir``, ``figures``,
+      ``scan``): status 1. Flat setup -10.4 ps (the column-select path),
+      flat hold met in both modes (shift FF +5.9 ps; pass C -13.2 ps), every
+      ``scan_out`` path met flat (pass C -15.8 ps); core-clock skew 109.9 ps
+      at SS (miss; the top's own flops) and 93.0 ps at FF; idle 5.08% of
+      71.365 mW; IR 2.608% / 1.988% at 1.25 x peak; SLVT 2.15% / 13.31%;
+      chains flush. Four-state simulation and hand-off (18 files) pass.
+
+5. Decided: release 1.0 is not marked; the top's three sign-off misses and
+   the flat skew are listed (README, section 5) with their next steps.
+6. Changed after: documents and records only.

@@ -103,6 +103,9 @@ No.    Run                                                Decided
 038    Pass C: ssu_slice whole sign-off at e05b231        slice PASS
 039    Slice budgets for the flat reading (scratch)       scan_out 1,040 ps, lane hold
 040    Slice ECO with a hold floor (scratch)              not landed
+041    Top chains ending on their nearest flop (scratch)  not landed
+042    Release run of df85e2a (make signoff)              top FAIL, 1.0 not marked
+043    Top ECO: SDC before or after SPEF (scratch)        order kept
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

@@ -76,3 +76,8 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 039,b,2026-12-23 19:20,ba56510,~df85e2a,df85e2a,ssu_slice,4_cts,8,placement,-,-,-,-,-,-,7594.1,-,-,"scan_out at 980 ps: +41.3 ps, arc untouched (210 ps); stopped",build (replaced),039_slice_flat_budgets.rst
 039,c,2026-12-23 19:20,ba56510,df85e2a,df85e2a,ssu_slice,7_eco,8,rcx,1.7,0,19.6,6.5,none,0,7594.1,58.0,25772,"scan_out at 1,040 ps, lane hold margin 30 ps; 139 Vt swaps",build (release build is the same),039_slice_flat_budgets.rst
 040,a,2026-12-23 19:20,ba56510,~df85e2a,df85e2a,ssu_slice,7_eco,8,rcx,2.5,0,22.9,9.0,none,269,7594.1,58.0,25781,"hold floor 10 ps: 9 buffers, DRT-1231 retry, 269 markers; not landed",build (replaced),040_slice_eco_hold_floor.rst
+041,a,2026-12-24 00:35,-,~ba56510,df85e2a,ssu_top,5_route (grt),8,grt,-53.8,-6023.3,62.3,17.6,none,-,131299.2,-,-,"chains end on their nearest flop: stopped, not landed",build (replaced),041_top_scan_tail_scratch.rst
+042,a,2026-12-24 00:35,-,df85e2a,df85e2a,ssu_slice,signoff,-j 6,signoff,1.65,0,-,6.5,-,0,7594.1,58.0,25772,"SIGNOFF PASS, 28 pass (release run)",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,042_release_candidate.rst
+042,b,2026-12-24 00:35,-,df85e2a,df85e2a,ssu_top,signoff,-j 8,signoff,-10.4,-10.4,-,18.2,-,0,131300,53.1,60159,"SIGNOFF FAIL: slack, electrical, clocks (release run)",reports/signoff/ssu_top_whole.txt; runs/signoff.csv,042_release_candidate.rst
+042,c,2026-12-24 00:35,-,df85e2a,df85e2a,both,checks,4,rcx,-10.4,-18.6,19.6,6.5,-,-,-,-,-,"status 1: flat setup -10.4 ps, skew 109.9 ps at SS; scan_out and shift hold met","reports/timing, ir, power, figures, scan",042_release_candidate.rst
+043,a,2026-12-24 00:35,-,df85e2a,df85e2a,ssu_top,7_eco (probe),8,rcx,-25.1,-,-,-,-,-,-,-,-,"SDC before SPEF: ECO stops at -25.1 ps; killed in DRT",build (replaced),043_top_eco_order_scratch.rst
