@@ -207,10 +207,12 @@ $(B)/$(1)/7_eco.gds: $(B)/$(1)/stamps/gds
 # Stage 7_eco (flow/stages/eco.tcl, make slice-eco, top-eco): the last setup violations repaired on
 # the routed, filled database by Vt swaps of our own (no new wires), hold by buffers where hold
 # misses (their nets routed again), fill again; writes 7_eco (database, SDC, DEF, netlist, SPEF),
-# the final database: GDS, pictures and sign-off read it.
+# the final database: GDS, pictures and sign-off read it. Where nets were routed again, a second
+# pass (flow/stages/eco_retime.tcl) swaps Vt again on the extracted result, with a hold floor.
 $(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
-	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/$(1)/setup.tcl \
+	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/stages/eco_lib.tcl \
+	  flow/stages/eco_retime.tcl flow/$(1)/setup.tcl \
 	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
 
 $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
@@ -219,6 +221,9 @@ $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
 	@BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit flow/stages/eco.tcl \
 	  > $$($(1)_LOG)/7_eco.log 2>&1 || (tail -40 $$($(1)_LOG)/7_eco.log; rm -f $$@; exit 1)
 	@test -f $$@ -a -f $(B)/$(1)/7_eco.def || (tail -40 $$($(1)_LOG)/7_eco.log; rm -f $$@; exit 1)
+	@echo "== $(1): 7_eco retime"
+	@BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit flow/stages/eco_retime.tcl \
+	  > $$($(1)_LOG)/7_eco_retime.log 2>&1 || (tail -40 $$($(1)_LOG)/7_eco_retime.log; rm -f $$@; exit 1)
 	@cat $(B)/$(1)/reports/7_eco.summary.txt
 
 $(subst ssu_,,$(1))-eco: $(B)/$(1)/7_eco.odb

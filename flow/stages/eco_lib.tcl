@@ -1,0 +1,284 @@
+# Procedures of stage 7_eco, shared by its two passes: flow/stages/eco.tcl (Vt swaps, hold buffers,
+# their routing) and flow/stages/eco_retime.tcl (Vt swaps again on the rerouted, extracted database).
+# Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050, "no fillers
+# found for LVTN", with the RVT fillers alone; first slice 6_final).
+set ::ssu_fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Setup margin of the ECO (ps): the parasitics are extracted, not estimated, so the placement
+# margin (the block's eco.tcl, 20 ps) is not needed; 5 ps covers our extraction against sign-off's.
+set ::ssu_eco_setup_margin 5
+
+# Setup by Vt swaps of our own: on the worst path at SS, the cell with the largest stage delay that
+# has a faster flavour (R to L, L to SL) is swapped, and again until the worst slack meets the
+# margin or no cell is left to swap. The flavours share one footprint and pin geometry (the kit's
+# three cell LEFs), so the wires stay as routed and only the GDS changes (signoff help closing,
+# ASAP7: "swapMaster between flavors on a routed database needs no new routing"). The resizer is not
+# used for setup here: on the routed slice it stopped with signal 11 (grt::GlobalRouter::addDirtyNet
+# from odb::dbInst::swapMaster, the global router holding no routes) and, after a fresh global route
+# that skips routed nets, with RSZ-0074 (logs/7_eco.log, commit 7170fc2 and scratch runs).
+proc ssu_eco_vt_swap {margin max_swaps} {
+  set n 0
+  set tries 0
+  while {$n < $max_swaps && [incr tries] <= 2 * $max_swaps} {
+    set ws [ssu_corner_slack SS max]
+    if {$ws >= $margin} break
+    set best ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set best [ssu_eco_path_candidate $path]
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      puts "ssu: eco: no cell left to swap on the 50 worst paths (worst [format %.1f $ws] ps)"
+      break
+    }
+    lassign $best inst next d
+    set from [get_property $inst ref_name]
+    if {![ssu_eco_swap $inst $next]} continue
+    incr n
+    puts "ssu: eco: [get_full_name $inst] $from -> $next (stage [format %.1f $d] ps; worst slack was [format %.1f $ws] ps)"
+  }
+  return $n
+}
+
+# One Vt swap. Where a hold floor is set (::ssu_eco_hold_floor, ps; the retime pass, which can add
+# no hold buffer), a swap that takes the worst hold slack at SS or FF below the floor, or below
+# where it stood if it was lower already, is undone and its cell left out of later choices
+# (::ssu_eco_exclude). Returns 1 if the swap stands.
+set ::ssu_eco_exclude {}
+proc ssu_eco_swap {inst next} {
+  set from [get_property $inst ref_name]
+  if {![info exists ::ssu_eco_hold_floor]} {
+    replace_cell $inst [lindex [get_lib_cells */$next] 0]
+    return 1
+  }
+  set floor {}
+  foreach c {SS FF} { lappend floor [expr {min($::ssu_eco_hold_floor, [ssu_corner_slack $c min])}] }
+  replace_cell $inst [lindex [get_lib_cells */$next] 0]
+  foreach c {SS FF} f $floor {
+    set h [ssu_corner_slack $c min]
+    if {$h < $f} {
+      replace_cell $inst [lindex [get_lib_cells */$from] 0]
+      dict set ::ssu_eco_exclude [get_full_name $inst] 1
+      incr ::ssu_eco_reverted
+      puts "ssu: eco: [get_full_name $inst] $from -> $next undone: hold at $c [format %.1f $h] ps, floor [format %.1f $f] ps"
+      return 0
+    }
+  }
+  return 1
+}
+set ::ssu_eco_reverted 0
+
+# On one path: the cell with the largest stage delay that has a faster flavour; failing that, the
+# capturing flop (a faster flavour sets up sooner). Returns {inst next_cell delay} or "".
+proc ssu_eco_path_candidate {path} {
+  set best ""
+  set bestd -1
+  set prev ""
+  foreach pt [get_property $path points] {
+    set pin [get_property $pt pin]
+    set at [get_property $pt arrival]
+    if {$prev ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      if {[dict exists $::ssu_eco_exclude [get_full_name $inst]]} { set prev $at; continue }
+      set next [ssu_eco_faster [get_property $inst ref_name]]
+      if {$next ne "" && $at - $prev > $bestd} {
+        set bestd [expr {$at - $prev}]
+        set best [list $inst $next $bestd]
+      }
+    }
+    set prev $at
+  }
+  if {$best eq ""} {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      set inst [get_cells -of_objects $end]
+      if {[dict exists $::ssu_eco_exclude [get_full_name $inst]]} { return "" }
+      set next [ssu_eco_faster [get_property $inst ref_name]]
+      if {$next ne ""} { set best [list $inst $next 0.0] }
+    }
+  }
+  return $best
+}
+
+# The next faster flavour of a kit cell, or "" (SLVT, or no such cell, or a macro).
+proc ssu_eco_faster {cell} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> base vt]} {
+    set next ${base}[expr {$vt eq "R" ? "L" : "SL"}]
+    if {[get_lib_cells -quiet */$next] ne ""} { return $next }
+  }
+  return ""
+}
+
+# Hold by the resizer's buffers, with the block's hold margin (clock.tcl), only where hold misses
+# (below 0 ps at SS or FF): buffers need new wires, which the detailed router may not finish on a
+# routed block (DRT-1231 on the slice, sub_data[75]_reg/SE, a pin of no changed net and with no new
+# cell within 2 um, after 41 hold buffers for the 5 ps margin at 9.4 ps of FF hold; scratch ECO).
+proc ssu_eco_repair {} {
+  ssu_allow_slvt
+  set n [ssu_eco_vt_swap $::ssu_eco_setup_margin 400]
+  ssu_figure 7_eco vt_swaps $n
+  ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
+  if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
+    repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
+  }
+  set pct [ssu_slvt_pct]
+  if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
+}
+
+# Slew misses on the routed database by Vt swaps of the driving cells (a faster flavour has the
+# faster edges; no new wire). Extraction put one slice pin 1.5 ps over the 320 ps limit after the
+# global-route repair's 20% margin (sub_data[31]_reg/D; sign-off electrical on the resized slice's
+# 7_eco; runs/). Rounds until no miss is left or no driver has a faster flavour; returns the swaps.
+proc ssu_eco_slew_swap {rounds} {
+  set swaps 0
+  for {set r 0} {$r < $rounds} {incr r} {
+    set pins [ssu_eco_slew_violators]
+    if {![llength $pins]} break
+    set done {}
+    foreach p $pins {
+      set net [get_nets -quiet -of_objects [get_pins $p]]
+      if {$net eq ""} { error "ssu_eco_slew_swap: no net at $p" }
+      foreach drv [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $drv]
+        set name [get_full_name $inst]
+        if {$name in $done} continue
+        lappend done $name
+        set next [ssu_eco_faster [get_property $inst ref_name]]
+        if {$next eq ""} { puts "ssu: eco: slew at $p: driver $name has no faster flavour"; continue }
+        set from [get_property $inst ref_name]
+        if {![ssu_eco_swap $inst $next]} continue
+        puts "ssu: eco: slew at $p: $name $from -> $next"
+        incr swaps
+      }
+    }
+    if {![llength $done]} break
+  }
+  set left [llength [ssu_eco_slew_violators]]
+  ssu_figure 7_eco slew_misses_left $left
+  return $swaps
+}
+
+# Pins over their slew limit at the loaded corners, read from report_check_types. A violator line
+# that this does not read, or a count that differs from the tool's, is an error.
+proc ssu_eco_slew_violators {} {
+  set f [ssu_rpt 7_eco slew_scan]
+  sta::redirect_file_begin $f
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set pins {}
+  set h [open $f]
+  while {[gets $h line] >= 0} {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      close $h
+      error "ssu_eco_slew_violators: unread line in $f: $line"
+    }
+  }
+  close $h
+  set pins [lsort -unique $pins]
+  set n [sta::max_slew_violation_count]
+  if {$n > 0 && ![llength $pins]} { error "ssu_eco_slew_violators: the tool counts $n slew misses, $f lists none" }
+  return $pins
+}
+
+# Nets whose pins were added, removed or moved (a Vt swap keeps them: no new wire).
+proc ssu_eco_signatures {} {
+  set sig {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach it [$net getITerms] {
+      set i [$it getInst]
+      lappend pins "[$i getName]/[[$it getMTerm] getName]@[$i getLocation]"
+    }
+    dict set sig [$net getName] [lsort $pins]
+  }
+  return $sig
+}
+# The wires of every net on the cells beside a new cell (within dx um in its row) are routed again
+# too: with only the changed nets unrouted, the detailed router stopped with DRT-1231 (a pin without
+# access point: sub_data[75]_reg/SE, beside a hold buffer; scratch ECO of the slice), as the
+# closing notes describe for nets that weren't touched.
+proc ssu_eco_unroute_neighbours {old_insts dx} {
+  set block [ord::get_db_block]
+  set d [ssu_dbu $dx]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} continue
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] - $d}] [$b yMin] [expr {[$b xMax] + $d}] [$b yMax]]
+  }
+  set n 0
+  if {![llength $boxes]} { return 0 }
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    if {[$m isBlock] || [$m getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set b [$inst getBBox]
+    set hit 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} { set hit 1; break }
+    }
+    if {!$hit} continue
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set w [$net getWire]
+      if {$w ne "NULL"} { odb::dbWire_destroy $w; incr n }
+    }
+  }
+  ssu_figure 7_eco rerouted_neighbour_nets $n
+  return $n
+}
+
+# Detailed route of the nets without wires; where it stops on a pin without access point
+# (DRT-1231), that pin's net loses its wires too and the router runs again (signoff help closing,
+# asap7: "Destroy those nets' wires too and run it again"), up to tries runs.
+proc ssu_eco_detailed_route {tries} {
+  set drc [ssu_rpt 7_eco drc]
+  for {set t 1} {$t <= $tries} {incr t} {
+    set log $::ssu_build/logs/7_eco.detailed_route_$t.log
+    # The command as a list: in braces tee ran it unsubstituted and the report went to a file
+    # named "$drc" in the working folder (pass A's top ECO; its log reads 0 violations at the end).
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc -verbose 1]} err]} {
+      if {![file exists $drc]} { error "7_eco: the router wrote no DRC report ($drc)" }
+      ssu_figure 7_eco detailed_route_runs $t
+      ssu_figure 7_eco router_drc_markers [ssu_drc_count $drc]
+      return
+    }
+    set h [open $log]
+    set text [read $h]
+    close $h
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} { error "7_eco: detailed route stopped: $err" }
+    foreach {all pin} $pins {
+      # The router prints the name as the database holds it, brackets escaped with a backslash
+      # (u_pack.seg_q\[250\]_reg/SE, record 040): that name first, then the name unescaped.
+      set k [string last / $pin]
+      set iname [string range $pin 0 [expr {$k - 1}]]
+      set inst [[ord::get_db_block] findInst $iname]
+      if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ ""} $iname]] }
+      if {$inst eq "NULL"} { error "7_eco: DRT-1231 on $pin, an instance not found" }
+      set net [[$inst findITerm [string range $pin [expr {$k + 1}] end]] getNet]
+      puts "ssu: eco: DRT-1231 on $pin: net [$net getName] routed again"
+      set w [$net getWire]
+      if {$w ne "NULL"} { odb::dbWire_destroy $w }
+    }
+  }
+  error "7_eco: detailed route did not finish in $tries runs"
+}
+
+proc ssu_eco_unroute_changed {before} {
+  set block [ord::get_db_block]
+  set n 0
+  dict for {name pins} [ssu_eco_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set w [[$block findNet $name] getWire]
+    if {$w ne "NULL"} { odb::dbWire_destroy $w }
+    incr n
+  }
+  return $n
+}
+
