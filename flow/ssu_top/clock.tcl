@@ -56,6 +56,7 @@ proc ssu_block_cts {} {
     -sink_clustering_enable {*}$::ssu_cts_cluster
   top_clock_slew_split
   top_clock_balance $groups
+  top_clock_leaf_trim
 }
 
 # Sink slew limit of the builder's nets (ps, SS, placement parasitics). Sign-off's clock check
@@ -396,14 +397,15 @@ proc top_group_mid {insts} {
 
 # Pad n delay buffers ahead of an ITerm, beside it; returns their instances (a chain that
 # top_unpad takes out again).
-proc top_pad {it n tag} {
+proc top_pad {it n tag {master ""}} {
+  if {$master eq ""} { set master $::top_dly_buf }
   set net [$it getNet]
   lassign [ssu_inst_xy [$it getInst]] x y
   $it disconnect
   set chain {}
   for {set i 0} {$i < $n} {incr i} {
     set name clk_dly_${tag}_[incr ::top_dly_count]
-    set net [top_clk_buffer $name $::top_dly_buf [expr {$x - 1.0 - $i}] $y $net]
+    set net [top_clk_buffer $name $master [expr {$x - 1.0 - $i}] $y $net]
     lappend chain [[ord::get_db_block] findInst $name]
   }
   $it connect $net
@@ -472,4 +474,166 @@ proc top_clock_balance {groups} {
   foreach c $chains { incr total [llength $c] }
   ssu_figure 4_cts clock_balance_target_ps [format %.1f $target]
   ssu_figure 4_cts clock_delay_buffers $total
+}
+
+# Leaf trim. The balance above aligns each subtree's middle; within a subtree the builder's leaves
+# still spread (release run, record 042: u_icg_n4's 26 sinks over 49 ps, the east end's 5,289 over
+# 30 ps at placement), and the 30 ps step leaves each middle up to 15 ps off. On the release build
+# that gave 109.9 ps of core-clock skew at SS over the hierarchy (own checks; requirements, Exit:
+# at most 100 ps) and 63.9 ps of port-register skew at TT (sign-off clocks: at most 62.5 ps).
+# Here every leaf net (a builder buffer that drives flops and no buffer or gate) and the slices'
+# tree (their clk pins plus the published insertion delay) are brought to T, the latest leaf
+# without a chain: a leaf more than top_trim_min_ps early gets a chain of buffers ahead of its
+# driver, whose length and masters give the delay that its gap needs, by the masters' delays of
+# top_trim_delays (ps at SS, input slew 20 ps, 1.4-2.9 fF: the kit's SS Liberty), scaled each
+# round by the BUFx12 delay measured in the design. A chain's input load differs from the leaf
+# driver's, so padding one leaf moves its siblings: a first version that tried masters in place,
+# one leaf after another, without estimating the wires again, left the east end's leaves 40 ps
+# early (scratch 4_cts of this build). So each round estimates every wire, measures every leaf,
+# and sets every chain from that one reading; up to top_trim_rounds rounds.
+set ::top_trim_min_ps 12.0
+set ::top_trim_rounds 6
+set ::top_trim_delays {BUFx6f_ASAP7_75t_R 28.0 BUFx3_ASAP7_75t_R 29.0 BUFx4f_ASAP7_75t_R 31.4
+  BUFx2_ASAP7_75t_R 32.6 BUFx12_ASAP7_75t_R 37.3 BUFx8_ASAP7_75t_R 40.3 BUFx4_ASAP7_75t_R 41.9}
+
+# Leaf nets: {name root_iterm sinks offset}; the driver's input is where a chain goes. Nets that
+# drive flops and buffers both are counted and left (their subtree's balance stands).
+proc top_clock_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set mixed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drv [ssu_net_driver $net]
+    if {$drv eq "NULL"} continue
+    set inst [$drv getInst]
+    set dname [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_* $dname]} continue
+    set flops {}
+    set other 0
+    foreach it [$net getITerms] {
+      if {$it eq $drv} continue
+      set li [$it getInst]
+      if {[ssu_scan_is_flop $li] || [string match DLL* [[$li getMaster] getName]]} { lappend flops $li } else { incr other }
+    }
+    if {![llength $flops]} continue
+    if {$other} { incr mixed; continue }
+    lappend leaves [list $dname [$inst findITerm A] $flops 0.0]
+  }
+  ssu_figure 4_cts clock_trim_mixed_nets $mixed
+  return $leaves
+}
+
+proc top_item_mid {item} {
+  lassign $item name root sinks off
+  lassign [top_group_mid $sinks] m mn mx
+  return [expr {$m + $off}]
+}
+
+# Arrival (ps, SS, rise, late) at an instance's pin.
+proc top_pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Masters for a chain of delay d (ps): as many elements as d needs at the BUFx12's delay, each then
+# given the master whose delay takes the rest nearest 0. scale: measured over nominal BUFx12 delay.
+proc top_trim_plan {d scale} {
+  set unit [expr {37.3 * $scale}]
+  set k [expr {int(round($d / $unit))}]
+  if {$k < 1} { return {} }
+  set r [expr {$d - $k * $unit}]
+  set plan {}
+  for {set i 0} {$i < $k} {incr i} {
+    set best ""
+    set beste 1e9
+    dict for {m nd} $::top_trim_delays {
+      set e [expr {abs($r - ($nd * $scale - $unit))}]
+      if {$e < $beste} { set beste $e; set best $m }
+    }
+    set r [expr {$r - ([dict get $::top_trim_delays $best] * $scale - $unit)}]
+    lappend plan $best
+  }
+  return $plan
+}
+
+proc top_clock_leaf_trim {} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set items [top_clock_leaves]
+  set slices [lsort -unique [lmap it [concat {*}[lmap c [dict get [top_clock_geometry] cols] {lindex $c 1}]] {$it getInst}]]
+  lappend items [list slices [$::top_slice_root findITerm A] $slices [top_slice_insertion]]
+  set n [llength $items]
+  set chains [lrepeat $n {}]
+  set first {}
+  set scale 1.0
+  for {set round 1} {$round <= $::top_trim_rounds} {incr round} {
+    if {$round > 1} {
+      estimate_parasitics -placement
+      set_propagated_clock [all_clocks]
+    }
+    set mids [lmap item $items {top_item_mid $item}]
+    if {$round == 1} { set first $mids }
+    # chain delays as they stand, and the BUFx12's measured delay
+    set cds {}
+    set b12 {}
+    foreach c $chains {
+      if {![llength $c]} { lappend cds 0.0; continue }
+      lappend cds [expr {[top_pin_arrival [lindex $c end] Y] - [top_pin_arrival [lindex $c 0] A]}]
+      foreach b $c {
+        if {[[$b getMaster] getName] eq "BUFx12_ASAP7_75t_R"} {
+          lappend b12 [expr {[top_pin_arrival $b Y] - [top_pin_arrival $b A]}]
+        }
+      }
+    }
+    if {[llength $b12]} { set scale [expr {([tcl::mathop::+ 0 {*}$b12] / [llength $b12]) / 37.3}] }
+    set fixed {}
+    foreach m $mids c $chains { if {![llength $c]} { lappend fixed $m } }
+    set t [tcl::mathfunc::max {*}[expr {[llength $fixed] ? $fixed : $mids}]]
+    set worst 0.0
+    foreach m $mids { set worst [expr {max($worst, abs($t - $m))}] }
+    puts "ssu: cts: trim round $round: T [format %.1f $t] ps, middles [format %.1f [tcl::mathfunc::min {*}$mids]]-[format %.1f [tcl::mathfunc::max {*}$mids]] ps, worst [format %.1f $worst] ps off, BUFx12 [format %.1f [expr {37.3 * $scale}]] ps"
+    if {$round == 1} {
+      ssu_figure 4_cts clock_trim_leaves $n
+      ssu_figure 4_cts clock_trim_spread_before_ps [format %.1f [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
+    }
+    if {$worst < 5.0 || $round == $::top_trim_rounds} break
+    set changed 0
+    for {set i 0} {$i < $n} {incr i} {
+      set c [lindex $chains $i]
+      set e [expr {$t - [lindex $mids $i]}]
+      if {![llength $c] && $e < $::top_trim_min_ps} continue
+      if {[llength $c] && abs($e) < 3.0} continue
+      set plan [top_trim_plan [expr {[lindex $cds $i] + $e}] $scale]
+      set root [lindex $items $i 1]
+      if {[llength $plan] == [llength $c]} {
+        foreach b $c m $plan {
+          if {[[$b getMaster] getName] ne $m} { $b swapMaster [[ord::get_db] findMaster $m]; set changed 1 }
+        }
+        continue
+      }
+      top_unpad $root $c
+      set c {}
+      if {[llength $plan]} {
+        set c [top_pad $root [llength $plan] t BUFx12_ASAP7_75t_R]
+        foreach b $c m $plan { $b swapMaster [[ord::get_db] findMaster $m] }
+      }
+      lset chains $i $c
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  set nbuf 0
+  foreach c $chains { incr nbuf [llength $c] }
+  set hi [tcl::mathfunc::max {*}$mids]
+  set lo [tcl::mathfunc::min {*}$mids]
+  # One line a leaf: its driver, sinks, middle before and after the trim, chain length (ps, SS).
+  set h [open [ssu_rpt 4_cts clock_trim] w]
+  puts $h "# leaf driver, sinks, middle before trim, middle after, chain length (ps, SS, placement parasitics), T [format %.1f $t] ps"
+  foreach item $items m0 $first m1 $mids c $chains {
+    puts $h [format "%-48s %5d %8.1f %8.1f %2d" [lindex $item 0] [llength [lindex $item 2]] $m0 $m1 [llength $c]]
+  }
+  close $h
+  puts "ssu: cts: trim: [llength [lsearch -all -not $chains {}]] leaves padded with $nbuf buffers; middles now [format %.1f $lo]-[format %.1f $hi] ps"
+  ssu_figure 4_cts clock_trim_buffers $nbuf
+  ssu_figure 4_cts clock_trim_spread_after_ps [format %.1f [expr {$hi - $lo}]]
 }
