@@ -497,7 +497,10 @@ set ::top_trim_delays {BUFx6f_ASAP7_75t_R 28.0 BUFx3_ASAP7_75t_R 29.0 BUFx4f_ASA
   BUFx2_ASAP7_75t_R 32.6 BUFx12_ASAP7_75t_R 37.3 BUFx8_ASAP7_75t_R 40.3 BUFx4_ASAP7_75t_R 41.9}
 
 # Leaf nets: {name root_iterm sinks offset}; the driver's input is where a chain goes. Nets that
-# drive flops and buffers both are counted and left (their subtree's balance stands).
+# drive flops and buffers both are counted and left (their subtree's balance stands). The builder's
+# dummy loads (clkload*, an inverter whose output drives nothing) don't count as buffers: counted
+# so, 49 leaf nets of this build were left out, their 8 flops or so each 5-40 ps early (scratch
+# 4_cts, probe of the placed tree).
 proc top_clock_leaves {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -514,7 +517,8 @@ proc top_clock_leaves {} {
     foreach it [$net getITerms] {
       if {$it eq $drv} continue
       set li [$it getInst]
-      if {[ssu_scan_is_flop $li] || [string match DLL* [[$li getMaster] getName]]} { lappend flops $li } else { incr other }
+      if {[ssu_scan_is_flop $li] || [string match DLL* [[$li getMaster] getName]]} { lappend flops $li; continue }
+      if {![top_drives_nothing $li]} { incr other }
     }
     if {![llength $flops]} continue
     if {$other} { incr mixed; continue }
@@ -522,6 +526,18 @@ proc top_clock_leaves {} {
   }
   ssu_figure 4_cts clock_trim_mixed_nets $mixed
   return $leaves
+}
+
+# An instance none of whose outputs reaches a load (the tree builder's dummy loads).
+proc top_drives_nothing {inst} {
+  foreach it [$inst getITerms] {
+    if {![$it isOutputSignal]} continue
+    set net [$it getNet]
+    if {$net eq "NULL"} continue
+    foreach l [$net getITerms] { if {$l ne $it} { return 0 } }
+    if {[llength [$net getBTerms]]} { return 0 }
+  }
+  return 1
 }
 
 proc top_item_mid {item} {
