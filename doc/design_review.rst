@@ -8,7 +8,7 @@ One table for every finding against the plan and the design:
   three passes: ordinary operation, limits and mode changes, budgets;
 - C1 to C5: the second review of the plan, cases that held for the plan as
   written, found by reading it against the requirements;
-- M1 to M10: the survivors of sign-off's mutants check, each read against
+- M1 to M11: the survivors of sign-off's mutants check, each read against
   the specification;
 - I1 to I6: cases found while reading the RTL and the model against the
   specification for the interface;
@@ -311,6 +311,12 @@ Runs of pass A are as the results name them.
      - none: the slice gate never closes: power only
      - sign-off mutants (top)
      - as M8
+   * - M11
+     - At the release bars the slice's own bench catches 22 of 30 drawn mutants (bar 26): survivors 1 and 10 (index-buffer bank enables), 5, 7, 8, 16, 25 (root-gate enable and wake terms) and 29 (M6); the clock-gate bench, which catches all but 29, does not count at a release
+     - 3
+     - none in the design: a bench run of all 12 tests with each survivor on, tracing the top's outputs and the ports of slices 0 and 5 every cycle, showed no difference in any cycle for any of the eight (power-only gate enables; M6 unreachable). A port-level test cannot catch them; sign-off's proof leaves clock-gate enables aside (``signoff help function``, mutants), so the release bar is not reachable with this gating
+     - sign-off mutants at commit f692a7f, slice and top, by the own bench (slice 22 of 30, control 20 of 20; top 26 of 30, control 19 of 20); the trace bench was scratch, not kept
+     - open: a ``--release`` run fails the slice's mutants check; a normal run passes with the clock-gate bench (29 of 30)
    * - I1
      - VL field 257-511: the RTL takes 256, the model a VL of up to 511; the
        first edition of the specification said only 1-256

@@ -850,6 +850,18 @@ e. Balance: at SS on placement parasitics, the middle of each subtree's
    root and ahead of the slice tree's root. Rounds repeat with each chain's
    measured delay until every group lies within half a buffer (about 15 ps)
    of the target.
+f. Leaf trim: after the balance, every leaf net of the builder (a buffer
+   that drives flops and no buffer or gate; the builder's dummy loads do
+   not count) and the slice tree are brought to T, the latest leaf without
+   a chain, at SS on placement parasitics. A leaf more than 12 ps early
+   gets a chain of buffers ahead of its driver; the chain's length and
+   masters (BUFx2 to BUFx12, 28-42 ps each at SS with a light load) are
+   chosen for the gap. Each of up to six rounds estimates every wire again
+   and sets every chain from one reading, since a chain's input load moves
+   its siblings. A leaf less than half a BUFx12 early (about 18 ps) keeps no
+   chain. The subtree balance (e) alone left the leaves' middles 51 ps apart
+   at placement and 109.9 ps of core-clock skew over the hierarchy at SS on
+   the release build of commit df85e2a (the results, 10).
 
 The same tree carries ``scan_clk`` in mode ``shift`` (10.7); every gate is
 open there (``scan_en`` = 1).

@@ -81,3 +81,6 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 042,b,2026-12-24 00:35,-,df85e2a,df85e2a,ssu_top,signoff,-j 8,signoff,-10.4,-10.4,-,18.2,-,0,131300,53.1,60159,"SIGNOFF FAIL: slack, electrical, clocks (release run)",reports/signoff/ssu_top_whole.txt; runs/signoff.csv,042_release_candidate.rst
 042,c,2026-12-24 00:35,-,df85e2a,df85e2a,both,checks,4,rcx,-10.4,-18.6,19.6,6.5,-,-,-,-,-,"status 1: flat setup -10.4 ps, skew 109.9 ps at SS; scan_out and shift hold met","reports/timing, ir, power, figures, scan",042_release_candidate.rst
 043,a,2026-12-24 00:35,-,df85e2a,df85e2a,ssu_top,7_eco (probe),8,rcx,-25.1,-,-,-,-,-,-,-,-,"SDC before SPEF: ECO stops at -25.1 ps; killed in DRT",build (replaced),043_top_eco_order_scratch.rst
+044,a,2026-12-24 07:35,-,f692a7f,6529632,ssu_slice,signoff,-j 6,signoff,1.65,0,-,6.5,-,0,7594.1,58.0,25772,"SIGNOFF PASS, 28 pass (closure build)",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,044_closure_trim_retime.rst
+044,b,2026-12-24 07:35,-,~73bc130,6529632,ssu_slice,7_eco retime (probe),8,rcx,1.7,0,-,6.5,-,-,-,-,25772,"second pass on 6_final: 139 swaps as the first pass; floor 25 ps: 10 undone, -2.1 ps",scratch build folder,044_closure_trim_retime.rst
+044,c,2026-12-24 07:35,-,046a791,6529632,ssu_top,4_cts,8,placement,-9.3,-9.3,44.8,24.2,-,-,131300,53.0,59277,"leaf trim: middles 816.2-843.3 ps (782.4-833.5 before), 238 buffers",build/ssu_top/reports/4_cts.summary.txt; 4_cts.clock_trim.rpt,044_closure_trim_retime.rst

@@ -1,0 +1,47 @@
+044 Closure build: the top's leaf trim and 7_eco's second pass
+==============================================================
+
+1. Date and commits: 2026-12-24 from 03:01 UTC, in the working checkout with
+   an empty build folder (every stage from synthesis); the slice's stages
+   and the top to 3_place at commit f692a7f (the flow of df85e2a), the ECO's
+   second pass from 73bc130, the top's clock from 046a791. The slice's
+   inputs are the same content at every one of these commits (its stamps
+   did not change), and its 7_eco database came out identical to the
+   release run's (record 042). signoff 1.6d.
+2. Configuration: THREADS 8 for every stage; sign-off ``-j 6`` (slice).
+3. Commands: ``make slice-final slice-views top-place``, then by hand the
+   second pass on scratch copies of the slice, ``make top-cts`` three times
+   (4_cts alone, the trim under development), ``make signoff-run-slice``,
+   ``make top-final``.
+4. Seen:
+
+   a. Slice: 7_eco setup +1.7 ps, hold +19.6 / +6.5 ps (SS / FF), 139 Vt
+      swaps, 0 markers: record 042's figures. Sign-off (``make
+      signoff-run-slice``, ``--record``): SIGNOFF PASS, 28 checks; setup
+      +1.65 ps, hold +6.50 ps, 13.918 mW (runs/signoff.csv unchanged).
+   b. 7_eco's second pass, scratch, on copies of the slice's files in a
+      scratch build folder, with ``rerouted_nets`` set to 5 in the copied
+      summary so that the pass runs: on 7_eco.odb and its SPEF, no swap
+      (+1.7 ps, no cell left on the 50 worst paths); on 6_final.odb and
+      6_final.spef taken as 7_eco, 139 swaps to +1.7 ps, hold +6.5 ps at
+      FF, the first pass's figures; the same with the hold floor set to
+      25 ps (a copy of the script), 10 swaps undone (hold at SS under 25 ps
+      or at FF under the 11.3 ps where it stood), 129 kept, -2.1 ps.
+   c. Top 3_place: -118.0 ps, as record 042. 4_cts, first trim (one pass,
+      masters tried in place, no new wire estimate between tries): leaves'
+      middles 782.4-833.4 ps before, 743.5-835.6 ps after, the east end's
+      leaves 40 ps early; stopped. Second trim (rounds, each estimating the
+      wires again; 228 leaves): 816.2-843.3 ps after six rounds, 211
+      buffers. A probe of that tree found 49 leaf nets left out as mixed:
+      each drives the builder's dummy load (``clkload*``, an inverter
+      driving nothing) beside about 8 flops, 794-828 ps. Third (commit
+      046a791, 277 leaves): 782.4-833.5 ps before, 816.2-843.3 ps after,
+      223 within 5 ps of T (833.5 ps), 238 buffers
+      (``build/ssu_top/reports/4_cts.clock_trim.rpt``). 4_cts after repair:
+      setup -9.3 ps, hold +44.8 / +24.2 ps (record 042: -7.0 ps).
+   d. Top global route: -103.5 ps before repair, -61.6 ps after (record
+      042: -111.5 / -61.5 ps), worst ``scan_out[38]`` from an east-end
+      chain's last flop (README, section 5, item 2).
+
+5. Decided: (to follow the build).
+6. Changed after: (to follow the build).

@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: not signed off.** The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: not signed off.** The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
@@ -84,16 +84,16 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Next: the ECO repeats its Vt and slew swaps on the rerouted database (no new wires), and the balance targets the port registers with margin.
+1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers.
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
 4. Flat readings over the hierarchy (own checks on the release build, record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps). Open: flat setup -10.4 ps, the top's column-select path of item 1 (a); core-clock skew 109.9 ps at SS against 100 ps, all of it among the top's own flops (within a slice 33.2 ps, over all slices' flops 64.8 ps), the thin balance of item 1 (c). The chains' SI pins hold with 6.5 ps at FF (item 7).
-5. The clock balance runs at SS on placement parasitics only, with a fixed BUFx12 step (review CK-2, CK-5, CK-11: open). The 45 ps split limit at placement is set from one pass's TT reading (record 029), not derived.
+5. The clock balance and the leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11: open); the trim's smallest step is one buffer (about 28 ps), so a leaf up to about 18 ps early keeps no chain, and its rounds end with the leaves 27 ps apart at placement (record 044). The 45 ps split limit at placement is set from one pass's TT reading (record 029), not derived.
 6. The top's hold margin of 25 ps added about 2,900 hold buffers at the clock stage (record 031, scratch run c).
-7. The slice's FF hold at 7_eco fell from 11.3 ps (6_final) to 6.5 ps with the ECO's Vt swaps of capture flops (a faster flop launches sooner on its chain's next SI pin; record 039). A 10 ps hold floor in the ECO added 9 buffers and then the detailed route's retry ended at 269 markers (record 040, not landed); that retry also looks an instance up by its unescaped name, which the database does not hold (it never found a bracketed name), and is listed here unfixed.
+7. The slice's FF hold at 7_eco fell from 11.3 ps (6_final) to 6.5 ps with the ECO's Vt swaps of capture flops (a faster flop launches sooner on its chain's next SI pin; record 039). A 10 ps hold floor in the ECO added 9 buffers and then the detailed route's retry ended at 269 markers (record 040, not landed); that retry looked an instance up by its unescaped name, which the database does not hold; it now tries the name as printed first (commit 73bc130; not yet exercised by a DRT-1231 stop).
 8. Stage summaries of the global-route steps (`5_route.grt*.summary.txt`) gather one block a run: only a stage's own summary is cleared at its start (record 031). When 7_eco reroutes nothing, a previous run's `7_eco.drc.rpt` stays in the build folder (its figure reads 5_route's report).
 9. Review row UB-4 (a store right behind BIST_START may run later than 651 cycles) is open.
-10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26.
+10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
 13. Release 1.0 is not marked (see the status above).
