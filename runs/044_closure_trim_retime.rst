@@ -43,5 +43,26 @@
       042: -111.5 / -61.5 ps), worst ``scan_out[38]`` from an east-end
       chain's last flop (README, section 5, item 2).
 
+   e. Top detailed route: 23,792 markers after the first pass, 0 after the
+      seventh pass (detailed route 1 h 38 min, 29.8 GB peak, 5_route 2 h 7
+      min; record 042 took 45
+      min for the detailed route); setup -40.6 ps on global-route
+      parasitics after it. 6_final: setup -37.0 ps, hold +49.5 / +11.1 ps
+      (record 042: -48.0 ps). 7_eco: 120 Vt swaps and 5 slew swaps, FF hold
+      +12.3 ps, so no hold cell, no rerouted net, and the second pass did
+      not run (``retime_swaps 0``); the swaps ended with no cell left on the
+      50 worst paths at -2.7 ps, ``uop_valid`` to ``uop_ready_reg`` (the
+      680 ps input budget, referenced to ``g_addr_q[4].u_addr_q.e_q[34]_reg``
+      at 850.9 ps late; the capture flop at the west end 708.7 ps early);
+      59,996 cells, 53.1%, SLVT 12.6% (``reports/route/ssu_top_7_eco.*``).
+   f. Clock after routing (probe ``runs/probes/leaf_latency.tcl`` on
+      6_final with its SPEF, SS; ``reports/cts/ssu_top_6_final.leaf_latency.txt``):
+      the top's flops 795.0-873.9 ps (78.9 ps; 4_cts: 816.2-843.3 ps for
+      the leaves' middles); the east end's datapath leaves latest (up to
+      873.9 ps), the west-end leaves of gate clone n1 earliest (795-798 ps):
+      the trunk's wires east of C are slower routed than the placement
+      estimate gave. Slices' flops: clk pins plus the view's middle clock
+      tree path 811.9-831.0 ps.
+
 5. Decided: (to follow the build).
 6. Changed after: (to follow the build).

@@ -2,9 +2,9 @@
 
 The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: indexed and strided segment stores (1-8 fields of 8-64 bits, VL up to 256) staged per lane, packed into byte-masked 64-byte sub-lines, merged in element order and issued as line writes against store-queue credits. Eight identical hardened slice partitions `ssu_slice` (one lane each, four 64 x 64 two-port staging SRAMs) under the top `ssu_top`, MERGE_PORTS = 4.
 
-<img src="doc/pictures/ssu_top_7_eco.png" width="480" alt="ssu_top routed, release run of commit df85e2a">
+<img src="doc/pictures/ssu_top_7_eco.png" width="480" alt="ssu_top routed, closure build of commit 046a791">
 
-*The routed top, release run of commit df85e2a (7_eco, record 042): slices 0-3 south, 4-7 north (mirrored), the spine between them, the east end on the right.*
+*The routed top, closure build of the flow of commit 046a791 (7_eco, record 044): slices 0-3 south, 4-7 north (mirrored), the spine between them, the east end on the right.*
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
