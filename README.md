@@ -42,6 +42,19 @@ Release run of commit df85e2a (record 042; section 6): "sign-off" is its `signof
 | function and interfaces (req. 1, 2): 12 bench runs, coverage, mutants | pass; lines 99.8% (both), branches 99.2% slice, 99.1% top; mutants pass at both levels (by the own bench alone: slice 22 of 30, top 26 of 30) | bench, coverage, mutants | met |
 | sign-off verdict (Exit: both levels) | slice SIGNOFF PASS (28 pass); top SIGNOFF FAIL (26 pass; slack, electrical, clocks) | sign-off | top not signed off |
 
+### 1.1 Closure build (record 044)
+
+The flow of commit 046a791 (the top clock's leaf trim, specification 10.9 f; 7_eco's second pass) built in the working checkout from an empty build folder, THREADS 8; the slice's databases are identical to the release run's. Targets that this build moves ("checks": `make checks` on its final databases):
+
+| target (source) | measured, closure build | run | state |
+|---|---|---|---|
+| core-clock skew at most 100 ps over the hierarchy (Exit) | 82.9 ps at SS, 81.4 ps at FF (release run 109.9 / 93.0 ps); the top's own flops 69.8 ps, all slices' flops 56.3 ps, within a slice 33.2 ps; earliest `g_addr_q[3].u_addr_q.land_q[47]_reg` 745.8 ps, latest `u_slice_7` index buffer 828.7 ps | checks | met |
+| setup at SS, both modes (Exit) | flat -11.8 ps func, one path: `uop_valid` (680 ps input budget) to `uop_ready_reg` at the west end; +2,978.2 ps shift. The 7_eco stage reads the same path at -2.7 ps, with no cell left to swap | checks; flow | flat miss (one port path) |
+| hold at SS and FF, both modes (Exit) | flat func +19.6 / +3.0 ps, shift +19.6 / +2.6 ps (SS / FF) | checks | met |
+| SLVT at most 32% at each level (Exit) | slice 2.15%, top 12.61% | checks | met |
+| slice sign-off | SIGNOFF PASS, 28 checks, `--record` (setup +1.65 ps, hold +6.50 ps) | sign-off | met |
+| top sign-off | whole run with `--record` running at this commit; section 5, item 1 | sign-off | open |
+
 ## 2. Build and test
 
 Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF PASS is signed off), `yosys` 0.69 (read_slang built in), `openroad` and `sta` (OpenROAD 26Q2), `verilator` 5.046, `iverilog`/`vvp` (Icarus 13), `tclsh`, `klayout` and its Python module, `python3` (3.11, standard library only), GNU make; the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
@@ -84,10 +97,10 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers.
+1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers. Result of that build (section 1.1): flat core-clock skew 82.9 ps at SS (closed); its hold at FF needed no hold cell, so the second pass did not run there and is exercised only by the slice probes. After routing the east end's leaves arrive about 30 ps later than the west end's (6_final probe: the top's flops 795.0-873.9 ps; at placement 816.2-843.3 ps): the trunk east of C routes slower than the placement estimate. The early west end costs the `uop_valid` input path (680 ps budget, its capture flop `uop_ready_reg` at the west edge): -2.7 ps by the stage, -11.8 ps flat, where every cell on it is SLVT already. Next: balance on global-route parasitics of the clock nets (CK-2), or a routed trim that swaps the late leaves' chain buffers to a faster flavour (no new wire).
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
-4. Flat readings over the hierarchy (own checks on the release build, record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps). Open: flat setup -10.4 ps, the top's column-select path of item 1 (a); core-clock skew 109.9 ps at SS against 100 ps, all of it among the top's own flops (within a slice 33.2 ps, over all slices' flops 64.8 ps), the thin balance of item 1 (c). The chains' SI pins hold with 6.5 ps at FF (item 7).
+4. Flat readings over the hierarchy on the closure build (record 044, section 1.1): skew met (82.9 ps SS); setup -11.8 ps on `uop_valid` to `uop_ready_reg` (item 1); hold at FF +3.0 ps func and +2.6 ps shift, met with little margin. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps). Open: flat setup -10.4 ps, the top's column-select path of item 1 (a); core-clock skew 109.9 ps at SS against 100 ps, all of it among the top's own flops (within a slice 33.2 ps, over all slices' flops 64.8 ps), the thin balance of item 1 (c). The chains' SI pins hold with 6.5 ps at FF (item 7).
 5. The clock balance and the leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11: open); the trim's smallest step is one buffer (about 28 ps), so a leaf up to about 18 ps early keeps no chain, and its rounds end with the leaves 27 ps apart at placement (record 044). The 45 ps split limit at placement is set from one pass's TT reading (record 029), not derived.
 6. The top's hold margin of 25 ps added about 2,900 hold buffers at the clock stage (record 031, scratch run c).
 7. The slice's FF hold at 7_eco fell from 11.3 ps (6_final) to 6.5 ps with the ECO's Vt swaps of capture flops (a faster flop launches sooner on its chain's next SI pin; record 039). A 10 ps hold floor in the ECO added 9 buffers and then the detailed route's retry ended at 269 markers (record 040, not landed); that retry looked an instance up by its unescaped name, which the database does not hold; it now tries the name as printed first (commit 73bc130; not yet exercised by a DRT-1231 stop).
