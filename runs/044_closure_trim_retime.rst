@@ -64,5 +64,23 @@
       estimate gave. Slices' flops: clk pins plus the view's middle clock
       tree path 811.9-831.0 ps.
 
-5. Decided: (to follow the build).
-6. Changed after: (to follow the build).
+   g. Own checks (``make checks``, 4 threads, beside the top's sign-off):
+      flat setup -11.8 ps func SS (``uop_valid`` to ``uop_ready_reg``),
+      +2,978.2 ps shift; hold +19.6 / +3.0 ps func, +19.6 / +2.6 ps shift
+      (SS / FF); core-clock skew 82.9 ps SS, 81.4 ps FF (earliest
+      ``g_addr_q[3].u_addr_q.land_q[47]_reg`` 745.8 ps); SLVT 2.15% / 12.61%;
+      utilisation 54.05%, channels 8.004 um, aspect 1.860. Power and IR were
+      still running when this record was written.
+   h. Top sign-off (``make signoff-run-top``, ``-j 8 --record``), read at
+      1 h 25 min: 21 checks pass, DRC and LVS among them; slack fails
+      (-4.1 ps, ``uop_valid`` to ``uop_ready_reg``, 1 of 14,015 endpoints);
+      electrical fails on ``_42559_/Y`` 23.5 fF against 23.04 fF at every
+      corner (an AOI21x1 the ECO swapped R to L for slew). Clocks, levels
+      and the verdict had not printed; runs/signoff.csv is written by the
+      run at its end, after this record.
+
+5. Decided: the leaf trim stays (skew 109.9 to 82.9 ps flat at SS). Not
+   signed off: the routed clock's east-to-west drift and the slew swap's
+   capacitance blindness are listed (README, section 5, item 1) with their
+   next steps; release 1.0 is not marked.
+6. Changed after: documents and records only.

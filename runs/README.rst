@@ -106,7 +106,7 @@ No.    Run                                                Decided
 041    Top chains ending on their nearest flop (scratch)  not landed
 042    Release run of df85e2a (make signoff)              top FAIL, 1.0 not marked
 043    Top ECO: SDC before or after SPEF (scratch)        order kept
-044    Closure build: leaf trim, 7_eco second pass        in progress
+044    Closure build: leaf trim, 7_eco second pass        skew met; top slack, cap
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

@@ -84,3 +84,6 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 044,a,2026-12-24 07:35,-,f692a7f,6529632,ssu_slice,signoff,-j 6,signoff,1.65,0,-,6.5,-,0,7594.1,58.0,25772,"SIGNOFF PASS, 28 pass (closure build)",reports/signoff/ssu_slice_whole.txt; runs/signoff.csv,044_closure_trim_retime.rst
 044,b,2026-12-24 07:35,-,~73bc130,6529632,ssu_slice,7_eco retime (probe),8,rcx,1.7,0,-,6.5,-,-,-,-,25772,"second pass on 6_final: 139 swaps as the first pass; floor 25 ps: 10 undone, -2.1 ps",scratch build folder,044_closure_trim_retime.rst
 044,c,2026-12-24 07:35,-,046a791,6529632,ssu_top,4_cts,8,placement,-9.3,-9.3,44.8,24.2,-,-,131300,53.0,59277,"leaf trim: middles 816.2-843.3 ps (782.4-833.5 before), 238 buffers",build/ssu_top/reports/4_cts.summary.txt; 4_cts.clock_trim.rpt,044_closure_trim_retime.rst
+044,d,2026-12-24 10:20,-,046a791,6529632,ssu_top,7_eco,8,rcx,-2.7,-2.7,49.5,12.3,none,0,131300,53.1,59996,"120 Vt + 5 slew swaps; no hold cell, no reroute; second pass not run",reports/route/ssu_top_7_eco.summary.txt,044_closure_trim_retime.rst
+044,e,2026-12-24 10:20,-,046a791,6529632,both,checks,4,rcx,-11.8,-11.8,19.6,3.0,-,-,-,-,-,"skew 82.9 ps SS met; flat setup -11.8 ps (uop_valid)",build/checks (not kept),044_closure_trim_retime.rst
+044,f,2026-12-24 10:20,-,046a791,6529632,ssu_top,signoff,-j 8,signoff,-4.1,-4.1,-,-,-,0,131300,53.1,59996,"slack and electrical (1 cap pin) fail; read before the run ended",build/signoff/ssu_top,044_closure_trim_retime.rst

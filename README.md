@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: not signed off.** The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: not signed off.** Closure build of the flow of commit 046a791 (record 044, section 1.1): slice SIGNOFF PASS; top sign-off fails slack by 4.1 ps on one port path and electrical on one pin's capacitance; flat core-clock skew met (82.9 ps). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
@@ -53,7 +53,7 @@ The flow of commit 046a791 (the top clock's leaf trim, specification 10.9 f; 7_e
 | hold at SS and FF, both modes (Exit) | flat func +19.6 / +3.0 ps, shift +19.6 / +2.6 ps (SS / FF) | checks | met |
 | SLVT at most 32% at each level (Exit) | slice 2.15%, top 12.61% | checks | met |
 | slice sign-off | SIGNOFF PASS, 28 checks, `--record` (setup +1.65 ps, hold +6.50 ps) | sign-off | met |
-| top sign-off | whole run with `--record` running at this commit; section 5, item 1 | sign-off | open |
+| top sign-off | whole run with `--record` (record 044 d), read at 1 h 25 min before it ended: 21 checks pass (DRC, LVS, power, grid, crossings, mutants, gatesim among them); slack fails on one endpoint, `uop_valid` to `uop_ready_reg`, -4.1 ps of 14,015; electrical fails on one pin's capacitance, `_42559_/Y` 23.5 fF against 23.04 fF (an AOI21x1 that the ECO's slew swap made LVT, whose limit is lower); clocks, levels and the verdict had not printed | sign-off | miss (two checks) |
 
 ## 2. Build and test
 
@@ -97,7 +97,7 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers. Result of that build (section 1.1): flat core-clock skew 82.9 ps at SS (closed); its hold at FF needed no hold cell, so the second pass did not run there and is exercised only by the slice probes. After routing the east end's leaves arrive about 30 ps later than the west end's (6_final probe: the top's flops 795.0-873.9 ps; at placement 816.2-843.3 ps): the trunk east of C routes slower than the placement estimate. The early west end costs the `uop_valid` input path (680 ps budget, its capture flop `uop_ready_reg` at the west edge): -2.7 ps by the stage, -11.8 ps flat, where every cell on it is SLVT already. Next: balance on global-route parasitics of the clock nets (CK-2), or a routed trim that swaps the late leaves' chain buffers to a faster flavour (no new wire).
+1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers. Result of that build (section 1.1): flat core-clock skew 82.9 ps at SS (closed); its hold at FF needed no hold cell, so the second pass did not run there and is exercised only by the slice probes. After routing the east end's leaves arrive about 30 ps later than the west end's (6_final probe: the top's flops 795.0-873.9 ps; at placement 816.2-843.3 ps): the trunk east of C routes slower than the placement estimate. The early west end costs the `uop_valid` input path (680 ps budget, its capture flop `uop_ready_reg` at the west edge): -2.7 ps by the stage, -11.8 ps flat, where every cell on it is SLVT already. Sign-off reads the same path at -4.1 ps. The ECO's slew swap also breaks a capacitance limit: `_42559_` AOI21x1 R to L for a slew miss, and the L cell's max capacitance (23.04 fF) lies under its load (23.5 fF); the swap takes no capacitance limit into account. Next: balance on global-route parasitics of the clock nets (CK-2), or a routed trim that swaps the late leaves' chain buffers to a faster flavour (no new wire); the slew swap to check the new cell's capacitance limit.
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
 4. Flat readings over the hierarchy on the closure build (record 044, section 1.1): skew met (82.9 ps SS); setup -11.8 ps on `uop_valid` to `uop_ready_reg` (item 1); hold at FF +3.0 ps func and +2.6 ps shift, met with little margin. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps). Open: flat setup -10.4 ps, the top's column-select path of item 1 (a); core-clock skew 109.9 ps at SS against 100 ps, all of it among the top's own flops (within a slice 33.2 ps, over all slices' flops 64.8 ps), the thin balance of item 1 (c). The chains' SI pins hold with 6.5 ps at FF (item 7).
