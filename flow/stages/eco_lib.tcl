@@ -44,7 +44,8 @@ proc ssu_eco_vt_swap {margin max_swaps} {
 # One Vt swap. Where a hold floor is set (::ssu_eco_hold_floor, ps; the retime pass, which can add
 # no hold buffer), a swap that takes the worst hold slack at SS or FF below the floor, or below
 # where it stood if it was lower already, is undone and its cell left out of later choices
-# (::ssu_eco_exclude). Returns 1 if the swap stands.
+# (::ssu_eco_exclude). Returns 1 if the swap stands. (A Vt swap keeps the capacitance limit: the
+# kit's AOI21x1 has 23.04 fF in R and L; record 045.)
 set ::ssu_eco_exclude {}
 proc ssu_eco_swap {inst next} {
   set from [get_property $inst ref_name]
@@ -116,14 +117,137 @@ proc ssu_eco_faster {cell} {
 # cell within 2 um, after 41 hold buffers for the 5 ps margin at 9.4 ps of FF hold; scratch ECO).
 proc ssu_eco_repair {} {
   ssu_allow_slvt
+  ssu_figure 7_eco cap_buffers [ssu_eco_cap_repair $::ssu_eco_cap_cell 20]
   set n [ssu_eco_vt_swap $::ssu_eco_setup_margin 400]
   ssu_figure 7_eco vt_swaps $n
+  if {[dict exists $::ssu_eco_skew_cell $::ssu_block]} {
+    set cell [dict get $::ssu_eco_skew_cell $::ssu_block]
+    ssu_figure 7_eco clock_delay_cells [ssu_eco_clock_delay $::ssu_eco_setup_margin $cell 8 2]
+  }
   ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
   if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
     repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
   }
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
+}
+
+# Useful skew, where Vt swaps leave a flop's setup under the margin: a delay buffer (cell) on that
+# flop's clock pin alone, at most chain buffers in series, while paths from the flop keep the
+# margin and hold at its data pin keeps the block's hold margin at every loaded corner; else the
+# last buffer is taken out again. (signoff help closing: "For useful skew, use insert_buffer
+# -load_pins after the tree, one leaf net at a time".) A port path's capture flop is timed against
+# the register nearest the mean clock arrival: uop_ready_reg, on an early leaf of the west end,
+# 143 ps before that register at SS with 182.6 ps of slack after it, missed by 4.1 ps (record 044).
+# The new wires have no parasitics until the retime pass reads the ECO's own extraction. Returns
+# the buffers that stand.
+proc ssu_eco_clock_delay {margin cell max_flops chain} {
+  set n 0
+  set f 0
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} { error "ssu_eco_clock_delay: no cell $cell" }
+  set block [ord::get_db_block]
+  foreach path [find_timing_paths -path_delay max -group_path_count $max_flops -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set inst [get_cells -of_objects $end]
+    set name [get_full_name $inst]
+    set ck [get_pins -quiet $name/CLK]
+    if {$ck eq "" || ![regexp {^S?DF} [get_property $inst ref_name]]} {
+      puts "ssu: eco: skew: $name ([get_property $inst ref_name]) is not a kit flop; left"
+      continue
+    }
+    incr f
+    set dbinst [$block findInst $name]
+    set loc [$dbinst getLocation]
+    for {set k 1} {$k <= $chain} {incr k} {
+      set s [get_property $end slack_max]
+      if {$s >= $margin} break
+      set old_net [[$dbinst findITerm CLK] getNet]
+      set b ssu_skew_${f}_$k
+      insert_buffer -buffer_cell $master -net [get_nets [$old_net getName]] -load_pins $ck \
+        -buffer_name $b -net_name ${b}_net -location [list [ssu_um [lindex $loc 0]] [ssu_um [lindex $loc 1]]]
+      set s2 [get_property $end slack_max]
+      set launch [get_property $ck slack_max]
+      set hold [get_property $end slack_min]
+      if {$launch < $margin || $hold < $::ssu_hold_margin || $s2 <= $s} {
+        # Taken out by hand: remove_buffers with a name that matches nothing strips every buffer,
+        # the clock tree's too (signoff help closing).
+        set new_net [[$dbinst findITerm CLK] getNet]
+        [$dbinst findITerm CLK] disconnect
+        [$dbinst findITerm CLK] connect $old_net
+        odb::dbInst_destroy [$block findInst $b]
+        odb::dbNet_destroy $new_net
+        puts "ssu: eco: skew: $name: buffer $k taken out (setup [format %.1f $s2], launch [format %.1f $launch], hold [format %.1f $hold] ps)"
+        break
+      }
+      incr n
+      puts "ssu: eco: skew: $name: $cell on its clock ($b): setup [format %.1f $s] -> [format %.1f $s2] ps, launch [format %.1f $launch], hold [format %.1f $hold] ps"
+    }
+  }
+  return $n
+}
+
+# The cell of ssu_eco_clock_delay, by block; a block without an entry gets no useful skew. Set here,
+# not in the block's eco.tcl, which placement and the tree read too. ssu_top: BUFx2 R, about 30 ps at
+# SS with one clock pin as load (the clock trim's table, flow/ssu_top/clock.tcl); uop_ready_reg
+# missed by 4.1 ps at sign-off with 182.6 ps after it and 70.1 ps of hold at its data pin (record
+# 044). ssu_slice: none (sign-off passes at +1.65 ps, record 044).
+set ::ssu_eco_skew_cell {ssu_top BUFx2_ASAP7_75t_R}
+
+# Capacitance misses on the routed database: a buffer (cell) at the driver takes over the net's
+# loads, so the driver sees only the buffer's input pin; its new wires are routed with the stage's
+# other new cells, and the Vt swaps that follow see its delay. The worst pin is read from
+# report_check_types -max_capacitance without -violators: with -violators, and in
+# sta::max_capacitance_violation_count, the tool listed none where the full report showed
+# _42559_/Y at 23.60 fF on a 23.04 fF limit (the top's 6_final of record 044, scratch session;
+# sign-off electrical read 23.5 fF). A row that this does not read is an error. Up to max buffers;
+# returns the buffers put in. The retime pass reads the worst pin again on the new extraction.
+set ::ssu_eco_cap_cell BUFx4f_ASAP7_75t_R
+proc ssu_eco_cap_repair {cell max} {
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} { error "ssu_eco_cap_repair: no cell $cell" }
+  set block [ord::get_db_block]
+  set done {}
+  for {set n 0} {$n < $max} {incr n} {
+    lassign [ssu_eco_cap_worst] pin limit cap
+    if {$pin eq "" || $cap <= $limit} break
+    # The read SPEF keeps the old wire on the driver's net until the retime pass reads the
+    # stage's own extraction: a pin buffered once still reads over, and hides the next one.
+    if {$pin in $done} {
+      puts "ssu: eco: capacitance at $pin reads over until the wires are extracted again; later pins, if any, wait for sign-off"
+      break
+    }
+    lappend done $pin
+    set drv [get_pins $pin]
+    set net [get_nets -of_objects $drv]
+    set loc [[$block findInst [get_full_name [get_cells -of_objects $drv]]] getLocation]
+    set b ssu_cap_$n
+    insert_buffer -buffer_cell $master -net $net -buffer_name $b -net_name ${b}_net \
+      -location [list [ssu_um [lindex $loc 0]] [ssu_um [lindex $loc 1]]]
+    puts "ssu: eco: capacitance at $pin: $cap fF on $limit fF; $cell $b takes its loads"
+  }
+  return $n
+}
+proc ssu_eco_cap_worst {} {
+  set f [ssu_rpt 7_eco cap_scan]
+  sta::redirect_file_begin $f
+  report_check_types -max_capacitance
+  sta::redirect_file_end
+  set h [open $f]
+  set text [read $h]
+  close $h
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit cap]} {
+      return [list $pin $limit $cap]
+    }
+    if {[string match *VIOLATED* $line] || [string match *(MET)* $line]} {
+      error "ssu_eco_cap_worst: unread line in $f: $line"
+    }
+  }
+  if {[string match "*max capacitance*" $text]} { error "ssu_eco_cap_worst: no pin read in $f" }
+  return {}
 }
 
 # Slew misses on the routed database by Vt swaps of the driving cells (a faster flavour has the

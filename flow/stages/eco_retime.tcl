@@ -53,6 +53,12 @@ ssu_allow_slvt
 remove_fillers
 set ws [ssu_corner_slack SS max]
 set misses [llength [ssu_eco_slew_violators]]
+# The worst capacitance pin on the new extraction (the first pass's buffers read it on stale wires).
+lassign [ssu_eco_cap_worst] cap_pin cap_limit cap_load
+if {$cap_pin ne ""} {
+  puts "ssu: 7_eco retime: worst capacitance $cap_pin $cap_load fF on $cap_limit fF"
+  ssu_figure 7_eco retime_cap_slack_ff [format %.2f [expr {$cap_limit - $cap_load}]]
+}
 ssu_figure 7_eco retime_before_setup_wns_ps [format %.1f $ws]
 ssu_figure 7_eco retime_before_slew_misses $misses
 if {$ws >= $::ssu_eco_setup_margin && $misses == 0} {
