@@ -2,13 +2,13 @@
 
 The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: indexed and strided segment stores (1-8 fields of 8-64 bits, VL up to 256) staged per lane, packed into byte-masked 64-byte sub-lines, merged in element order and issued as line writes against store-queue credits. Eight identical hardened slice partitions `ssu_slice` (one lane each, four 64 x 64 two-port staging SRAMs) under the top `ssu_top`, MERGE_PORTS = 4.
 
-<img src="doc/pictures/ssu_top_7_eco.png" width="480" alt="ssu_top routed, closure build of commit 046a791">
+<img src="doc/pictures/ssu_top_7_eco.png" width="480" alt="ssu_top routed, closure build, record 045">
 
-*The routed top, closure build of the flow of commit 046a791 (7_eco, record 044): slices 0-3 south, 4-7 north (mirrored), the spine between them, the east end on the right.*
+*The routed top, closure build (7_eco of commit 3d30380 on the build of 046a791, record 045): slices 0-3 south, 4-7 north (mirrored), the spine between them, the east end on the right.*
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: not signed off.** Closure build of the flow of commit 046a791 (record 044, section 1.1): slice SIGNOFF PASS; top sign-off fails slack by 4.1 ps on one port path and electrical on one pin's capacitance; flat core-clock skew met (82.9 ps). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: not signed off.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): slice SIGNOFF PASS on that commit; the top's whole sign-off run, read while it ran, passes 21 checks and fails none (slack +20.4 ps setup, +0.1 ps hold at FF; electrical, DRC, LVS); its power, clocks and verdict had not printed when this was written. Own checks over the flat hierarchy: timing and skew met (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
@@ -42,18 +42,19 @@ Release run of commit df85e2a (record 042; section 6): "sign-off" is its `signof
 | function and interfaces (req. 1, 2): 12 bench runs, coverage, mutants | pass; lines 99.8% (both), branches 99.2% slice, 99.1% top; mutants pass at both levels (by the own bench alone: slice 22 of 30, top 26 of 30) | bench, coverage, mutants | met |
 | sign-off verdict (Exit: both levels) | slice SIGNOFF PASS (28 pass); top SIGNOFF FAIL (26 pass; slack, electrical, clocks) | sign-off | top not signed off |
 
-### 1.1 Closure build (record 044)
+### 1.1 Closure build (records 044-045)
 
-The flow of commit 046a791 (the top clock's leaf trim, specification 10.9 f; 7_eco's second pass) built in the working checkout from an empty build folder, THREADS 8; the slice's databases are identical to the release run's. Targets that this build moves ("checks": `make checks` on its final databases):
+Record 044: the flow of commit 046a791 (the top clock's leaf trim, specification 10.9 f; 7_eco's second pass) built in the working checkout from an empty build folder, THREADS 8; the slice's databases are identical to the release run's. Record 045: stage 7_eco of commit 3d30380 (a buffer at the driver of a pin over its capacitance limit; useful skew on a capture flop that the Vt swaps leave short) run again on record 044's top 6_final (`make top-final -o build/ssu_top/6_final.odb`: the stamps of that build folder mark 4_cts onward stale after a reverted edit, record 045 e); the slice's 7_eco rebuilt by that commit came out the same bytes. Targets that these builds move ("checks": `make checks` on the final databases of record 045):
 
-| target (source) | measured, closure build | run | state |
+| target (source) | measured, closure build (record 045) | run | state |
 |---|---|---|---|
-| core-clock skew at most 100 ps over the hierarchy (Exit) | 82.9 ps at SS, 81.4 ps at FF (release run 109.9 / 93.0 ps); the top's own flops 69.8 ps, all slices' flops 56.3 ps, within a slice 33.2 ps; earliest `g_addr_q[3].u_addr_q.land_q[47]_reg` 745.8 ps, latest `u_slice_7` index buffer 828.7 ps | checks | met |
-| setup at SS, both modes (Exit) | flat -11.8 ps func, one path: `uop_valid` (680 ps input budget) to `uop_ready_reg` at the west end; +2,978.2 ps shift. The 7_eco stage reads the same path at -2.7 ps, with no cell left to swap | checks; flow | flat miss (one port path) |
-| hold at SS and FF, both modes (Exit) | flat func +19.6 / +3.0 ps, shift +19.6 / +2.6 ps (SS / FF) | checks | met |
+| core-clock skew at most 100 ps over the hierarchy (Exit) | 82.8 ps at SS, 81.1 ps at FF (release run 109.9 / 93.0 ps); the top's own flops 71.3 ps, all slices' flops 56.3 ps, within a slice 33.2 ps; earliest `g_addr_q[3].u_addr_q.land_q[47]_reg` 746.0 ps, latest `u_slice_7` index buffer 828.7 ps | checks | met |
+| setup at SS, both modes (Exit) | flat +8.8 ps func (`u_slice_3` to `scan_out[14]`), +2,965.3 ps shift (record 044: -11.8 ps on `uop_valid` to `uop_ready_reg`); the 7_eco stage +20.4 ps | checks; flow | met |
+| hold at SS and FF, both modes (Exit) | flat func +17.2 / +0.1 ps, shift +17.2 / +0.1 ps (SS / FF): the worst is `uop_ready_reg/SI` from its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, which the useful skew's 41 ps took from about 41 ps to 0.1 ps (section 5, item 1) | checks | met, no margin |
 | SLVT at most 32% at each level (Exit) | slice 2.15%, top 12.61% | checks | met |
-| slice sign-off | SIGNOFF PASS, 28 checks, `--record` (setup +1.65 ps, hold +6.50 ps) | sign-off | met |
-| top sign-off | whole run with `--record` (record 044 d), read at 1 h 25 min before it ended: 21 checks pass (DRC, LVS, power, grid, crossings, mutants, gatesim among them); slack fails on one endpoint, `uop_valid` to `uop_ready_reg`, -4.1 ps of 14,015; electrical fails on one pin's capacitance, `_42559_/Y` 23.5 fF against 23.04 fF (an AOI21x1 that the ECO's slew swap made LVT, whose limit is lower); clocks, levels and the verdict had not printed | sign-off | miss (two checks) |
+| port-register skew at most 62.5 ps, clock-pin slew at most 60 ps (sign-off clocks) | record 044's top: 46.6 / 54.8 / 59.4 ps (SS / TT / FF), slew 39.7 ps at TT (`--only clocks`) | sign-off | met |
+| slice sign-off | SIGNOFF PASS, 28 checks, `--record`, commit 3d30380 (setup +1.65 ps, hold +6.50 ps, 13.918 mW) | sign-off | met |
+| top sign-off | whole run with `--record` on commit 3d30380 (record 045 i), read at 1 h 7 min while it ran: 21 checks pass, none fails: slack (setup +20.4 ps at SS, hold +0.1 ps at FF on `uop_ready_reg/SI`), electrical (no slew or capacitance miss), DRC, LVS, grid, crossings, mutants, gatesim among them; power, clocks, levels and the verdict had not printed | sign-off | open (running) |
 
 ## 2. Build and test
 
@@ -97,10 +98,10 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off on the release build (record 042), three checks by small margins. (a) Setup -10.4 ps at SS on one endpoint, `st_col_v[0]_reg` to `col_data[214]_reg` (the column select across the spine; four of its repeaters still LVT): the 7_eco ECO swapped to +19.9 ps by its own reading, then added 335 cells for hold at FF (-4.1 ps) and routed 2,705 nets again, and nothing re-times the rerouted database before the stage ends. (b) Slew 332.9 ps at `col_data[1952]_reg/D` and 323.2 ps at `_41185_/Y` against 320 ps, after the same reroute (the ECO's slew swaps run before it). (c) Port-register skew 63.9 ps at TT and 66.9 ps at FF against 62.5 ps (`u_bist_ctl.info_q[6]_reg` earliest); pass C met it with the same clock scripts, so the clock balance's margin is too thin (see 5). Changed after (record 044): 7_eco's second pass (`flow/stages/eco_retime.tcl`) repeats the Vt and slew swaps on the rerouted, extracted database with a 5 ps hold floor (no new wires; on the slice's 6_final it reproduced the first pass's 139 swaps and +1.7 ps, and undid 10 swaps under a 25 ps floor); the top's clock gets a leaf trim (specification 10.9 f): at placement the leaves' middles moved from 782.4-833.4 ps to 816.2-843.3 ps at SS (223 of 277 within 5 ps of the target), with 238 buffers. Result of that build (section 1.1): flat core-clock skew 82.9 ps at SS (closed); its hold at FF needed no hold cell, so the second pass did not run there and is exercised only by the slice probes. After routing the east end's leaves arrive about 30 ps later than the west end's (6_final probe: the top's flops 795.0-873.9 ps; at placement 816.2-843.3 ps): the trunk east of C routes slower than the placement estimate. The early west end costs the `uop_valid` input path (680 ps budget, its capture flop `uop_ready_reg` at the west edge): -2.7 ps by the stage, -11.8 ps flat, where every cell on it is SLVT already. Sign-off reads the same path at -4.1 ps. The ECO's slew swap also breaks a capacitance limit: `_42559_` AOI21x1 R to L for a slew miss, and the L cell's max capacitance (23.04 fF) lies under its load (23.5 fF); the swap takes no capacitance limit into account. Next: balance on global-route parasitics of the clock nets (CK-2), or a routed trim that swaps the late leaves' chain buffers to a faster flavour (no new wire); the slew swap to check the new cell's capacitance limit.
+1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Sign-off of record 045, read while it ran: slack and electrical pass (setup +20.4 ps, hold +0.1 ps at FF on the same SI pin); power, clocks and the verdict were still running.
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
-4. Flat readings over the hierarchy on the closure build (record 044, section 1.1): skew met (82.9 ps SS); setup -11.8 ps on `uop_valid` to `uop_ready_reg` (item 1); hold at FF +3.0 ps func and +2.6 ps shift, met with little margin. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps). Open: flat setup -10.4 ps, the top's column-select path of item 1 (a); core-clock skew 109.9 ps at SS against 100 ps, all of it among the top's own flops (within a slice 33.2 ps, over all slices' flops 64.8 ps), the thin balance of item 1 (c). The chains' SI pins hold with 6.5 ps at FF (item 7).
+4. Flat readings over the hierarchy on the closure build (record 045, section 1.1): every limit met; setup +8.8 ps func (record 044: -11.8 ps on `uop_valid`, item 1); hold at FF +0.1 ps in both modes on `uop_ready_reg/SI` (item 1), then 10.9 ps (stage reading); skew 82.8 ps at SS. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps); flat setup -10.4 ps and core-clock skew 109.9 ps at SS there, both closed by records 044-045.
 5. The clock balance and the leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11: open); the trim's smallest step is one buffer (about 28 ps), so a leaf up to about 18 ps early keeps no chain, and its rounds end with the leaves 27 ps apart at placement (record 044). The 45 ps split limit at placement is set from one pass's TT reading (record 029), not derived.
 6. The top's hold margin of 25 ps added about 2,900 hold buffers at the clock stage (record 031, scratch run c).
 7. The slice's FF hold at 7_eco fell from 11.3 ps (6_final) to 6.5 ps with the ECO's Vt swaps of capture flops (a faster flop launches sooner on its chain's next SI pin; record 039). A 10 ps hold floor in the ECO added 9 buffers and then the detailed route's retry ended at 269 markers (record 040, not landed); that retry looked an instance up by its unescaped name, which the database does not hold; it now tries the name as printed first (commit 73bc130; not yet exercised by a DRT-1231 stop).
@@ -109,10 +110,11 @@ Row by row, with the run that closed each: the review table.
 10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
-13. Release 1.0 is not marked (see the status above).
+13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command: records 044-045 ran in the working checkout, and its build folder's stamps mark the top's 4_cts to 6_final stale since a reverted edit re-ran 3_place (same figures, other bytes; record 045 e). `make signoff` from a clean checkout of the closing commit is the release run that stands for it (about 5 hours, plus the top ECO's detailed route, 1 hour in record 045).
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
+16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
 
 ## 6. Commit of the figures
 
-Section 1 and the status above: the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes (df85e2a). Later commits change documents, records, reports and pictures only: the flow, constraints, RTL and sign-off configuration of this commit are df85e2a's. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
+Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 change documents, records, reports and pictures only. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
