@@ -77,15 +77,17 @@
       +2,965.3 ps shift; hold +17.2 / +0.1 ps in both modes (SS / FF; the
       SI path of g); core-clock skew 82.8 ps SS, 81.1 ps FF; SLVT 2.15% /
       12.61%; utilisation 54.05%, channels 8.004 um, aspect 1.860.
-      Power, IR and the chain flush were still running when this was
-      written.
+      Power at TT from the bench: peak 71.820 mW of standard cells, idle
+      5.19% of it; IR at 1.25 x peak 2.608% VDD, 1.987% VSS (top at the
+      slice pins plus the slice's own); every chain flushes. Status 0.
    i. Top sign-off (``make signoff-run-top``, ``-j 8 --record``):
-      read at 1 h 7 min while it ran: 21 checks pass, none fails; slack
+      read at 1 h 50 min while it ran: 26 checks pass, none fails
+      (clocks, power, sdc, constrained, exceptions among them); slack
       setup +20.4 ps at SS (``st_col_sel[0]_reg`` to ``col_data[175]_reg``),
       hold +0.1 ps at FF (``uop_ready_reg/SI``, as g) in both modes, +7.0 ps
       at TT; electrical passes (13 items: no slew or capacitance miss); DRC
-      (270 windows), LVS, grid, crossings, mutants, gatesim pass. Power,
-      clocks, levels and the verdict had not printed
+      (270 windows), LVS, grid, crossings, mutants, gatesim pass. IR,
+      routing, goals, levels and the verdict had not printed
       (``reports/signoff/ssu_top_whole_045.txt``).
 
 5. Decided: the capacitance repair and the useful skew stay. Not signed
