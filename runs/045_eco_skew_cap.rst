@@ -80,17 +80,19 @@
       Power at TT from the bench: peak 71.820 mW of standard cells, idle
       5.19% of it; IR at 1.25 x peak 2.608% VDD, 1.987% VSS (top at the
       slice pins plus the slice's own); every chain flushes. Status 0.
-   i. Top sign-off (``make signoff-run-top``, ``-j 8 --record``):
-      read at 1 h 50 min while it ran: 26 checks pass, none fails
-      (clocks, power, sdc, constrained, exceptions among them); slack
-      setup +20.4 ps at SS (``st_col_sel[0]_reg`` to ``col_data[175]_reg``),
-      hold +0.1 ps at FF (``uop_ready_reg/SI``, as g) in both modes, +7.0 ps
-      at TT; electrical passes (13 items: no slew or capacitance miss); DRC
-      (270 windows), LVS, grid, crossings, mutants, gatesim pass. IR,
-      routing, goals, levels and the verdict had not printed
+   i. Top sign-off (``make signoff-run-top``, ``-j 8 --record``, 2 h 35 min):
+      SIGNOFF PASS, 29 checks (not applicable: frozen, antenna, levels,
+      faults, record); slack setup +20.4 ps at SS (``st_col_sel[0]_reg`` to
+      ``col_data[175]_reg``), hold +0.1 ps at FF (``uop_ready_reg/SI``, as
+      g) in both modes, +7.0 ps at TT; electrical 13 items (no slew or
+      capacitance miss); clocks 10 items; power 25.25 mW; IR, routing (9,270
+      s: tiles traced), DRC (270 windows), LVS, grid, crossings, mutants,
+      gatesim, goals pass. runs/signoff.csv rewritten by the run
       (``reports/signoff/ssu_top_whole_045.txt``).
 
-5. Decided: the capacitance repair and the useful skew stay. Not signed
-   off while the top's sign-off does not pass; the SI hold at FF (0.1 ps)
-   is listed with its next step (README, section 5, item 1).
+5. Decided: the capacitance repair and the useful skew stay. Both levels
+   pass sign-off and the own checks on this build; the SI hold at FF
+   (0.1 ps) is met without margin and listed with its next step (README,
+   section 5, item 1); release 1.0 waits for ``make signoff`` from a clean
+   checkout (README, section 5, item 13).
 6. Changed after: documents and records only.

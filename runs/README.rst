@@ -107,7 +107,7 @@ No.    Run                                                Decided
 042    Release run of df85e2a (make signoff)              top FAIL, 1.0 not marked
 043    Top ECO: SDC before or after SPEF (scratch)        order kept
 044    Closure build: leaf trim, 7_eco second pass        skew met; top slack, cap
-045    Closure build: 7_eco skew and capacitance repair   flat met; top 21 pass, hold 0.1 ps
+045    Closure build: 7_eco skew and capacitance repair   both levels PASS; checks pass
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

@@ -31,16 +31,16 @@ ssu_top,bench_merge_ports,4
 ssu_top,bench_peak_end_ns,826
 ssu_top,bench_peak_start_ns,266
 ssu_top,bench_scatter_cycles,261
-ssu_top,cell_area_um2,7735.27
+ssu_top,cell_area_um2,7728.84
 ssu_top,contig_excess_cycles,6
 ssu_top,core_area_um2,129664
 ssu_top,die_area_um2,131301
 ssu_top,excepted_endpoints,40
 ssu_top,exceptions,5
-ssu_top,hold_slack_ns,0.018184
+ssu_top,hold_slack_ns,9.6e-05
 ssu_top,period_ns,1.25
-ssu_top,power_mw,24.7932
-ssu_top,setup_slack_ns,-0.010431
+ssu_top,power_mw,25.2518
+ssu_top,setup_slack_ns,0.020352
 ssu_top,synth_cells,35540
 ssu_top,timed_endpoints,29462
-ssu_top,wire_length_um,1.3456e+06
+ssu_top,wire_length_um,1.34376e+06

@@ -8,11 +8,11 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: not signed off.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): slice SIGNOFF PASS on that commit; the top's whole sign-off run, read at 1 h 50 min while it ran, passes 26 checks and fails none (slack +20.4 ps setup, +0.1 ps hold at FF; electrical, clocks, power, DRC, LVS); its IR, routing, goals and verdict had not printed when this was written. Own checks over the flat hierarchy (`make checks`, status 0): every limit met (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
-Release run of commit df85e2a (record 042; section 6): "sign-off" is its `signoff run` whole runs with `--record`, "checks" its `make checks` on both final databases, "bench" the sign-off bench, "flow" the stage reports of that build.
+The closure build (section 1.1, records 044-045) supersedes this table's misses: both levels SIGNOFF PASS, own checks pass. Release run of commit df85e2a (record 042; section 6): "sign-off" is its `signoff run` whole runs with `--record`, "checks" its `make checks` on both final databases, "bench" the sign-off bench, "flow" the stage reports of that build.
 
 | target (source) | measured, release run (df85e2a) | run | state |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Record 044: the flow of commit 046a791 (the top clock's leaf trim, specification
 | SLVT at most 32% at each level (Exit) | slice 2.15%, top 12.61% | checks | met |
 | port-register skew at most 62.5 ps, clock-pin slew at most 60 ps (sign-off clocks) | record 044's top: 46.6 / 54.8 / 59.4 ps (SS / TT / FF), slew 39.7 ps at TT (`--only clocks`) | sign-off | met |
 | slice sign-off | SIGNOFF PASS, 28 checks, `--record`, commit 3d30380 (setup +1.65 ps, hold +6.50 ps, 13.918 mW) | sign-off | met |
-| top sign-off | whole run with `--record` on commit 3d30380 (record 045 i), read at 1 h 50 min while it ran: 26 checks pass, none fails: slack (setup +20.4 ps at SS, hold +0.1 ps at FF on `uop_ready_reg/SI`), electrical (no slew or capacitance miss), clocks, power, DRC, LVS, grid, crossings, mutants, gatesim among them; IR, routing, goals, levels and the verdict had not printed | sign-off | open (running) |
+| top sign-off | whole run with `--record` on commit 3d30380 (record 045 i), SIGNOFF PASS, 29 checks, 2 h 35 min: slack (setup +20.4 ps at SS, `st_col_sel[0]_reg` to `col_data[175]_reg`; hold +0.1 ps at FF on `uop_ready_reg/SI`, +7.0 ps at TT), electrical (no slew or capacitance miss), clocks, power (25.25 mW), IR, routing, DRC, LVS, grid, crossings, mutants, gatesim, goals among them (`reports/signoff/ssu_top_whole_045.txt`) | sign-off | met |
 
 ## 2. Build and test
 
@@ -79,6 +79,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF 
 
 ## 3. Closed
 
+- Closure build (records 044-045, section 1.1): SIGNOFF PASS at both levels with `--record` (slice 28 checks, top 29), and `make checks` status 0 on the same databases: flat setup, hold, core-clock skew, IR, power, utilisation, channels, SLVT, chain flush.
 - The slice: SIGNOFF PASS on the release build (record 042) as in passes B and C. Both levels passed on one build in pass C (records 036, 038); the release build's top does not (section 5).
 - The release build's top passes 26 of its 29 applicable sign-off checks: hold, IR, DRC, LVS, routing, crossings, exceptions, constrained, sdc, power, goals, mutants, coverage, gatesim among them.
 - Top routing: 0 router markers, deck DRC and LVS clean. The top's M5/M6 straps stop 0.5 um from each slice and end on the first row's rails (pass B: 182 markers beside the south slices' M5 pins; a 1.0 um halo left that row's VSS rail unfed, 3.67% of drop at sign-off, record 033).
@@ -98,7 +99,7 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Sign-off of record 045, read while it ran: slack and electrical pass (setup +20.4 ps, hold +0.1 ps at FF on the same SI pin); clocks and power pass too; the verdict was still running.
+1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Record 045's top: SIGNOFF PASS (29 checks; setup +20.4 ps, hold +0.1 ps at FF on that SI pin), so the SI hold is met without margin, not missed.
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
 4. Flat readings over the hierarchy on the closure build (record 045, section 1.1): every limit met; setup +8.8 ps func (record 044: -11.8 ps on `uop_valid`, item 1); hold at FF +0.1 ps in both modes on `uop_ready_reg/SI` (item 1), then 10.9 ps (stage reading); skew 82.8 ps at SS. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps); flat setup -10.4 ps and core-clock skew 109.9 ps at SS there, both closed by records 044-045.
