@@ -123,6 +123,7 @@ proc ssu_eco_repair {} {
   if {[dict exists $::ssu_eco_skew_cell $::ssu_block]} {
     set cell [dict get $::ssu_eco_skew_cell $::ssu_block]
     ssu_figure 7_eco clock_delay_cells [ssu_eco_clock_delay $::ssu_eco_setup_margin $cell 8 2]
+    ssu_figure 7_eco si_delay_cells $::ssu_eco_si_cells
   }
   ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
   if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
@@ -134,16 +135,18 @@ proc ssu_eco_repair {} {
 
 # Useful skew, where Vt swaps leave a flop's setup under the margin: a delay buffer (cell) on that
 # flop's clock pin alone, at most chain buffers in series, while paths from the flop keep the
-# margin and hold at its data pin keeps the block's hold margin at every loaded corner; else the
-# last buffer is taken out again. (signoff help closing: "For useful skew, use insert_buffer
+# margin and hold at its data pin and at its scan input keeps the block's hold margin at every
+# loaded corner (a scan input short of it alone gets up to two buffers of its own); else the last
+# buffer is taken out again. (signoff help closing: "For useful skew, use insert_buffer
 # -load_pins after the tree, one leaf net at a time".) A port path's capture flop is timed against
 # the register nearest the mean clock arrival: uop_ready_reg, on an early leaf of the west end,
 # 143 ps before that register at SS with 182.6 ps of slack after it, missed by 4.1 ps (record 044).
 # The new wires have no parasitics until the retime pass reads the ECO's own extraction. Returns
-# the buffers that stand.
+# the clock buffers that stand; the scan-input buffers that stand are counted in ::ssu_eco_si_cells.
 proc ssu_eco_clock_delay {margin cell max_flops chain} {
   set n 0
   set f 0
+  set ::ssu_eco_si_cells 0
   set master [lindex [get_lib_cells */$cell] 0]
   if {$master eq ""} { error "ssu_eco_clock_delay: no cell $cell" }
   set block [ord::get_db_block]
@@ -160,33 +163,64 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
     }
     incr f
     set dbinst [$block findInst $name]
-    set loc [$dbinst getLocation]
+    set loc [list [ssu_um [lindex [$dbinst getLocation] 0]] [ssu_um [lindex [$dbinst getLocation] 1]]]
     for {set k 1} {$k <= $chain} {incr k} {
       set s [get_property $end slack_max]
       if {$s >= $margin} break
-      set old_net [[$dbinst findITerm CLK] getNet]
       set b ssu_skew_${f}_$k
-      insert_buffer -buffer_cell $master -net [get_nets [$old_net getName]] -load_pins $ck \
-        -buffer_name $b -net_name ${b}_net -location [list [ssu_um [lindex $loc 0]] [ssu_um [lindex $loc 1]]]
+      set old_net [ssu_eco_buffer_pin $dbinst CLK $master $b $loc]
       set s2 [get_property $end slack_max]
       set launch [get_property $ck slack_max]
       set hold [get_property $end slack_min]
-      if {$launch < $margin || $hold < $::ssu_hold_margin || $s2 <= $s} {
-        # Taken out by hand: remove_buffers with a name that matches nothing strips every buffer,
-        # the clock tree's too (signoff help closing).
-        set new_net [[$dbinst findITerm CLK] getNet]
-        [$dbinst findITerm CLK] disconnect
-        [$dbinst findITerm CLK] connect $old_net
-        odb::dbInst_destroy [$block findInst $b]
-        odb::dbNet_destroy $new_net
-        puts "ssu: eco: skew: $name: buffer $k taken out (setup [format %.1f $s2], launch [format %.1f $launch], hold [format %.1f $hold] ps)"
+      # The scan input is judged too (the flow times it with scan_en free): the skew comes off the
+      # hold of the path from the chain's previous flop, often on the same leaf (uop_ready_reg/SI,
+      # 41 ps to +0.1 ps at FF, record 045). Up to two buffers of the same cell on SI alone give it
+      # back; they lengthen only a shift path (+2,965 ps of setup in shift mode, record 045).
+      set si_bufs {}
+      set si_hold [ssu_eco_si_hold $name]
+      while {$si_hold < $::ssu_hold_margin && [llength $si_bufs] < 2} {
+        set sb ssu_skew_${f}_${k}_si[llength $si_bufs]
+        lappend si_bufs [list $sb [ssu_eco_buffer_pin $dbinst SI $master $sb $loc]]
+        set si_hold [ssu_eco_si_hold $name]
+      }
+      if {$launch < $margin || $hold < $::ssu_hold_margin || $si_hold < $::ssu_hold_margin || $s2 <= $s} {
+        foreach sbuf [lreverse $si_bufs] { ssu_eco_unbuffer_pin $dbinst SI {*}$sbuf }
+        ssu_eco_unbuffer_pin $dbinst CLK $b $old_net
+        puts "ssu: eco: skew: $name: buffer $k taken out (setup [format %.1f $s2], launch [format %.1f $launch], hold [format %.1f $hold], SI hold [format %.1f $si_hold] ps with [llength $si_bufs] SI buffers)"
         break
       }
       incr n
-      puts "ssu: eco: skew: $name: $cell on its clock ($b): setup [format %.1f $s] -> [format %.1f $s2] ps, launch [format %.1f $launch], hold [format %.1f $hold] ps"
+      incr ::ssu_eco_si_cells [llength $si_bufs]
+      puts "ssu: eco: skew: $name: $cell on its clock ($b): setup [format %.1f $s] -> [format %.1f $s2] ps, launch [format %.1f $launch], hold [format %.1f $hold], SI hold [format %.1f $si_hold] ps with [llength $si_bufs] SI buffers"
     }
   }
   return $n
+}
+
+# Hold slack at a flop's scan input, or a large figure where it has none.
+proc ssu_eco_si_hold {name} {
+  set si [get_pins -quiet $name/SI]
+  if {$si eq ""} { return 1e9 }
+  return [get_property $si slack_min]
+}
+
+# A buffer (master) named b at loc (um) that drives the pin alone; returns the pin's old net.
+proc ssu_eco_buffer_pin {dbinst pin master b loc} {
+  set old_net [[$dbinst findITerm $pin] getNet]
+  insert_buffer -buffer_cell $master -net [get_nets [$old_net getName]] \
+    -load_pins [get_pins [$dbinst getName]/$pin] -buffer_name $b -net_name ${b}_net -location $loc
+  return $old_net
+}
+
+# Takes out the buffer b of ssu_eco_buffer_pin by hand: remove_buffers with a name that matches
+# nothing strips every buffer, the clock tree's too (signoff help closing).
+proc ssu_eco_unbuffer_pin {dbinst pin b old_net} {
+  set block [ord::get_db_block]
+  set new_net [[$dbinst findITerm $pin] getNet]
+  [$dbinst findITerm $pin] disconnect
+  [$dbinst findITerm $pin] connect $old_net
+  odb::dbInst_destroy [$block findInst $b]
+  odb::dbNet_destroy $new_net
 }
 
 # The cell of ssu_eco_clock_delay, by block; a block without an entry gets no useful skew. Set here,

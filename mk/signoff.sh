@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# Astilbe-SSU: the steps of make signoff (mk/signoff.mk), each a make of its own, in three phases;
+# the steps of a phase run side by side, a phase starts when the one before it has ended:
+#   1  slice-final
+#   2  slice-views then top-final   beside   signoff-run-slice
+#   3  signoff-run-top   beside   checks, fourstate, handoff
+# The top's sign-off reads the slice's run (signoff help levels), so it waits for phase 2; checks
+# and the hand-off read only the final databases. Threads: phase 2 top-final THREADS (8) and the
+# slice's sign-off -j 6; phase 3 the top's sign-off -j 8, checks 4, hand-off 2 (15 cores).
+# Run in series, the steps took 5 h 8 min in the release run of commit df85e2a (record 042); the
+# closure build's stages and runs (records 044-045) add up to about 10 h in series.
+#
+# Every step runs whatever the status of those before it. A sign-off run is recorded (--record)
+# unless a build step that it reads failed: the slice's after slice-final, the top's after any.
+# Each step's log is LOG/STEP.log; the table of status and time goes to stdout and LOG/summary.txt.
+#
+# Usage: mk/signoff.sh LOG RECORD [dry]   (RECORD: --record or empty; MAKE from the environment)
+# Exit status: 0 every step passed, 1 a step failed.
+set -u
+log=$1
+rec=$2
+dry=${3:-}
+make_cmd=${MAKE:-make}
+steps="slice-final slice-views top-final signoff-run-slice signoff-run-top checks fourstate handoff"
+
+if [ -n "$dry" ]; then
+  # make -n signoff: each step's own dry run, in series, no log.
+  for s in $steps; do
+    echo "== signoff: $s (dry run)"
+    case $s in
+      signoff-run-*) $make_cmd --no-print-directory -n "$s" SIGNOFF_RECORD="$rec" ;;
+      *) $make_cmd --no-print-directory -n "$s" ;;
+    esac
+  done
+  exit 0
+fi
+
+t_start=$(date +%s)
+mkdir -p "$log"
+rm -f "$log"/*.log "$log"/*.status "$log"/summary.txt
+
+# One step: its make, its log, and LOG/STEP.status = "exit-status seconds note".
+step() {
+  local s=$1 r t0 t note=
+  echo "== signoff: $s started $(date -u +%H:%M:%S)"
+  t0=$(date +%s)
+  case $s in
+    signoff-run-*) $make_cmd --no-print-directory "$s" SIGNOFF_RECORD="$2" > "$log/$s.log" 2>&1 ;;
+    *) $make_cmd --no-print-directory "$s" > "$log/$s.log" 2>&1 ;;
+  esac
+  r=$?
+  t=$(( $(date +%s) - t0 ))
+  case $s in
+    signoff-run-*)
+      note=$(grep -o 'SIGNOFF [A-Z]*' "$log/$s.log" | tail -1)
+      note="${note:-no verdict}, $([ -n "$2" ] && echo recorded || echo 'not recorded: a build step failed')" ;;
+  esac
+  echo "$r $t $note" > "$log/$s.status"
+  if [ "$r" = 0 ]; then
+    echo "== signoff: $s pass ($t s)"
+  else
+    echo "== signoff: $s FAIL ($r, $t s); the end of $log/$s.log:"
+    tail -20 "$log/$s.log"
+  fi
+}
+passed() { [ "$(cut -d' ' -f1 "$log/$1.status" 2>/dev/null)" = 0 ]; }
+
+# Phase 1
+step slice-final ""
+slice_rec=$rec
+passed slice-final || slice_rec=
+
+# Phase 2
+( step slice-views ""; step top-final "" ) &
+( step signoff-run-slice "$slice_rec" ) &
+wait
+
+top_rec=$rec
+for s in slice-final slice-views top-final; do passed $s || top_rec=; done
+
+# Phase 3
+( step signoff-run-top "$top_rec" ) &
+( step checks "" ) &
+( step fourstate ""; step handoff "" ) &
+wait
+
+failed=0
+table=$(printf '%-18s %-9s %9s  %s' step status time note)
+for s in $steps; do
+  if [ -f "$log/$s.status" ]; then
+    read -r r t note < "$log/$s.status"
+  else
+    r=missing t=0 note="no status written"
+  fi
+  if [ "$r" = 0 ]; then st=pass; else st="FAIL ($r)"; failed=1; fi
+  table="$table"$'\n'"$(printf '%-18s %-9s %3d:%02d:%02d  %s' "$s" "$st" $((t / 3600)) $((t % 3600 / 60)) $((t % 60)) "$note")"
+done
+t=$(( $(date +%s) - t_start ))
+table="$table"$'\n'"$(printf '%-18s %-9s %3d:%02d:%02d  %s' total "" $((t / 3600)) $((t % 3600 / 60)) $((t % 60)) "wall clock, phases side by side")"
+echo "== signoff: summary"
+printf '%s\n' "$table" | tee "$log/summary.txt"
+if [ $failed = 0 ]; then echo "make signoff: every step passed"; exit 0; fi
+echo "make signoff: a step failed"
+exit 1
