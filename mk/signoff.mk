@@ -1,7 +1,8 @@
 # Astilbe-SSU: the whole sign-off, from a clean checkout. Included from the root Makefile; paths
 # from the repository root.
 #
-#   make signoff   every level to GDS, ECO stages included (slice-final, slice-views, top-final),
+#   make signoff   every level to GDS, ECO stages included (signoff-inputs, slice-final, top-synth,
+#                  slice-views, top-final),
 #                  signoff run at both levels with --record (signoff-run-slice: -j 6,
 #                  signoff-run-top: -j 8), the project's own checks (checks), the four-state
 #                  simulation (fourstate) and the hand-off with its check (handoff); each step a make
@@ -21,7 +22,10 @@ SIGNOFF_LOG ?= $(SIGNOFF_DIR)/make_signoff
 SIGNOFF_RECORD ?= --record
 signoff_dry := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: signoff signoff-run-slice signoff-run-top
+.PHONY: signoff signoff-inputs signoff-run-slice signoff-run-top
+
+# What every later step reads, made once before the first phase's steps run side by side.
+signoff-inputs: $(SRAM_VIEW) $(KIT_LIBS)
 
 signoff-run-slice:
 	$(SIGNOFF) run signoff/ssu_slice.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_slice

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Astilbe-SSU: the steps of make signoff (mk/signoff.mk), each a make of its own, in three phases;
 # the steps of a phase run side by side, a phase starts when the one before it has ended:
-#   1  slice-final
+#   1  signoff-inputs (the kit's Liberty and the SRAM's view, which every later step reads), then
+#      slice-final   beside   top-synth
 #   2  slice-views then top-final   beside   signoff-run-slice
 #   3  signoff-run-top   beside   checks, fourstate, handoff
-# The top's sign-off reads the slice's run (signoff help levels), so it waits for phase 2; checks
-# and the hand-off read only the final databases. Threads: phase 2 top-final THREADS (8) and the
+# The top's synthesis reads no view of the slice; its floorplan does. The top's sign-off reads the
+# slice's run (signoff help levels), so it waits for phase 2; checks and the hand-off read only the
+# final databases. Threads: phase 2 top-final THREADS (8) and the
 # slice's sign-off -j 6; phase 3 the top's sign-off -j 8, checks 4, hand-off 2 (15 cores).
 # Run in series, the steps took 5 h 8 min in the release run of commit df85e2a (record 042); the
 # closure build's stages and runs (records 044-045) add up to about 10 h in series.
@@ -21,7 +23,7 @@ log=$1
 rec=$2
 dry=${3:-}
 make_cmd=${MAKE:-make}
-steps="slice-final slice-views top-final signoff-run-slice signoff-run-top checks fourstate handoff"
+steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-run-top checks fourstate handoff"
 
 if [ -n "$dry" ]; then
   # make -n signoff: each step's own dry run, in series, no log.
@@ -66,9 +68,12 @@ step() {
 passed() { [ "$(cut -d' ' -f1 "$log/$1.status" 2>/dev/null)" = 0 ]; }
 
 # Phase 1
-step slice-final ""
+step signoff-inputs ""
+( step slice-final "" ) &
+( step top-synth "" ) &
+wait
 slice_rec=$rec
-passed slice-final || slice_rec=
+for s in signoff-inputs slice-final; do passed $s || slice_rec=; done
 
 # Phase 2
 ( step slice-views ""; step top-final "" ) &
@@ -76,7 +81,7 @@ passed slice-final || slice_rec=
 wait
 
 top_rec=$rec
-for s in slice-final slice-views top-final; do passed $s || top_rec=; done
+for s in signoff-inputs slice-final top-synth slice-views top-final; do passed $s || top_rec=; done
 
 # Phase 3
 ( step signoff-run-top "$top_rec" ) &

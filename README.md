@@ -75,7 +75,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF 
                          # simulation and the hand-off, with a status table (mk/signoff.mk)
     make vectors         # regenerate the bench vectors from the reference model
 
-`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; at a fixed count the stages repeat figure for figure, records 031 and 035). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 17-20 minutes on a clean clone. `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
+`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; at a fixed count the stages repeat figure for figure, records 031 and 035). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 17-20 minutes on a clean clone. `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco beside the top's synthesis; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
 
 ## 3. Closed
 
