@@ -489,9 +489,9 @@ Runs of pass A are as the results name them.
    * - UB-4
      - A store right behind BIST_START or a depth write may execute later than cycle 651, by the wake rule of 8.1
      - 3
-     - none yet: 651 is stated for the micro-op behind; the wake term's end is not specified
-     - bench +test=bist (a read behind BIST_START)
-     - open
+     - text follows the RTL: a store right behind BIST_START is at the head in cycle 651 and accepted in 653 (``ctl_wake`` is low in 651: no store open, none waiting, ``bist_ctl`` idle in 650); behind a CREDIT_DEPTH write, 2 cycles after it reaches the head (specification 11.3, interface 10.5)
+     - bench +test=bist: four stores right behind BIST_START or a CREDIT_DEPTH write, each with a read behind it that fixes its acceptance cycle (the bench fails with 20 errors on an RTL variant that accepts them 2 cycles sooner); the datapath gate check T-O now counts descriptors against stores done (a store waiting behind BIST_START had stretched the window of the store before it: 652 false misses)
+     - closed
    * - UB-5
      - Stale text: the interface's 5 and 3 and the specification's 3.2 and 11.3 in places
      - 3

@@ -613,11 +613,16 @@ take their lane beats and drain as usual. The BIST can start in the cycle of
 the last of their line writes on ``lw_*``; BIST_START leaves exactly 650
 cycles later, and the next micro-op executes 651 cycles after the BIST could
 start, with ``uop_ready``, if low, high again in that cycle (specification
-11.3). Lanes are not ready during the BIST; the stores' writes are intact
+11.3). A store right behind BIST_START reaches the head in that cycle and
+is accepted 2 cycles later, after the wake lead of specification 8.1 (a
+CFG_READ right behind it returns in cycle 656); a store right behind a
+CREDIT_DEPTH write is accepted 4 cycles after the write executes. Lanes are not ready during the BIST; the stores' writes are intact
 (DR-8); each slice's staging state is cleared at its end, and the next store
 takes the staging buffer its descriptor count gives. Shown by
 ``+test=bist`` (BIST_START right behind a 256-element store; exact
-duration).
+duration; a store right behind BIST_START and right behind a CREDIT_DEPTH
+write, from idle and behind an open store, each with a read behind it that
+fixes the store's acceptance cycle).
 
 10.6 A reset with credits outstanding. Reset edges 1-3 may still send line
 writes; from reset edge 4 W is 0 and D is 16 (a written depth is lost), so

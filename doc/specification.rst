@@ -956,7 +956,13 @@ write on ``lw_*`` (8.1). Counted from that cycle: the request in cycle 1,
 ``bist_done`` rises in cycle 648 and lands in the top in cycle 649, where
 ``bist_ctl`` reports the end; BIST_START leaves in cycle 650. The micro-op
 behind it executes in cycle 651 (a CFG_READ there returns ``st_valid`` in
-cycle 652). ``uop_ready``, if low, is high again in cycle 651.
+cycle 652). ``uop_ready``, if low, is high again in cycle 651. A store
+right behind it is at the head in cycle 651 and is accepted by ``seq`` in
+cycle 653: ``ctl_wake`` is low in cycle 651, since in cycle 650 no store is
+open, none waits at the head and ``bist_ctl`` is idle (8.1); a CFG_READ
+right behind that store returns ``st_valid`` in cycle 656. A store right
+behind a CREDIT_DEPTH write is likewise accepted 2 cycles after it reaches
+the head (4 cycles after the write executes).
 
 11.4 The staging SRAM model reads a stuck-at fault from a package variable
 that the bench sets (slice, SRAM, address, bit, value); with none set it

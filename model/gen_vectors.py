@@ -743,6 +743,7 @@ def run_bist(r: Run):
     r.read_eq(m.REG_BIST_RESULT)
     r.store(m.StoreOp(indexed=False, nf=8, eew=64, vl=40, base=rand_base(rng), stride=64))
     r.store(m.StoreOp(indexed=True, nf=4, eew=32, vl=64, base=rand_base(rng), iew=32))
+    barrier_wake(r)
     r.epilogue()
 
 
@@ -896,6 +897,51 @@ def uop_reset(r: Run):
         r.read_eq(m.REG_CREDIT_DEPTH)
         r.read_eq(m.REG_STATUS)
         r.credits('imm', 1)
+
+
+# ---- a store right behind a barrier (specification 8.1, 11.3; design review UB-4) -------
+# Added to the bist run, from its own random stream (Run.own_rng).
+
+def barrier_wake(r: Run):
+    """A store right behind BIST_START or a CREDIT_DEPTH write reaches the buffer's head
+    with ctl_wake low (no store open, none at the head, bist_ctl idle in the cycle before),
+    so seq accepts it after the 2-cycle wake lead (7.1, 8.1): 2 cycles after its first head
+    cycle. A CFG_READ follows each such store; it executes only after the store has left,
+    so the bench's exact st_valid and uop_ready checks fix the store's acceptance cycle,
+    which uop_ready and lane_ready alone do not. Each case starts from quiescence and 40
+    idle cycles, ctl_wake low."""
+    with r.own_rng('barrier_wake') as rng:
+        r.quiesce()
+        r.credits('imm', 1)
+        small = lambda: contig(rng, nf=4, eew=32, vl=16, off=0)   # 16 x 16 bytes: 4 lines
+        r.note('BIST_START from idle, a store right behind it, a CFG_READ behind the store')
+        r.idle(40)
+        r.bist()
+        r.store(small())
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.quiesce()
+        r.note('BIST_START right behind an open store, a store right behind it, a CFG_READ '
+               'behind the store')
+        r.idle(40)
+        r.store(small())
+        r.bist()
+        r.store(small())
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.quiesce()
+        r.note('CREDIT_DEPTH write right behind an open store, a store right behind it, a '
+               'CFG_READ behind the store')
+        r.idle(40)
+        r.store(small())
+        r.write(m.REG_CREDIT_DEPTH, 20)
+        r.store(small())
+        r.read_eq(m.REG_CREDIT_DEPTH)
+        r.quiesce()
+        r.note('CREDIT_DEPTH write from idle, a store right behind it, a CFG_READ behind the '
+               'store')
+        r.idle(40)
+        r.write(m.REG_CREDIT_DEPTH, m.CREDIT_DEFAULT)
+        r.store(small())
+        r.read_eq(m.REG_CREDIT_DEPTH)
 
 
 BUILDERS = {name: globals()['run_' + name] for name in RUNS}

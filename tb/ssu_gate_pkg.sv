@@ -216,13 +216,20 @@ endpackage
 
 // ---------------------------------------------------------------- datapath gate
 // Instantiated by the bench: stores_open is high while a store that the bench
-// has handed to uop_* has not had its last line write.
+// has handed to uop_* has not had its last line write; stores_done counts the
+// stores whose last line write the bench has seen (or that a reset ended).
+// The window of T-O runs from a store's descriptor to its last line write, by
+// count: descriptors seen since the reset against stores done since then
+// (ctl_desc_valid is high one cycle a store, 7.1), so a store handed over and
+// still waiting at the buffer's head (behind BIST_START or a CREDIT_DEPTH
+// write, 3.2) does not stretch the window of the store before it.
 module ssu_top_gate_chk (
   input logic clk,
   input logic rst_n,
   input logic lw_valid,
   input logic scan_en,
-  input logic stores_open
+  input logic stores_open,
+  input int   stores_done
 );
   import ssu_gate_pkg::*;
 
@@ -245,11 +252,12 @@ module ssu_top_gate_chk (
   bit armed = 0;
   int lo_run = 0, hi_run = 0, lo_last = 0;
   bit lw_1 = 0, open_1 = 0;
-  bit desc_seen = 0;
+  int desc_n = 0;                  // descriptors seen since the reset
+  int done_0 = 0;                  // stores_done at the reset
   bit closing = 0, opening = 0;
 
   always @(posedge clk) begin
-    bit force_on, close_dp, need;
+    bit force_on, close_dp, need, win;
     if (armed && visible(DpGate)) begin
       force_on = (lo_run >= 4) || (lo_run == 0 && lo_last >= 2 && hi_run >= 1 && hi_run <= 5);
       if (se_dp != n_scan_en) miss("T-T", "datapath gate test enable differs from scan_en");
@@ -264,24 +272,25 @@ module ssu_top_gate_chk (
         if (en_dp) miss("T-C", "datapath gate open a cycle after the last line write with no store open");
       end
       closing = close_dp;
-      if (desc_seen && !stores_open) desc_seen = 0;
-      need = !force_on && lo_run == 0 && (n_lw || n_sub || n_grant || n_desc || (desc_seen && stores_open));
+      win = desc_n > stores_done - done_0;
+      need = !force_on && lo_run == 0 && (n_lw || n_sub || n_grant || n_desc || win);
       if (need && !opening) n_dp_open_ev++;
       opening = need;
       if (need) begin
         n_dp_open_edges++;
         if (!en_dp) miss("T-O", $sformatf("datapath gate closed: lw_valid %0d sub %0d grant %0d desc %0d store open %0d",
-                                          n_lw, n_sub, n_grant, n_desc, desc_seen && stores_open));
+                                          n_lw, n_sub, n_grant, n_desc, win));
       end
     end
-    if (n_desc) desc_seen = 1;
+    if (n_desc) desc_n++;
     lw_1 = n_lw;
     open_1 = stores_open;
     if (!rst_n) begin
       lo_run = (lo_run < 1000) ? lo_run + 1 : lo_run;
       if (lo_run >= 2) armed = 1;
       hi_run = 0;
-      desc_seen = 0;
+      desc_n = 0;
+      done_0 = stores_done;
     end else begin
       if (lo_run != 0) lo_last = lo_run;
       lo_run = 0;

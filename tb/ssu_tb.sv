@@ -24,6 +24,10 @@
 //   - each CFG_READ answered in the cycle after it executes at the head of
 //     the buffer, no other st_valid (3.2); status words against the model or
 //     the bench's counts;
+//   - a store right behind BIST_START or a CREDIT_DEPTH write, with a
+//     CFG_READ right behind it: the cycle in which seq accepts it, as the
+//     buffer model gives it by the wake rule (8.1, 11.3), read at the ports
+//     from that CFG_READ's answer (3 cycles after the acceptance);
 //   - lane_ready high only while the lane's next beat belongs to a store
 //     that seq has accepted (5.3, 8.1);
 //   - outputs while rst_n is low: no line write after the reset has reached
@@ -175,6 +179,8 @@ module ssu_tb;
   int     rd_cmd   [$];
   longint rd_cap0  [$];
   longint rd_cap1  [$];
+  int     rd_pin   [$];        // the store right before the read, if right behind a barrier, else -1
+  longint st_stray_cyc;       // the last st_valid with no CFG_READ due, -1 none
   logic [31:0] last_rd [256];
   bit          last_rd_ok [256];
 
@@ -226,6 +232,23 @@ module ssu_tb;
   longint m_pred_cyc;         // uop_ready is predicted for this cycle
   bit     m_pred;
   longint n_ready_chk, n_exec, n_held;   // n_held: cycles with uop_valid high and uop_ready low
+  // A store right behind a barrier (8.1, 11.3): its first head cycle and its acceptance cycle,
+  // counted from the barrier's cycle 0: for BIST_START the cycle in which the BIST can start
+  // (11.3), for a CREDIT_DEPTH write the cycle before it executes.
+  byte    m_left_op;          // the entry that left the head last, the cycle it left, its store
+  longint m_left_cyc;         // number (stores) and its cycle 0 (barriers)
+  int     m_left_store;
+  longint m_left_base;
+  bit     m_head_new;         // the head has changed: the next step records its first head cycle
+  longint m_head_cyc;         // the head's first head cycle
+  byte    m_head_after;       // the entry that left in the cycle before it, else 0
+  int     m_head_store;
+  longint m_head_base;
+  longint m_depth_exe;        // the cycle in which the head's CREDIT_DEPTH write executed
+  byte    s_bar      [$];     // per store: "B" or "D" if right behind that barrier, else 0
+  longint s_bar_base [$];     // ... the barrier's cycle 0
+  longint s_head_cyc [$];     // ... the store's first head cycle
+  longint n_bar, n_pin;       // stores right behind a barrier; of them, acceptance read at the ports
   // ---- end of micro-op buffer model declarations ----
 
   // lanes
@@ -236,8 +259,9 @@ module ssu_tb;
   longint n_lw, n_bytes, n_status, n_beats, n_uops, n_exact, n_bist, n_rst_ready;
 
   // ---- clock-gate checks (tb/ssu_gate_pkg.sv; specification 10.2-10.6) ----
-  // The datapath gate is judged against the top's ports and the stores this bench has
-  // handed over (accepted at uop_*, last line write not yet seen); the slices' gates by
+  // The datapath gate is judged against the top's ports, the stores this bench has
+  // handed over (accepted at uop_*, last line write not yet seen) and the count of stores
+  // done (stores below cur_store: last line write seen, or ended by a reset); the slices' gates by
   // checkers bound to ssu_slice. The enables are read inside the design, so only the
   // extra bench ssu_gate_tb (tb/ssu_gate_checks.sv) binds them; its misses are added to
   // errors in finish_run, and the summary line says what was checked.
@@ -246,7 +270,8 @@ module ssu_tb;
     .rst_n       (rst_n),
     .lw_valid    (lw_valid),
     .scan_en     (scan_en),
-    .stores_open (n_acc != cur_store)
+    .stores_open (n_acc != cur_store),
+    .stores_done (cur_store)
   );
   // ---- end of clock-gate checks ----
 
@@ -383,6 +408,9 @@ module ssu_tb;
       s_nlw.push_back(0);
       s_first_lw.push_back(0);
       s_last_lw.push_back(0);
+      s_bar.push_back(0);
+      s_bar_base.push_back(0);
+      s_head_cyc.push_back(0);
     end
     note($sformatf("loaded %s: %0d commands, %0d stores, %0d elements, watchdog %0d cycles",
                    path, cmd_op.size(), n_stores, el_e.size(), watchdog));
@@ -523,22 +551,53 @@ module ssu_tb;
     if (rd_cyc.size() != 0 && rd_cyc[0] + 2 < cyc) begin
       err($sformatf("no st_valid in the cycle after the CFG_READ of 0x%02h executed in cycle %0d (spec 3.2)",
                     cmd_w[rd_cmd[0]][11:4], rd_cyc[0] + 1));
+      if (rd_pin[0] >= 0) check_bar_accept(rd_pin[0], -1);
       void'(rd_cyc.pop_front());
       void'(rd_cmd.pop_front());
       void'(rd_cap0.pop_front());
       void'(rd_cap1.pop_front());
+      void'(rd_pin.pop_front());
     end
     if (!st_valid) return;
     if (in_reset && (cyc - reset_cyc) <= ResetDrain) return;  // may still leave (10.2)
     if (rd_cyc.size() == 0 || rd_cyc[0] + 2 != cyc) begin
       err($sformatf("st_valid (0x%08h) with no CFG_READ executed in the cycle before", st_data));
+      st_stray_cyc = cyc;
+      if (rd_cyc.size() != 0 && rd_pin[0] >= 0) check_bar_accept(rd_pin[0], cyc);
       return;
     end
     check_read(rd_cmd[0], st_data, rd_cap0[0], rd_cap1[0], rd_cyc[0]);
+    if (rd_pin[0] >= 0) check_bar_accept(rd_pin[0], cyc);
     void'(rd_cyc.pop_front());
     void'(rd_cmd.pop_front());
     void'(rd_cap0.pop_front());
     void'(rd_cap1.pop_front());
+    void'(rd_pin.pop_front());
+  endtask
+
+  // Store s was right behind a barrier and a CFG_READ right behind it; the read is answered in
+  // cycle ans (-1: not in the cycle the model gives; a st_valid with no read due after the
+  // store reached the head is then taken as its answer). The read executes in the cycle after
+  // the store leaves, which is the cycle after seq accepts it, so the answer shows the
+  // acceptance cycle as ans - 3. Cycles are printed counted from the barrier's cycle 0 (8.1, 11.3).
+  task automatic check_bar_accept(input int s, input longint ans);
+    string what;
+    longint b;
+    b = s_bar_base[s];
+    if (ans < 0 && st_stray_cyc > s_head_cyc[s] && st_stray_cyc < s_acc_cyc[s] + 3) ans = st_stray_cyc;
+    what = (s_bar[s] == "B") ? "BIST_START (cycle 0: the BIST can start, spec 11.3)"
+                             : "a CREDIT_DEPTH write (cycle 0: the cycle before it executes)";
+    if (ans == s_acc_cyc[s] + 3) begin
+      n_pin++;
+      note($sformatf("checked: store %0d right behind %s at the buffer's head in cycle %0d, accepted by seq in cycle %0d (wake rule, spec 8.1), the CFG_READ behind it answered in cycle %0d",
+                     s, what, s_head_cyc[s] - b, s_acc_cyc[s] - b, ans - b));
+    end else if (ans >= 0) begin
+      err($sformatf("store %0d right behind %s: the CFG_READ behind it answered in cycle %0d, not %0d, so seq accepted the store in cycle %0d; the model gives %0d (at the head in %0d; wake rule, spec 8.1)",
+                    s, what, ans - b, s_acc_cyc[s] + 3 - b, ans - 3 - b, s_acc_cyc[s] - b, s_head_cyc[s] - b));
+    end else begin
+      err($sformatf("store %0d right behind %s: the CFG_READ behind it not answered in cycle %0d, so seq did not accept the store in cycle %0d as the model gives (at the head in %0d; wake rule, spec 8.1)",
+                    s, what, s_acc_cyc[s] + 3 - b, s_acc_cyc[s] - b, s_head_cyc[s] - b));
+    end
   endtask
 
   // cap0/cap1: bench state captured when the read was accepted
@@ -669,6 +728,13 @@ module ssu_tb;
     if (uq_op.size() != 0) begin
       op = uq_op[0];
       k  = uq_cmd[0];
+      if (m_head_new) begin
+        m_head_new   = 0;
+        m_head_cyc   = t;
+        m_head_after = (m_left_cyc == t - 1) ? m_left_op : 8'd0;
+        m_head_store = m_left_store;
+        m_head_base  = m_left_base;
+      end
       if (m_exe) pop = 1;
       else begin
         case (op)
@@ -678,6 +744,7 @@ module ssu_tb;
           end
           "D": if (open_n == 0) begin
             on_exec(k, t);
+            m_depth_exe = t;
             take = 1;
           end
           "S": begin
@@ -706,6 +773,11 @@ module ssu_tb;
         uq_mark[0] = "";
       end
       if (pop) begin
+        m_left_op    = op;
+        m_left_cyc   = t;
+        m_left_store = (op == "S") ? cmd_i[k][0] : -1;
+        m_left_base  = (op == "B") ? m_bist_from - 2 : (op == "D") ? m_depth_exe - 1 : 0;
+        m_head_new   = 1;
         if (op == "B") begin
           n_bist++;
           n_exec++;
@@ -734,6 +806,12 @@ module ssu_tb;
         s_acc[s] = 1;
         s_acc_cyc[s] = t;
         m_acked = s + 1;
+        s_head_cyc[s] = m_head_cyc;
+        if (m_head_after == "B" || m_head_after == "D") begin
+          s_bar[s] = m_head_after;
+          s_bar_base[s] = m_head_base;
+          n_bar++;
+        end
       end
       "R": begin
         rd_cyc.push_back(t - 1);
@@ -747,6 +825,7 @@ module ssu_tb;
           default:  rd_cap0.push_back(0);
         endcase
         rd_cap1.push_back(longint'(depth_eff));
+        rd_pin.push_back((m_head_after == "S" && s_bar[m_head_store] != 0) ? m_head_store : -1);
       end
       "W": begin
         if (ad == ssu_pkg::RegCreditDepth) begin
@@ -877,6 +956,7 @@ module ssu_tb;
     rd_cmd.delete();
     rd_cap0.delete();
     rd_cap1.delete();
+    rd_pin.delete();
     uq_flush();
   endtask
 
@@ -893,6 +973,9 @@ module ssu_tb;
     m_bist_to   = -2;
     m_bist_pop  = -1;
     m_block_to  = 64'h7fff_ffff_ffff_ffff;
+    m_head_new  = 1;
+    m_left_op   = 0;
+    m_left_cyc  = -1;
   endtask
 
   task automatic seq_step();
@@ -1104,6 +1187,8 @@ module ssu_tb;
     if (uq_op.size() != 0) err($sformatf("%0d micro-ops taken and never executed (spec 3.2)", uq_op.size()));
     $display("ssu_tb %s: micro-op buffer: uop_ready checked in %0d cycles (%0d with a micro-op held on uop_valid), %0d micro-ops executed as the model gives",
              test, n_ready_chk, n_held, n_exec);
+    $display("ssu_tb %s: stores right behind BIST_START or a CREDIT_DEPTH write: %0d, %0d of them with a CFG_READ right behind that showed their acceptance cycle as the wake rule gives (spec 8.1)",
+             test, n_bar, n_pin);
     if (lat_max_seen < 0) err("no PM_LAT_MAX read in this run");
     else $display("FIGURE latency_cycles %0d", lat_max_seen);
     $display("ssu_tb %s: checked %0d line writes, %0d bytes, %0d stores (%0d with exact line counts), %0d status words, %0d BIST durations, %0d reset cycles; %0d lane beats, %0d micro-ops, %0d cycles, %0d errors",
@@ -1154,6 +1239,8 @@ module ssu_tb;
     depth_next = -1; depth_wait = 0;
     uq_flush();
     m_block_to = 0; m_rel_cyc = -1; m_pred_cyc = 1; m_pred = 1; n_ready_chk = 0; n_exec = 0; n_held = 0;
+    m_left_store = -1; m_left_base = 0; m_head_cyc = 0; m_head_after = 0; m_head_store = -1; m_head_base = 0;
+    m_depth_exe = 0; n_bar = 0; n_pin = 0; st_stray_cyc = -1;
     n_lw = 0; n_bytes = 0; n_status = 0; n_beats = 0; n_uops = 0; n_exact = 0; n_bist = 0; n_rst_ready = 0;
     watchdog = 100000; rng_s = 1;
     for (int l = 0; l < 8; l++) begin

@@ -61,7 +61,7 @@ A section added to a run later draws from its own random stream (`Run.own_rng`),
 
 4.1 Plusargs: `+test=RUN` (tests/cases/vectors/RUN.txt), `+period_ns=P` (clk, default 1.25). scan_clk toggles at 10 ns except in the workload run (held, so the idle window sees no scan clock). Inputs change and outputs are sampled at the falling edge of clk. rst_n low for 10 cycles at the start; outputs are judged from its release.
 
-4.2 Checks: every masked byte of each line write against the oldest open store's per-byte list (entries popped up to and including the first equal value: superseded merged writes pass, order is kept, a byte with no match fails); element order between line writes of a store (8.5); bytes outside the mask 0 and lw_addr[5:0] = 0 (2); exact line counts where given; each store ends with every entry popped; no line write without an open store or after a reset before a new store (DR-3); line writes outstanding below the depth (4.2); `uop_ready` in every cycle against the bench's model of the micro-op buffer (3.2; section 4.4); each CFG_READ answered in the cycle after it executes at the buffer's head and no other st_valid (3.2); lane_ready only while the lane's next beat belongs to a store that seq has accepted (5.3, 8.1); the CREDIT_DEPTH and BIST_START barriers and the exact BIST duration through the model (3.2, 11.1, 11.3); during a reset (`Z`), counting the cycle that drives `rst_n` low as 0, no line write after cycle 3, `lw_valid`, `st_valid` and `uop_ready` 0 from cycle 4 and `lane_ready` 0 from cycle 5, and, counting the cycle that drives `rst_n` high as 0, `uop_ready` 0 in cycles 1-3 and the buffer empty from cycle 4 (10.2). A miscompare prints a line starting `%Error`; the last line is `BENCH PASS` or `BENCH FAIL`.
+4.2 Checks: every masked byte of each line write against the oldest open store's per-byte list (entries popped up to and including the first equal value: superseded merged writes pass, order is kept, a byte with no match fails); element order between line writes of a store (8.5); bytes outside the mask 0 and lw_addr[5:0] = 0 (2); exact line counts where given; each store ends with every entry popped; no line write without an open store or after a reset before a new store (DR-3); line writes outstanding below the depth (4.2); `uop_ready` in every cycle against the bench's model of the micro-op buffer (3.2; section 4.4); each CFG_READ answered in the cycle after it executes at the buffer's head and no other st_valid (3.2); lane_ready only while the lane's next beat belongs to a store that seq has accepted (5.3, 8.1); the CREDIT_DEPTH and BIST_START barriers and the exact BIST duration through the model (3.2, 11.1, 11.3); for a store right behind BIST_START or a CREDIT_DEPTH write with a CFG_READ right behind it, the cycle in which seq accepts the store, as the model's wake rule gives it, from that read's answer 3 cycles later (8.1; a line `checked: store N right behind ...` gives its head and acceptance cycles, counted from cycle 0 of 11.3 or from the cycle before the write executes); during a reset (`Z`), counting the cycle that drives `rst_n` low as 0, no line write after cycle 3, `lw_valid`, `st_valid` and `uop_ready` 0 from cycle 4 and `lane_ready` 0 from cycle 5, and, counting the cycle that drives `rst_n` high as 0, `uop_ready` 0 in cycles 1-3 and the buffer empty from cycle 4 (10.2). A miscompare prints a line starting `%Error`; the last line is `BENCH PASS` or `BENCH FAIL`.
 
 4.3 Runs and FIGURE lines
 
@@ -76,10 +76,10 @@ A section added to a run later draws from its own random stream (`Run.own_rng`),
 | stalls | independent lane stalls 10-60 %, lane 0 at 80 %, beats with the micro-op after 300 idle cycles, beats 6 cycles ahead of it (DR-1, DR-4); micro-op back-pressure: stores back to back with reads, writes and bad op codes between, the buffer full behind two open stores and behind a CREDIT_DEPTH barrier with the next micro-op held, eight reads one a cycle, reads behind a store's wake lead (3.2) | |
 | config | every register, unlisted addresses, clear on write, read-only writes, bad op codes, lane errors, credit error, reads during a drain | |
 | reset | reset during a drain, during staging, with credits outstanding (DR-3); reset in mid-traffic with two stores open, the buffer full and the next store held through the reset; a read and a store in the first cycle after a reset from idle; reset with the buffer full behind a CREDIT_DEPTH write (3.2, 10.2) | |
-| bist | BIST_START right behind a 256-element store; BIST from idle (DR-8, DR-4); exact duration (11.3) | |
+| bist | BIST_START right behind a 256-element store; BIST from idle (DR-8, DR-4); exact duration (11.3); a store right behind BIST_START and right behind a CREDIT_DEPTH write, each from idle and behind an open store, with a CFG_READ behind the store: acceptance after the 2-cycle wake lead (8.1, design review UB-4) | |
 | bist_fault | three stuck-at faults (slice, SRAM, address, bit), then none | |
 | cross | NF 8 EEW 64 at offsets 8 and 40, crossings on one column, scattered, negative and zero stride crossings (DR-6) | |
 
-Every run prints `FIGURE merge_ports` (from CAP) and `FIGURE latency_cycles` (the largest PM_LAT_MAX read in the run), then a line with the micro-op buffer counts (cycles whose `uop_ready` was checked, cycles with a micro-op held on `uop_valid` while `uop_ready` was low, micro-ops executed) and a line with the counts it checked.
+Every run prints `FIGURE merge_ports` (from CAP) and `FIGURE latency_cycles` (the largest PM_LAT_MAX read in the run), then a line with the micro-op buffer counts (cycles whose `uop_ready` was checked, cycles with a micro-op held on `uop_valid` while `uop_ready` was low, micro-ops executed), a line with the stores right behind a barrier and how many of them had their acceptance cycle shown by a read behind, and a line with the counts it checked.
 
 4.4 Micro-op buffer model. The bench keeps the micro-ops taken at `uop_*` and not yet left, oldest first, and steps them a cycle ahead: the oldest is the head; CFG_READ, other CFG_WRITEs and other op codes execute and leave in the head's first cycle; a store is accepted by seq in the first cycle with fewer than two stores open and `ctl_wake` high in that cycle and the one before (`ctl_wake`: a store open, a store at the head or BIST running in the cycle before; 7.1, 8.1) and leaves in the next; a CREDIT_DEPTH write executes in the first head cycle with no store open (open: from seq's acceptance to the store's last line write) and leaves in the next; BIST_START requests BIST in the first head cycle c with no store open and leaves n cycles after c - 1 (the `B` line). `uop_ready` is then high in a cycle iff at most one micro-op is held at its start. A micro-op acts on the bench's state (reads capture, clears, the depth) when it executes, not when it is taken.
