@@ -108,6 +108,7 @@ No.    Run                                                Decided
 043    Top ECO: SDC before or after SPEF (scratch)        order kept
 044    Closure build: leaf trim, 7_eco second pass        skew met; top slack, cap
 045    Closure build: 7_eco skew and capacitance repair   both levels PASS; checks pass
+046    SI judged at the skew; release run of 221dc46      FF hold +11.0 ps (scratch)
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

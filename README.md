@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 221dc46 (whose useful skew also judges the flop's scan input, section 5 item 1), began on 2026-12-24 at 22:23 UTC: its slice gives SIGNOFF PASS (setup +4.22 ps, hold +5.70 ps at FF; record 046 b); its top was still being built when this README was written. Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
@@ -75,7 +75,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF 
                          # simulation and the hand-off, with a status table (mk/signoff.mk)
     make vectors         # regenerate the bench vectors from the reference model
 
-`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; at a fixed count the stages repeat figure for figure, records 031 and 035). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 17-20 minutes on a clean clone. `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco beside the top's synthesis; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
+`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; records 031 and 035 found the stages repeat figure for figure at a fixed count, but record 046 found the slice's 3_place differing between two builds at 8 threads, section 5 item 17). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 604 s on a clean clone of commit f19dc11 (THREADS 4, its steps 4 at a time, beside the release run; record 046 e; 2,147 s in series before). `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco beside the top's synthesis; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
 
 ## 3. Closed
 
@@ -89,7 +89,8 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF 
 - Slew: electrical repair with 20% margins before routing and again after setup repair; the ECO swaps the Vt of drivers still over.
 - Function: 12 bench runs at RTL and gate level at both levels; coverage above 99%; mutants pass at both levels; four-state simulation of both levels with no control output unknown after reset.
 - Test inputs in `tests/cases` (the bench vectors), `tests/fixtures` empty (nothing taken from elsewhere).
-- Documents in `doc/`; hand-off target; CI places the slice (17-20 minutes).
+- Documents in `doc/`; hand-off target; CI places the slice (about 10 minutes, record 046 e).
+- Review row UB-4: a store right behind BIST_START is accepted in cycle 653 (at the head in 651), behind a CREDIT_DEPTH write 2 cycles after reaching the head; the bench pins both (`+test=bist`, record 046 d; specification 11.3, interface 10.5).
 
 Row by row, with the run that closed each: the review table.
 
@@ -99,7 +100,7 @@ Row by row, with the run that closed each: the review table.
 
 ## 5. Open items and known weaknesses
 
-1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Record 045's top: SIGNOFF PASS (29 checks; setup +20.4 ps, hold +0.1 ps at FF on that SI pin), so the SI hold is met without margin, not missed.
+1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Record 045's top: SIGNOFF PASS (29 checks; setup +20.4 ps, hold +0.1 ps at FF on that SI pin), so the SI hold is met without margin, not missed. Commit b3032e7 judges the scan input too and gives it a buffer of its own where it alone falls short: on record 045's top 6_final (scratch, 6 threads, record 046 a) one BUFx2 on SI for each of the two clock buffers, closing setup +20.2 ps, hold +49.3 ps SS and +11.0 ps FF (another path); not yet judged by sign-off (the release run's top is built with it).
 2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
 4. Flat readings over the hierarchy on the closure build (record 045, section 1.1): every limit met; setup +8.8 ps func (record 044: -11.8 ps on `uop_valid`, item 1); hold at FF +0.1 ps in both modes on `uop_ready_reg/SI` (item 1), then 10.9 ps (stage reading); skew 82.8 ps at SS. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps); flat setup -10.4 ps and core-clock skew 109.9 ps at SS there, both closed by records 044-045.
@@ -107,15 +108,16 @@ Row by row, with the run that closed each: the review table.
 6. The top's hold margin of 25 ps added about 2,900 hold buffers at the clock stage (record 031, scratch run c).
 7. The slice's FF hold at 7_eco fell from 11.3 ps (6_final) to 6.5 ps with the ECO's Vt swaps of capture flops (a faster flop launches sooner on its chain's next SI pin; record 039). A 10 ps hold floor in the ECO added 9 buffers and then the detailed route's retry ended at 269 markers (record 040, not landed); that retry looked an instance up by its unescaped name, which the database does not hold; it now tries the name as printed first (commit 73bc130; not yet exercised by a DRT-1231 stop).
 8. Stage summaries of the global-route steps (`5_route.grt*.summary.txt`) gather one block a run: only a stage's own summary is cleared at its start (record 031). When 7_eco reroutes nothing, a previous run's `7_eco.drc.rpt` stays in the build folder (its figure reads 5_route's report).
-9. Review row UB-4 (a store right behind BIST_START may run later than 651 cycles) is open.
+9. Review row UB-4: closed (section 3; record 046 d).
 10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
-13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command: records 044-045 ran in the working checkout, and its build folder's stamps mark the top's 4_cts to 6_final stale since a reverted edit re-ran 3_place (same figures, other bytes; record 045 e). `make signoff` from a clean checkout of the closing commit is the release run that stands for it (about 5 hours, plus the top ECO's detailed route, 1 hour in record 045).
+13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command: records 044-045 ran in the working checkout, and its build folder's stamps mark the top's 4_cts to 6_final stale since a reverted edit re-ran 3_place (same figures, other bytes; record 045 e). `make signoff` from a clean checkout of the closing commit is the release run that stands for it: that of commit 221dc46 began on 2026-12-24 at 22:23 UTC in a clean clone (record 046 b; about 8 hours in its three phases); its slice passed sign-off (SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF), its top was being built when this README was written.
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
 16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
+17. The stages do not repeat byte for byte at a fixed thread count: the release run's slice (record 046 c) has the closure build's 1_synth.v and 2_floorplan.odb bytes, but its 3_place differs in two cells' orientation and in the scan order of three flop pairs (the stitch sorts flops by global-placement coordinates, so a difference far below a site swaps neighbours); its figures then differ from global route on (7_eco setup +4.6 ps against +1.7 ps). The cause within global placement is not found; a stitch on legalised sites, or global placement at one thread, is the next step. The release run's figures, not the closure build's, stand for release 1.0.
 
 ## 6. Commit of the figures
 
-Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 change documents, records, reports and pictures only. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
+Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 up to b3032e7 change documents, records, reports and pictures only. Record 046 (section 5, items 1, 13, 17; section 3): a scratch 7_eco of commit b3032e7 on record 045's top 6_final (THREADS 6); the release run of commit 221dc46 (THREADS 8), in progress; the CI dry run of commit f19dc11; the UB-4 bench of commit f19dc11 (the RTL is df85e2a's). Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
