@@ -116,10 +116,13 @@ proc ssu_scan_serpentine {items axis} {
   foreach k [lsort -command ssu_scan_cmp $keyed] { lappend out [lindex $k 2] }
   return $out
 }
+# Ties go by instance name: the instance handles' own strings are memory addresses, which moved
+# with the checkout's path and swapped three flop pairs between two builds of one commit (runs/
+# record 046 c).
 proc ssu_scan_cmp {a b} {
   if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}] }
   set u [lindex $a 1]; set v [lindex $b 1]
-  if {$u == $v} { return [string compare [lindex $a 2] [lindex $b 2]] }
+  if {$u == $v} { return [string compare [[lindex $a 2] getName] [[lindex $b 2] getName]] }
   return [expr {$u < $v ? -1 : 1}]
 }
 

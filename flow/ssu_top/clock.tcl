@@ -424,6 +424,13 @@ proc top_unpad {it chain} {
   $it connect $in
 }
 
+# The slice instances of a list of slice clock pins, in name order (sorted as handles, the order
+# would follow memory addresses, which move with the checkout's path; runs/ record 046 c).
+proc top_slice_insts {pins} {
+  set block [ord::get_db_block]
+  return [lmap n [lsort -unique [lmap it $pins {[$it getInst] getName}]] {$block findInst $n}]
+}
+
 # Balance: the middle of each group's arrivals, and the slices' flops (their clk pins plus the
 # published insertion delay), to one target, the latest of them in the first round. Each later
 # round re-pads every group from the delay that its own chain gave (its loads differ), within
@@ -432,7 +439,7 @@ proc top_clock_balance {groups} {
   set ::top_dly_count 0
   set ins [top_slice_insertion]
   set slice_pins [lmap c [dict get [top_clock_geometry] cols] {lindex $c 1}]
-  set slices [lsort -unique [lmap it [concat {*}$slice_pins] {$it getInst}]]
+  set slices [top_slice_insts [concat {*}$slice_pins]]
   # one entry a group, the slices last: {root sinks offset}, with its chain and delay a buffer
   set items {}
   foreach grp $groups { lappend items [list [dict get $grp name] [dict get $grp root] [dict get $grp sinks] 0.0] }
@@ -576,7 +583,7 @@ proc top_clock_leaf_trim {} {
   estimate_parasitics -placement
   set_propagated_clock [all_clocks]
   set items [top_clock_leaves]
-  set slices [lsort -unique [lmap it [concat {*}[lmap c [dict get [top_clock_geometry] cols] {lindex $c 1}]] {$it getInst}]]
+  set slices [top_slice_insts [concat {*}[lmap c [dict get [top_clock_geometry] cols] {lindex $c 1}]]]
   lappend items [list slices [$::top_slice_root findITerm A] $slices [top_slice_insertion]]
   set n [llength $items]
   set chains [lrepeat $n {}]
