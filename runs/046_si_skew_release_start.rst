@@ -1,4 +1,4 @@
-046 Useful skew with the scan input judged; release run of commit 221dc46 begun
+046 Useful skew with the scan input judged; builds that repeat; release run begun
 ==============================================================================
 
 1. Date and commits: 2026-12-24 22:08 to 2026-12-25 (this record's
@@ -43,7 +43,9 @@
       SIGNOFF PASS, 27 checks (lock not applicable: the clone had no
       locked limits beside it; they were put beside it at 00:07, before
       the top's sign-off), setup +4.22 ps, hold +5.70 ps at FF, 13.914 mW,
-      IR 0.60%. top-final was running when this record was written.
+      IR 0.60%. The run was stopped at 00:17 in the top's detailed route,
+      once c's cause was found: a release built by a flow whose result
+      moves with the checkout's path is not one that its checkout repeats.
    c. The release's slice is not the closure build's: 1_synth.v and
       2_floorplan.odb are the same bytes, 3_place.odb is not. Its DEF
       differs in two cells' orientation (``_29868_``,
@@ -54,9 +56,20 @@
       swaps neighbours. 3_place and 4_cts report the same figures; global
       route reads TNS -1,093.3 ps against -1,104.0 ps, 5_route setup
       -9.7 ps against -12.5 ps, 7_eco +4.6 ps against +1.7 ps (79 Vt swaps
-      against 139). The stages do not repeat byte for byte at a fixed
-      thread count (records 031 and 035 said they did, figure for figure);
-      the cause within global placement was not found.
+      against 139). Probes on the release's 2_floorplan.odb (THREADS 4 and
+      8, twice each): global placement gives the same coordinates every
+      time; the stitch, run after it, gives the closure build's order when
+      OpenROAD runs in the working checkout and the release's order when it
+      runs in the release clone, with the same flow files (``diff -r``) and
+      the same inputs. Cause: ``ssu_scan_cmp`` broke ties of equal
+      coordinates by comparing the instance handles as strings, which are
+      memory addresses, and those move with the process's path. Commit
+      7aeae70 compares instance names (and sorts the top clock's slice list
+      by name for the same reason). With it, the stitch probe gives the same
+      order from two paths, and ``make slice-cts THREADS=8`` in a second
+      clone at another path gives the release run's 1_synth.v, 2_floorplan
+      and 3_place bytes; its 4_cts.odb differs in bytes only (the DEF
+      written from each and the stage logs are the same).
    d. UB-4 (probe on the RTL of 221dc46, MERGE_PORTS 4): a store right
       behind BIST_START is at the buffer's head in cycle 651 (counted as in
       specification 11.3) and accepted by ``seq`` in 653: in cycle 650 no
@@ -79,7 +92,12 @@
       605 s), beside the release run; CI took 2,147 s in series before.
       The mutants check passed at both levels with the new bench.
 
+   f. Release run of 7aeae70 (``make signoff`` in a clean clone with an
+      empty build folder, THREADS 8, the locked limits beside it): started
+      2026-12-25 00:19:34; running when this record was written.
+
 5. Decided: the scan-input judgement stays (FF hold +11.0 ps against
-   +0.1 ps, setup unchanged); the release run of 221dc46 stands for release
-   1.0 when it ends, with every figure it gives; UB-4 closed.
+   +0.1 ps, setup unchanged); the stitch's tie-break by name stays; the
+   release run of 7aeae70 stands for release 1.0 when it ends, with every
+   figure it gives (that of 221dc46 was stopped); UB-4 closed.
 6. Changed after: documents and records only (this record's commit).
