@@ -94,7 +94,18 @@
 
    f. Release run of 7aeae70 (``make signoff`` in a clean clone with an
       empty build folder, THREADS 8, the locked limits beside it): started
-      2026-12-25 00:19:34; running when this record was written.
+      2026-12-25 00:19:34. signoff-inputs 7 s; top-synth 130 s; slice-final
+      3,730 s (7_eco: 66 Vt swaps, setup +5.0 ps, hold +22.4 ps at SS,
+      +6.2 ps at FF; detailed route 10,322 markers after the first pass, 0
+      after the seventh); slice-views 216 s; signoff-run-slice 1,179 s:
+      SIGNOFF PASS, 28 checks (lock among them), setup +4.36 ps at SS, hold
+      +6.20 ps at FF, 13.915 mW, IR 0.60%, 25,771 cells, 58.0%;
+      top-final started 01:25:27 and was running when this record was
+      written. A session's stop ends its runs: the run goes on by
+      ``make signoff`` in the same clone, whose content stamps keep every
+      finished stage (record 047).
+   g. CI dry run of e829ca1 (clean clone, empty HOME, THREADS 4,
+      TEST_JOBS 4, beside the release run's slice route): passed in 717 s.
 
 5. Decided: the scan-input judgement stays (FF hold +11.0 ps against
    +0.1 ps, setup unchanged); the stitch's tie-break by name stays; the

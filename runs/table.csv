@@ -93,3 +93,4 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 045,d,2026-12-24 20:00,-,3d30380,6529632,ssu_top,signoff,-j 8,signoff,20.4,0,17.2,0.1,-,0,131300,53.1,59999,"SIGNOFF PASS, 29 pass",reports/signoff/ssu_top_whole_045.txt,045_eco_skew_cap.rst
 046,a,2026-12-24 23:00,-,b3032e7,6529632,ssu_top,7_eco,6,rcx,20.2,0,49.3,11.0,none,0,131300,53.1,60001,"scratch: 1 cap buffer, 120+2 Vt swaps, 2 skew buffers and 2 SI buffers on uop_ready_reg; 40 nets rerouted, DRT 77 min",reports/route/ssu_top_7_eco_046.summary.txt,046_si_skew_release_start.rst
 046,b,2026-12-25 00:00,-,221dc46,6529632,ssu_slice,signoff,-j 6,signoff,4.22,0,23.5,5.70,-,0,7594.1,58.0,25773,"release run: SIGNOFF PASS, 27 pass (lock not applicable in the clone)",build/signoff/ssu_slice (release clone),046_si_skew_release_start.rst
+046,c,2026-12-25 01:42,-,7aeae70,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release run of 7aeae70: SIGNOFF PASS, 28 pass",build/signoff/ssu_slice (release clone),046_si_skew_release_start.rst

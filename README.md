@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 7aeae70 (whose useful skew also judges the flop's scan input, section 5 item 1, and whose scan stitch no longer depends on the checkout's path, item 17), began on 2026-12-25 at 00:19 UTC and was still running when this README was written (record 046 f). A first release run, of commit 221dc46, was stopped in the top's detailed route once its slice was found to differ from the closure build's by the checkout's path (its slice: SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF; record 046 b). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 7aeae70 (whose useful skew also judges the flop's scan input, section 5 item 1, and whose scan stitch no longer depends on the checkout's path, item 17), began on 2026-12-25 at 00:19 UTC: its slice gives SIGNOFF PASS (28 checks; setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW); its top was being built when this README was written (record 046 f). A first release run, of commit 221dc46, was stopped in the top's detailed route once its slice was found to differ from the closure build's by the checkout's path (its slice: SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF; record 046 b). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
@@ -75,7 +75,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF 
                          # simulation and the hand-off, with a status table (mk/signoff.mk)
     make vectors         # regenerate the bench vectors from the reference model
 
-`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; at a fixed count the stages repeat from any checkout path since commit 7aeae70: record 046 c, section 5 item 17). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 604 s on a clean clone of commit f19dc11 (THREADS 4, its steps 4 at a time, beside the release run; record 046 e; 2,147 s in series before). `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco beside the top's synthesis; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
+`build/` is the build folder (not committed). A stage is redone when the content of its inputs changes. `THREADS` pins OpenROAD's thread count (default 8; passes B and C ran at 8; at a fixed count the stages repeat from any checkout path since commit 7aeae70: record 046 c, section 5 item 17). Times on 15 cores, with runs beside them: slice to 7_eco 30 minutes (pass B); top from synthesis to 7_eco and GDS 1 hour 25 minutes (pass C: detailed route 45 minutes, clean, no ECO routing); slice whole sign-off 10 minutes; top whole sign-off about 65 minutes; `make checks` 45 minutes; `make test` (CI) 604 s on a clean clone of commit f19dc11 and 717 s on one of e829ca1 (THREADS 4, its steps 4 at a time, beside the release run; record 046 e, g; 2,147 s in series before). `make signoff` runs these in three phases (mk/signoff.sh): the slice to 7_eco beside the top's synthesis; then the slice's views and the top to 7_eco beside the slice's sign-off; then the top's sign-off beside the own checks, the four-state simulation and the hand-off. In series they took 5 hours 8 minutes in the release run of commit df85e2a (record 042; reports/signoff/make_signoff_summary.txt); the closure build's stages and runs (records 044-045: the top's detailed route 1 hour 38 minutes, its ECO 1 hour 45 minutes, its sign-off 2 hours 35 minutes) add up to about 10 hours in series and about 8 hours in the three phases.
 
 ## 3. Closed
 
