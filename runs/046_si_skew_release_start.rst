@@ -69,7 +69,13 @@
       order from two paths, and ``make slice-cts THREADS=8`` in a second
       clone at another path gives the release run's 1_synth.v, 2_floorplan
       and 3_place bytes; its 4_cts.odb differs in bytes only (the DEF
-      written from each and the stage logs are the same).
+      written from each and the stage logs are the same). Carried on to
+      the slice's end (``make slice-final THREADS=8`` in that clone, beside
+      the release run's top): 7_eco.def and 7_eco.v are the release run's
+      bytes, the stage summary is the same, the GDS is the same layout
+      (KLayout's LayoutDiff; 846 bytes differ, not examined further), the
+      SPEF differs only in its ``*DATE`` line; the databases differ in
+      bytes.
    d. UB-4 (probe on the RTL of 221dc46, MERGE_PORTS 4): a store right
       behind BIST_START is at the buffer's head in cycle 651 (counted as in
       specification 11.3) and accepted by ``seq`` in 653: in cycle 650 no

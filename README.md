@@ -116,7 +116,7 @@ Row by row, with the run that closed each: the review table.
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
 16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
-17. Builds of one commit differed with the checkout's path up to commit 7aeae70: the scan stitch broke ties of equal coordinates by the instance handles' strings, which are memory addresses (record 046 c: the slice of the release run of 221dc46 had three flop pairs swapped against the closure build, and from global route on other figures: 7_eco setup +4.6 ps against +1.7 ps). Closed by comparing names; a second clone at another path now gives the same 3_place bytes and the same 4_cts DEF. The closure build (records 044-045) was built before the fix; the release run's figures stand for release 1.0.
+17. Builds of one commit differed with the checkout's path up to commit 7aeae70: the scan stitch broke ties of equal coordinates by the instance handles' strings, which are memory addresses (record 046 c: the slice of the release run of 221dc46 had three flop pairs swapped against the closure build, and from global route on other figures: 7_eco setup +4.6 ps against +1.7 ps). Closed by comparing names: a second clone at another path now builds the release run's slice again to the same 7_eco DEF and netlist bytes and the same GDS layout (record 046 c); the databases still differ in bytes. The closure build (records 044-045) was built before the fix; the release run's figures stand for release 1.0.
 
 ## 6. Commit of the figures
 
