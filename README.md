@@ -120,4 +120,4 @@ Row by row, with the run that closed each: the review table.
 
 ## 6. Commit of the figures
 
-Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 up to b3032e7 change documents, records, reports and pictures only. Record 046 (section 5, items 1, 13, 17; section 3): a scratch 7_eco of commit b3032e7 on record 045's top 6_final (THREADS 6); the release run of commit 221dc46 (THREADS 8), in progress; the CI dry run of commit f19dc11; the UB-4 bench of commit f19dc11 (the RTL is df85e2a's). Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
+Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 and before b3032e7 change documents, records, reports and pictures only. Record 046 (section 5, items 1, 13, 17; section 3): a scratch 7_eco of commit b3032e7 on record 045's top 6_final (THREADS 6); the release run of commit 221dc46 (THREADS 8, stopped) and that of commit 7aeae70 (THREADS 8, with the UB-4 bench of f19dc11 and the stitch's fix; in progress); the CI dry runs of commits f19dc11 and e829ca1; the RTL is df85e2a's throughout. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
