@@ -106,8 +106,14 @@
       after the seventh); slice-views 216 s; signoff-run-slice 1,179 s:
       SIGNOFF PASS, 28 checks (lock among them), setup +4.36 ps at SS, hold
       +6.20 ps at FF, 13.915 mW, IR 0.60%, 25,771 cells, 58.0%;
-      top-final started 01:25:27 and was running when this record was
-      written. A session's stop ends its runs: the run goes on by
+      top-final started 01:25:27: global route -109.7 ps before repair,
+      -86.6 ps after (record 044: -103.5 / -61.6 ps), worst ``scan_out[33]``
+      from an east-end chain's last flop (README item 2); detailed route
+      24,485 markers after the first pass, 0 after the seventh (5_route
+      ended 04:27); 6_final setup -71.3 ps (``scan_out[33]``; record 044:
+      -37.0 ps), hold +50.2 ps at SS and -19.4 ps at FF
+      (``u_lw_out.credit_in_q_reg``; record 044: +11.1 ps), 59,891 cells.
+      7_eco started 04:38 and was running when this record was written. A session's stop ends its runs: the run goes on by
       ``make signoff`` in the same clone, whose content stamps keep every
       finished stage (record 047).
    g. CI dry run of e829ca1 (clean clone, empty HOME, THREADS 4,

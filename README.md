@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 7aeae70 (whose useful skew also judges the flop's scan input, section 5 item 1, and whose scan stitch no longer depends on the checkout's path, item 17), began on 2026-12-25 at 00:19 UTC: its slice gives SIGNOFF PASS (28 checks; setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW); its top was being built when this README was written (record 046 f). A first release run, of commit 221dc46, was stopped in the top's detailed route once its slice was found to differ from the closure build's by the checkout's path (its slice: SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF; record 046 b). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 7aeae70 (whose useful skew also judges the flop's scan input, section 5 item 1, and whose scan stitch no longer depends on the checkout's path, item 17), began on 2026-12-25 at 00:19 UTC: its slice gives SIGNOFF PASS (28 checks; setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW); its top was in stage 7_eco when this README was written, from 6_final at setup -71.3 ps (`scan_out[33]`, an east-end chain's tail, section 5 item 2) and hold -19.4 ps at FF (record 046 f). A first release run, of commit 221dc46, was stopped in the top's detailed route once its slice was found to differ from the closure build's by the checkout's path (its slice: SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF; record 046 b). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
 
 ## 1. Targets and figures
 
