@@ -979,7 +979,12 @@ stuck-at bit (plan 4). The integration guide, 8, gives the packet sequence.
 12.1 Full scan: every flop becomes a scan flop (no asynchronous resets
 exist). Chains of at most about 1,000 flops: four per slice on its own
 ``scan_in``/``scan_out``, eight in the top. Lockup latches where a chain
-crosses between clock-gate domains. No chain ends on a synchroniser.
+crosses between clock-gate domains. No chain ends on a synchroniser. A
+chain ends on a flop within 200 um of its ``scan_out`` port where its
+domain has one: ``scan_out`` is timed in ``func`` against the 680 ps
+budget (2.3), which leaves about 425 ps of wire after the flop's
+clock-to-output at SS, about 450 um; the top's east-end chains otherwise
+end 510-540 um from their west-edge ports (record 047).
 
 12.2 The RTL declares the scan ports; outputs are tied low until the flow
 stitches the chains.

@@ -147,8 +147,9 @@ proc ssu_scan_strips {items k} {
 }
 
 # Stitch the chains. nchains chains on ports scan_in[first + c] / scan_out[first + c]; no_last:
-# patterns of flops that may not end a chain; report: the chain file written.
-proc ssu_scan_stitch {nchains first no_last max_len} {
+# patterns of flops that may not end a chain; tail_um: the farthest a tail may lie from its
+# scan_out port before the chain is given a nearer one (0: no limit).
+proc ssu_scan_stitch {nchains first no_last max_len {tail_um 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -216,6 +217,9 @@ proc ssu_scan_stitch {nchains first no_last max_len} {
     }
     lset chains $best [concat [ssu_scan_serpentine $items 1] [lindex $chains $best]]
   }
+  # A tail far from its port ends instead on its domain's flop nearest the port (tail_um; the
+  # top's east-end chains, specification 12.1).
+  if {$tail_um > 0} { set chains [ssu_scan_near_tails $chains $flops $first $no_last $tail_um] }
   # No chain ends on a flop that matches no_last: move such a flop to the chain's head.
   for {set c 0} {$c < [llength $chains]} {incr c} {
     set ch [lindex $chains $c]
@@ -235,6 +239,54 @@ proc ssu_scan_stitch {nchains first no_last max_len} {
   }
   puts "ssu: scan: $total flops in $nchains chains ([join [lmap ch $chains {llength $ch}] {, }]), $latches lockup latches"
   return [list $total $latches]
+}
+
+# Chains whose last flop lies over tail_um (Manhattan) from their scan_out port end instead on
+# the flop of the same clock domain nearest that port, taken from whichever chain holds it: the
+# port's functional path then starts near the port, and the long wire moves to the shift path
+# into that flop's SI (timed at the 100 MHz shift clock in shift mode, static in func mode).
+# Record 046 f: the top's six east-end chains ended 450-490 um from their west-edge ports, and
+# 6_final read scan_out[33] at -71.3 ps (a 434 ps wire). Same domain only, so no lockup latch;
+# no current tail, no flop matching no_last; ties by distance, then name. Chains in index order.
+proc ssu_scan_near_tails {chains flops first no_last tail_um} {
+  set block [ord::get_db_block]
+  set dom {}
+  dict for {d items} $flops { foreach it $items { dict set dom [[lindex $it 0] getName] $d } }
+  for {set c 0} {$c < [llength $chains]} {incr c} {
+    set bt [$block findBTerm "scan_out\[[expr {$first + $c}]\]"]
+    if {$bt eq "NULL"} continue
+    set bb [$bt getBBox]
+    set px [ssu_um [$bb xMin]]
+    set py [ssu_um [$bb yMin]]
+    set tail [lindex $chains $c end]
+    lassign [ssu_inst_xy $tail] tx ty
+    set td [expr {abs($tx - $px) + abs($ty - $py)}]
+    if {$td <= $tail_um} continue
+    set d [dict get $dom [$tail getName]]
+    set tails [lmap ch $chains {[lindex $ch end] getName}]
+    set best ""
+    foreach it [dict get $flops $d] {
+      lassign $it inst x y
+      set name [$inst getName]
+      if {$name in $tails} continue
+      set skip 0
+      foreach p $no_last { if {[string match $p $name]} { set skip 1 } }
+      if {$skip} continue
+      set dd [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $dd < $bestd || ($dd == $bestd && [string compare $name [$best getName]] < 0)} {
+        set best $inst
+        set bestd $dd
+      }
+    }
+    if {$best eq "" || $bestd >= $td} continue
+    for {set o 0} {$o < [llength $chains]} {incr o} {
+      set i [lsearch -exact [lindex $chains $o] $best]
+      if {$i >= 0} { lset chains $o [lreplace [lindex $chains $o] $i $i]; break }
+    }
+    lset chains $c [concat [lindex $chains $c] [list $best]]
+    puts "ssu: scan: chain $c ends on [$best getName] ([format %.1f $bestd] um from scan_out\[[expr {$first + $c}]\], was [$tail getName] at [format %.1f $td] um)"
+  }
+  return $chains
 }
 
 # Wire one chain: port scan_in[bit] -> SI ... QN -> scan_out[bit], lockup latches between domains.

@@ -10,7 +10,8 @@ ssu_scan_en_free
 
 ssu_global_place $::ssu_place_density
 if {[llength [info procs ssu_block_after_global_place]]} { ssu_block_after_global_place }
-ssu_scan_stitch $::ssu_scan_chains $::ssu_scan_first $::ssu_scan_no_last $::ssu_scan_max_len
+ssu_scan_stitch $::ssu_scan_chains $::ssu_scan_first $::ssu_scan_no_last $::ssu_scan_max_len \
+  [expr {[info exists ::ssu_scan_tail_um] ? $::ssu_scan_tail_um : 0}]
 ssu_buffer_ports $::ssu_case_inputs
 ssu_repair_design
 ssu_detail_place

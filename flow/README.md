@@ -40,7 +40,7 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 
 ## 4. Methods
 
-4.1 Scan (specification 12). After global placement `ssu_scan_stitch` wires every SDFH into chains by location: a flop's domain is the outermost clock gate on its clock path; domains take chains in proportion to their flops (at most `ssu_scan_max_len`, 1,000); a domain under a quarter of a mean chain heads the nearest chain behind a lockup latch (DLLx1_ASAP7_75t_R, transparent low, on the launching flop's clock); each domain's flops split into strips along its longer side, walked in 5.4 um bands; each chain ends at the end nearer its scan_out port, and never on a flop in `ssu_scan_no_last` (the reset pipeline's first stages). SDFH has QN only, so each flop inverts. The flow times the SI paths on the functional clock (scan_en free of case analysis, paths from scan_en false) so that hold repair covers shift; sign-off reads the committed SDC.
+4.1 Scan (specification 12). After global placement `ssu_scan_stitch` wires every SDFH into chains by location: a flop's domain is the outermost clock gate on its clock path; domains take chains in proportion to their flops (at most `ssu_scan_max_len`, 1,000); a domain under a quarter of a mean chain heads the nearest chain behind a lockup latch (DLLx1_ASAP7_75t_R, transparent low, on the launching flop's clock); each domain's flops split into strips along its longer side, walked in 5.4 um bands; each chain ends at the end nearer its scan_out port; where that end still lies over `ssu_scan_tail_um` from the port (the top: 200 um), the chain ends instead on the flop of its own domain nearest the port, taken from whichever chain holds it (the top's six east-end chains then end about 130 um from their west-edge ports instead of 510-540 um, record 047); and never on a flop in `ssu_scan_no_last` (the reset pipeline's first stages). SDFH has QN only, so each flop inverts. The flow times the SI paths on the functional clock (scan_en free of case analysis, paths from scan_en false) so that hold repair covers shift; sign-off reads the committed SDC.
 
 4.2 Clock trees (plan 8, DR-14; specification 10.9). Slice (`ssu_slice/clock.tcl`): clock gates with more than 8 loads upsized to ICGx4; the staging SRAMs' clock pins held off the tree during CTS and then driven by a BUFx12 of their own, a sibling of the nearest leaf buffer behind the same gate; the tree built below the root ICG by the builder (BUFx16f root, BUFx8-BUFx16f, clusters of at most 30 sinks within 60 um), the ungated flops balanced to it; clock wires estimated on M5. Top (`ssu_top/clock.tcl`, every object found by query): the root mux (INVx2 + AO22x2) and a BUFx12 fixed beside the clk pin (floorplan); a trunk of BUFx16f repeaters at most 80 um apart on the spine's centre line to C, midway between the first and last column's slice clk pins, and on to E, the centre of the east end's sinks; the slice tree from C (C, the midpoints of columns 0-1 and 2-3, a tap a column, two slice pins a tap); every other sink on the nearest trunk node, gated loads behind a copy of the root gate there (ICGx4; clones with the same enable and test enable), ungated loads behind a buffer, each subtree rooted at its sinks' centre and grown by the builder (`-clk_nets`); a builder buffer whose loads see more than 45 ps of slew at SS gets a twin on its input net that takes the loads on one side, each at the middle of its loads, in up to three rounds (figures `clock_buffers_split`, `clock_split_left`; sign-off's clock check allows 60 ps at TT); then the balance: at SS on placement parasitics, chains of BUFx12 ahead of each subtree and of the slice tree bring the middle of each group's arrivals, and the slices' pins plus the middle of the slice view's clock tree path, to the latest of them, in up to four rounds (figures `clock_balance_target_ps`, `clock_delay_buffers`). After the tree the SDC is read again with `::clock_tree_built` 1, then repair: slew and capacitance with 20% margins, setup at SS (margin 20 ps), hold at SS and FF (margin: slice 18 ps, top 25 ps), slew and capacitance again.
 
