@@ -126,9 +126,7 @@ proc ssu_eco_repair {} {
     ssu_figure 7_eco si_delay_cells $::ssu_eco_si_cells
   }
   ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
-  if {[ssu_corner_slack SS min] < 0.0 || [ssu_corner_slack FF min] < 0.0} {
-    repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin 0
-  }
+  ssu_figure 7_eco hold_cells [ssu_eco_hold_fix $::ssu_hold_margin $::ssu_eco_hold_cell 6]
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
 }
@@ -162,7 +160,7 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
       continue
     }
     incr f
-    set dbinst [$block findInst $name]
+    set dbinst [ssu_eco_dbinst $inst]
     set loc [list [ssu_um [lindex [$dbinst getLocation] 0]] [ssu_um [lindex [$dbinst getLocation] 1]]]
     for {set k 1} {$k <= $chain} {incr k} {
       set s [get_property $end slack_max]
@@ -195,6 +193,71 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
     }
   }
   return $n
+}
+
+# Hold on the routed database: only the endpoints that miss hold (below 0 ps at SS or FF) get
+# delay, each up to the block's hold margin, by buffers (cell) on the endpoint pin alone, at most
+# max a pin, each kept while the pin's setup slack stays at 0 ps or more. Endpoints between 0 ps
+# and the margin stay as routed, as they do when nothing misses. The resizer's hold repair, which
+# this replaces, took every endpoint under the margin once one missed: in the release run of
+# 7aeae70 two scan-input pins missed at FF (-10.2 and -1.1 ps) and 397 endpoints lay under 25 ps;
+# 403 buffers, 3,214 nets routed again, and the detailed route ended at 666 markers after its 64
+# passes (record 047). A port, or a pin still short after max buffers, is printed and counted in
+# the figure hold_left. Returns the buffers that stand.
+set ::ssu_eco_hold_cell BUFx2_ASAP7_75t_R
+proc ssu_eco_hold_fix {margin cell max} {
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} { error "ssu_eco_hold_fix: no cell $cell" }
+  set block [ord::get_db_block]
+  set ends {}
+  foreach c {SS FF} {
+    foreach path [find_timing_paths -path_delay min -corner $c -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set e [get_property $path endpoint]
+      dict set ends [get_full_name $e] $e
+    }
+  }
+  set n 0
+  set left 0
+  foreach name [lsort [dict keys $ends]] {
+    set pin [dict get $ends $name]
+    if {[get_property $pin is_port]} {
+      puts "ssu: eco: hold: $name is a port; left"
+      incr left
+      continue
+    }
+    set pname [get_property $pin lib_pin_name]
+    set dbinst [ssu_eco_dbinst [get_cells -of_objects $pin]]
+    set loc [list [ssu_um [lindex [$dbinst getLocation] 0]] [ssu_um [lindex [$dbinst getLocation] 1]]]
+    set h0 [get_property $pin slack_min]
+    for {set k 1} {$k <= $max} {incr k} {
+      set h [get_property $pin slack_min]
+      if {$h >= $margin} break
+      set s [get_property $pin slack_max]
+      set b ssu_hold_${n}
+      set old_net [ssu_eco_buffer_pin $dbinst $pname $master $b $loc]
+      set s2 [get_property $pin slack_max]
+      if {$s2 < 0.0 && $s2 < $s} {
+        ssu_eco_unbuffer_pin $dbinst $pname $b $old_net
+        break
+      }
+      incr n
+    }
+    set h [get_property $pin slack_min]
+    puts "ssu: eco: hold: $name: [format %.1f $h0] -> [format %.1f $h] ps, setup [format %.1f [get_property $pin slack_max]] ps"
+    if {$h < 0.0} { incr left }
+  }
+  ssu_figure 7_eco hold_left $left
+  return $n
+}
+
+# The database instance of a timer's instance: the database holds brackets escaped with a
+# backslash (g_addr_q\[0\].u_addr_q.size_i\[12\]_reg), the timer's names are bare, so findInst
+# on a printed name finds nothing there.
+proc ssu_eco_dbinst {sta_inst} {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if {$inst eq "NULL" || $inst eq ""} { error "ssu_eco_dbinst: no instance [get_full_name $sta_inst]" }
+  return $inst
 }
 
 # Hold slack at a flop's scan input, or a large figure where it has none.
