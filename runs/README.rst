@@ -109,6 +109,7 @@ No.    Run                                                Decided
 044    Closure build: leaf trim, 7_eco second pass        skew met; top slack, cap
 045    Closure build: 7_eco skew and capacitance repair   both levels PASS; checks pass
 046    SI judged at the skew; release run of 221dc46      FF hold +11.0 ps (scratch)
+047    Release run of 7aeae70 stopped; chain tails; ECO   top -16.7 ps, 666 markers
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

@@ -94,3 +94,5 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 046,a,2026-12-24 23:00,-,b3032e7,6529632,ssu_top,7_eco,6,rcx,20.2,0,49.3,11.0,none,0,131300,53.1,60001,"scratch: 1 cap buffer, 120+2 Vt swaps, 2 skew buffers and 2 SI buffers on uop_ready_reg; 40 nets rerouted, DRT 77 min",reports/route/ssu_top_7_eco_046.summary.txt,046_si_skew_release_start.rst
 046,b,2026-12-25 00:00,-,221dc46,6529632,ssu_slice,signoff,-j 6,signoff,4.22,0,23.5,5.70,-,0,7594.1,58.0,25773,"release run: SIGNOFF PASS, 27 pass (lock not applicable in the clone)",build/signoff/ssu_slice (release clone),046_si_skew_release_start.rst
 046,c,2026-12-25 01:42,-,7aeae70,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release run of 7aeae70: SIGNOFF PASS, 28 pass",build/signoff/ssu_slice (release clone),046_si_skew_release_start.rst
+047,a,2026-12-25 07:41,-,7aeae70,6529632,ssu_top,7_eco,8,rcx,-16.7,-16.7,47.1,17.6,none,666,131300,53.1,60294,"release run: 128+10 Vt swaps, 403 hold buffers, 3,214 nets rerouted, DRT 64 passes; stopped before sign-off",build/ssu_top/reports/7_eco.summary.txt (release clone),047_chain_tails_release_rerun.rst
+047,c,2026-12-25 06:08,-,3929f3e,6529632,ssu_top,4_cts,6,placement,16.4,0,36.3,24.2,-,-,131300,-,-,"scratch: chain tails near their ports; 3_place -8.9 ps; GRT after repair -29.7 ps",build/ssu_top/reports (scratch),047_chain_tails_release_rerun.rst

@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and for `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin, section 5 item 1); the own checks over the flat hierarchy (`make checks`, status 0) meet every limit on the same databases (setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout and is not yet repeated by `make signoff` from a clean checkout (section 5, item 13), so release 1.0 is not marked. The release run, `make signoff` from a clean clone of commit 7aeae70 (whose useful skew also judges the flop's scan input, section 5 item 1, and whose scan stitch no longer depends on the checkout's path, item 17), began on 2026-12-25 at 00:19 UTC: its slice gives SIGNOFF PASS (28 checks; setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW); its top was in stage 7_eco when this README was written, from 6_final at setup -71.3 ps (`scan_out[33]`, an east-end chain's tail, section 5 item 2) and hold -19.4 ps at FF (record 046 f). A first release run, of commit 221dc46, was stopped in the top's detailed route once its slice was found to differ from the closure build's by the checkout's path (its slice: SIGNOFF PASS, setup +4.22 ps, hold +5.70 ps at FF; record 046 b). Earlier: The release run (`make signoff` from a clean checkout of commit df85e2a, record 042) gives SIGNOFF PASS for `ssu_slice` (28 checks) and SIGNOFF FAIL for `ssu_top` (26 checks pass; setup -10.4 ps on one path, two pins 3.2 and 12.9 ps over the 320 ps slew limit, port-register skew 1.4 and 4.4 ps over 62.5 ps; section 5). The project's own checks over the flat hierarchy on that build (`make checks`) fail on flat setup (-10.4 ps, the same path) and on core-clock skew at SS (109.9 ps against 100 ps); pass C's two flat misses (`scan_out` setup, shift-mode hold at FF) are closed. Release 1.0 is not marked: the closure work has misses that it did not list before this run. Commits after df85e2a change the flow for these misses: the top's clock gets a leaf trim after its balance (specification 10.9 f) and stage 7_eco a second pass that re-times the rerouted database (flow/README.md); their build is record 044 (section 5, item 1). Pass C (records 036-038, flow of commit d985e06) had SIGNOFF PASS at both levels with two flat misses; its figures are in `doc/results.rst` section 9.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin); `make checks` on the same databases meets every limit (flat setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout, so it is not the release (section 5, item 13). Release runs (`make signoff` from a clean clone, THREADS 8, record 047): that of commit 7aeae70 gave SIGNOFF PASS for the slice (setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW) but its top's 7_eco ended at setup -16.7 ps on `scan_out` (east-end chain tails 513-541 um from their ports, item 2) and 666 router markers (a hold repair of 403 buffers, item 18); it was stopped before the top's sign-off, so no sign-off figure of that top exists. Commit 3929f3e ends such chains on a flop near the port (3_place setup -118.0 to -8.9 ps, 4_cts -11.2 to +16.4 ps) and commit 037d31a repairs hold on the routed database only where it misses (7 buffers instead of 403 on that run's 6_final). The release run of 3929f3e began on 2026-12-25 at 06:24 UTC: its slice gives the same bytes and SIGNOFF PASS again; its top was in detailed route when this README was written. The main table below is still that of the release run of commit df85e2a (record 042), whose top failed sign-off.
 
 ## 1. Targets and figures
 
@@ -101,7 +101,7 @@ Row by row, with the run that closed each: the review table.
 ## 5. Open items and known weaknesses
 
 1. Top sign-off over the closure builds. Release build (record 042): setup -10.4 ps on one path, two slew pins, port-register skew 63.9 / 66.9 ps (TT / FF). Record 044 (the clock's leaf trim, specification 10.9 f; 7_eco's second pass): flat skew 82.9 ps and sign-off's clocks check met (port-register skew 54.8 / 59.4 ps, clock slew 39.7 ps), no slew miss; slack -4.1 ps on `uop_valid` to `uop_ready_reg` and one capacitance pin, `_42559_/Y` 23.5 fF on 23.04 fF. Causes: `uop_ready_reg` and the micro-op buffer's occupancy logic were placed 216 um east of the west-edge port, beside the decoder whose pop they read (the RTL puts the buffer at the west edge, specification 2.2; the placer follows the fan-in), on an early leaf of gate clone n2 (708.7 ps early against the port budgets' reference register at 852.3 ps late); the capacitance pin drives a 53 um wire and is over in its R cell too (record 044 had blamed the ECO's slew swap to L; both flavours have the 23.04 fF limit, record 045 d). Record 045 (commit 3d30380, 7_eco only): a BUFx4f at `_42559_` takes its load (2.02 fF of slack on the new extraction) and two BUFx2 R (about 41 ps) on `uop_ready_reg`'s clock pin: stage setup +20.4 ps, flat +8.8 ps. Weakness of that useful skew: it checks hold at the flop's data pin only; its scan input, fed by its chain predecessor `u_uop_buf.b_q[14]_reg` on the same leaf, fell to +0.1 ps at FF (stage and flat, both modes). Next: judge every data input of the flop (D and SI) and put a delay on the SI net where the skew needs it, or keep the buffer's control flops at the west edge by a placement region so that the port path needs no skew. Record 045's top: SIGNOFF PASS (29 checks; setup +20.4 ps, hold +0.1 ps at FF on that SI pin), so the SI hold is met without margin, not missed. Commit b3032e7 judges the scan input too and gives it a buffer of its own where it alone falls short: on record 045's top 6_final (scratch, 6 threads, record 046 a) one BUFx2 on SI for each of the two clock buffers, closing setup +20.2 ps, hold +49.3 ps SS and +11.0 ps FF (another path); not yet judged by sign-off (the release run's top is built with it).
-2. Why this build differs from pass C: the slice's new budgets (`scan_out` 1,040 ps, the lane inputs' hold margin; commit df85e2a) changed the slice's views, and the top's placement moved with them; six of the top's eight chains lie in the east end and end 512-540 um from their west-edge `scan_out` ports (record 041), so their func-mode `scan_out` paths sit near their 680 ps budget in every build (release 6_final: `scan_out[31]` -48.0 ps, `scan_out[38]` -25.1 ps by the stage's own reading; met at sign-off). Ending each chain on its flop nearest the port moved a tail by 60-70 um only and made the global route worse (record 041, not landed). A chain order that brings the east end's tails to the spine, or those chains' ports nearer the east end, is the next step.
+2. East-end chain tails: six of the top's eight chains lie in the east end, and their tails stood 513-541 um from their west-edge `scan_out` ports, so their func-mode `scan_out` paths (680 ps budget) missed in the release run of 7aeae70 (6_final -71.3 ps on `scan_out[33]`, 434.7 ps of wire; 7_eco -16.7 ps after every swap; record 047 a-b). Commit 3929f3e ends a chain whose tail lies over 200 um from its port on its own domain's flop nearest the port (`ssu_scan_tail_um`, flow/README.md 4.1): tails 127.9-134.6 um out, no new lockup latch, chain lengths 801-809 and 609; 3_place setup -8.9 ps (was -118.0), 4_cts +16.4 ps (was -11.2), global route -29.7 ps after repair (was -86.6), no top `scan_out` among the worst ten (record 047 c-d). Open until the release run of 3929f3e reads the top at sign-off.
 3. Readings of the port budgets: sessions that read the SDC more than once pick reference registers up to 70 ps apart (record 043). 7_eco reads it after its SPEF and agrees with sign-off; its closing report (a third read) and 6_final's do not, so the top's 7_eco summary shows -47.6 ps where sign-off reads the worst port path as met. Cause not found.
 4. Flat readings over the hierarchy on the closure build (record 045, section 1.1): every limit met; setup +8.8 ps func (record 044: -11.8 ps on `uop_valid`, item 1); hold at FF +0.1 ps in both modes on `uop_ready_reg/SI` (item 1), then 10.9 ps (stage reading); skew 82.8 ps at SS. On the release build (record 042): the slice's new budgets closed pass C's two flat misses (every `scan_out` path meets its budget flat; shift-mode hold at FF +5.9 ps, from -13.2 ps); flat setup -10.4 ps and core-clock skew 109.9 ps at SS there, both closed by records 044-045.
 5. The clock balance and the leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11: open); the trim's smallest step is one buffer (about 28 ps), so a leaf up to about 18 ps early keeps no chain, and its rounds end with the leaves 27 ps apart at placement (record 044). The 45 ps split limit at placement is set from one pass's TT reading (record 029), not derived.
@@ -112,12 +112,13 @@ Row by row, with the run that closed each: the review table.
 10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
-13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command: records 044-045 ran in the working checkout, and its build folder's stamps mark the top's 4_cts to 6_final stale since a reverted edit re-ran 3_place (same figures, other bytes; record 045 e). `make signoff` from a clean checkout of the closing commit is the release run that stands for it: that of commit 7aeae70 began on 2026-12-25 at 00:19 UTC in a clean clone (record 046 f; about 8 hours in its three phases) and was running when this README was written; that of 221dc46 was stopped (record 046 b, item 17).
+13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command (records 044-045 ran in the working checkout; record 045 e). The release run of 7aeae70 (records 046 f, 047 a) ended short of sign-off at its top (items 2, 18). The release run of 3929f3e (record 047 d) began on 2026-12-25 at 06:24 UTC in a clean clone and was in the top's detailed route when this README was written; a session's stop ends it, and `make signoff` in the same clone goes on from the stages that its content stamps mark finished. Commit 037d31a (item 18) changes only stage 7_eco; if that run's top 6_final has no hold miss, 037d31a's 7_eco does what 3929f3e's does.
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
 16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
 17. Builds of one commit differed with the checkout's path up to commit 7aeae70: the scan stitch broke ties of equal coordinates by the instance handles' strings, which are memory addresses (record 046 c: the slice of the release run of 221dc46 had three flop pairs swapped against the closure build, and from global route on other figures: 7_eco setup +4.6 ps against +1.7 ps). Closed by comparing names: a second clone at another path now builds the release run's slice again to the same 7_eco DEF and netlist bytes and the same GDS layout (record 046 c); the databases still differ in bytes. The closure build (records 044-045) was built before the fix; the release run's figures stand for release 1.0.
+18. ECO hold: up to commit 3929f3e, stage 7_eco ran the resizer's hold repair with the block's margin (the top: 25 ps) once any endpoint missed, so it took every endpoint under the margin: in the release run of 7aeae70, 2 misses (scan inputs at FF, -10.2 and -1.1 ps) brought 403 buffers for 397 endpoints, 3,214 nets were routed again, and the detailed route ended at 666 markers after all 64 passes, in the east end (record 047 a, e). The stage records its markers and does not stop on them; sign-off's routing and DRC checks judge them. Commit 037d31a gives delay only to the endpoints that miss, each up to the margin (BUFx2 R on the pin alone): 7 buffers on that 6_final, by a probe to the end of the repair, without routing (record 047 e). Not yet run through a detailed route.
 
 ## 6. Commit of the figures
 
-Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 and before b3032e7 change documents, records, reports and pictures only. Record 046 (section 5, items 1, 13, 17; section 3): a scratch 7_eco of commit b3032e7 on record 045's top 6_final (THREADS 6); the release run of commit 221dc46 (THREADS 8, stopped) and that of commit 7aeae70 (THREADS 8, with the UB-4 bench of f19dc11 and the stitch's fix; in progress); the CI dry runs of commits f19dc11 and e829ca1; the RTL is df85e2a's throughout. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
+Section 1 (its main table): the release run of commit df85e2a (record 042): `make signoff` from a clean clone with an empty build folder, THREADS 8, signoff 1.6d, RTL of commit 6529632 with two comment changes. Section 1.1 and the status above: the closure build, records 044-045 (runs/): every stage of the flow of commit 046a791 in the working checkout, then stage 7_eco of commit 3d30380 on that build's top 6_final, THREADS 8, signoff 1.6d; the RTL, constraints and sign-off configuration are df85e2a's; commits after 3d30380 and before b3032e7 change documents, records, reports and pictures only. Record 046 (section 5, items 1, 13, 17; section 3): a scratch 7_eco of commit b3032e7 on record 045's top 6_final (THREADS 6); the release run of commit 221dc46 (THREADS 8, stopped) and that of commit 7aeae70 (THREADS 8, with the UB-4 bench of f19dc11 and the stitch's fix; in progress); the CI dry runs of commits f19dc11 and e829ca1; the RTL is df85e2a's throughout. Record 047 (section 5, items 2, 13, 18): the release run of 7aeae70 resumed and stopped after the top's 7_eco; scratch stages of commit 3929f3e's stitch on that run's top 2_floorplan (THREADS 6); a probe of commit 037d31a's hold repair on that run's top 6_final (THREADS 4, no route); the release run of 3929f3e (THREADS 8, in progress); RTL unchanged. Pass A's figures: `doc/results.rst` sections 1-7; pass B's: section 8; pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release run's: section 10.
