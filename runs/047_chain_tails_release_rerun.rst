@@ -80,7 +80,20 @@
       same bytes as (a)'s; signoff-run-slice 855 s (SIGNOFF PASS); the top's
       3_place and 4_cts give (c)'s figures exactly at THREADS 8 (setup
       -8.9 ps and +16.4 ps; chain tails and lengths as in c); global route
-      -29.7 ps after repair, hold +7.4 ps at FF. RESULT_3929
+      -29.7 ps after repair, hold +7.4 ps at FF; detailed route 23,783
+      markers after the first pass, 0 after the eighth (5_route -29.7 ps by
+      global-route parasitics); 6_final setup -54.0 ps
+      (``u_merge_plan.hit0_reg``; no top chain's ``scan_out`` among the
+      worst three), hold +38.4 ps at SS and -4.3 ps at FF by the stage's
+      reading. 7_eco (SPEF, then the SDC): setup -54.0 ps, hold +53.7 ps
+      at SS and +8.7 ps at FF, so no endpoint missed hold and no hold
+      buffer was added (the hold step of 037d31a would add none either);
+      151 Vt swaps to +9.7 ps; useful skew: one BUFx2 R on
+      ``uop_ready_reg``'s clock (setup 9.7 to 29.0 ps by the procedure's
+      reading) and one on its scan input (SI hold 30.4 ps); 1 slew swap;
+      2 new cells, 22 nets routed again, no overflow. The ECO's detailed
+      route was running when this record was written (10:30); the top's
+      sign-off, the checks and the hand-off (phase 3) follow it.
    e. Why (a)'s ECO grew (probe: (a)'s 6_final, its SPEF, then the SDC,
       SS and FF, THREADS 4): two endpoints missed hold at FF, both scan
       inputs (``u_clk_rst.force_q[0]_reg`` to

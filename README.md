@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release run in 10); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin); `make checks` on the same databases meets every limit (flat setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout, so it is not the release (section 5, item 13). Release runs (`make signoff` from a clean clone, THREADS 8, record 047): that of commit 7aeae70 gave SIGNOFF PASS for the slice (setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW) but its top's 7_eco ended at setup -16.7 ps on `scan_out` (east-end chain tails 513-541 um from their ports, item 2) and 666 router markers (a hold repair of 403 buffers, item 18); it was stopped before the top's sign-off, so no sign-off figure of that top exists. Commit 3929f3e ends such chains on a flop near the port (3_place setup -118.0 to -8.9 ps, 4_cts -11.2 to +16.4 ps) and commit 037d31a repairs hold on the routed database only where it misses (7 buffers instead of 403 on that run's 6_final). The release run of 3929f3e began on 2026-12-25 at 06:24 UTC: its slice gives the same bytes and SIGNOFF PASS again; its top was in detailed route when this README was written. The main table below is still that of the release run of commit df85e2a (record 042), whose top failed sign-off.
+**Sign-off status: both levels SIGNOFF PASS on the closure build; release 1.0 not marked.** Closure build (records 044-045, section 1.1; stage 7_eco of commit 3d30380): `signoff run --record` gives SIGNOFF PASS for `ssu_slice` (28 checks) and `ssu_top` (29 checks: setup +20.4 ps, hold +0.1 ps at FF on one scan-input pin); `make checks` on the same databases meets every limit (flat setup +8.8 ps, hold +0.1 ps at FF, skew 82.8 ps, IR 2.608% / 1.987% at 1.25 x peak, idle 5.19% of peak, every chain flushes). That build ran in the working checkout, so it is not the release (section 5, item 13). Release runs (`make signoff` from a clean clone, THREADS 8, record 047): that of commit 7aeae70 gave SIGNOFF PASS for the slice (setup +4.36 ps, hold +6.20 ps at FF, 13.915 mW) but its top's 7_eco ended at setup -16.7 ps on `scan_out` (east-end chain tails 513-541 um from their ports, item 2) and 666 router markers (a hold repair of 403 buffers, item 18); it was stopped before the top's sign-off, so no sign-off figure of that top exists. Commit 3929f3e ends such chains on a flop near the port (3_place setup -118.0 to -8.9 ps, 4_cts -11.2 to +16.4 ps) and commit 037d31a repairs hold on the routed database only where it misses (7 buffers instead of 403 on that run's 6_final). The release run of 3929f3e began on 2026-12-25 at 06:24 UTC: its slice gives the same bytes and SIGNOFF PASS again; its top routed with 0 markers, and its 7_eco took setup from -54.0 ps (`u_merge_plan.hit0_reg`; no `scan_out` among the worst) to +29.0 ps by the stage's reading with 151 Vt swaps and one skew buffer, with no hold miss (+8.7 ps at FF) and 2 new cells; that stage's short reroute was running when this README was written, and the top's sign-off (phase 3, about 2 h 35 min) had not begun. The main table below is still that of the release run of commit df85e2a (record 042), whose top failed sign-off.
 
 ## 1. Targets and figures
 
@@ -112,7 +112,7 @@ Row by row, with the run that closed each: the review table.
 10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
-13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command (records 044-045 ran in the working checkout; record 045 e). The release run of 7aeae70 (records 046 f, 047 a) ended short of sign-off at its top (items 2, 18). The release run of 3929f3e (record 047 d) began on 2026-12-25 at 06:24 UTC in a clean clone and was in the top's detailed route when this README was written; a session's stop ends it, and `make signoff` in the same clone goes on from the stages that its content stamps mark finished. Commit 037d31a (item 18) changes only stage 7_eco; if that run's top 6_final has no hold miss, 037d31a's 7_eco does what 3929f3e's does.
+13. Release 1.0 is not marked (see the status above). The closure build is not a clean build by one command (records 044-045 ran in the working checkout; record 045 e). The release run of 7aeae70 (records 046 f, 047 a) ended short of sign-off at its top (items 2, 18). The release run of 3929f3e (record 047 d) began on 2026-12-25 at 06:24 UTC in a clean clone and was in the top's 7_eco (2 new cells, no hold miss) when this README was written; a session's stop ends it, and `make signoff` in the same clone goes on from the stages that its content stamps mark finished. Commit 037d31a (item 18) changes only stage 7_eco; if that run's top 6_final has no hold miss, 037d31a's 7_eco does what 3929f3e's does.
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
 16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
