@@ -81,7 +81,7 @@
       3_place and 4_cts give (c)'s figures exactly at THREADS 8 (setup
       -8.9 ps and +16.4 ps; chain tails and lengths as in c); global route
       -29.7 ps after repair, hold +7.4 ps at FF; detailed route 23,783
-      markers after the first pass, 0 after the eighth (5_route -29.7 ps by
+      markers after the first pass, 0 after the seventh (5_route -29.7 ps by
       global-route parasitics); 6_final setup -54.0 ps
       (``u_merge_plan.hit0_reg``; no top chain's ``scan_out`` among the
       worst three), hold +38.4 ps at SS and -4.3 ps at FF by the stage's
