@@ -3,8 +3,9 @@
 # platform's rules; within 2 ps of sign-off's SPEF on the first routed slice: -19.7 ps against
 # -17.9 ps). The SPEF is read, not extracted again here: extract_parasitics drops the router's
 # patches from the database in memory (signoff help layout), which is written after the ECO.
-# Setup by Vt swaps of our own (no new wires); hold by the resizer's buffers where hold misses,
-# which alone move, their nets and their neighbours' routed again; fill again. Writes 7_eco
+# Setup by Vt swaps of our own (no new wires); hold by buffers of our own where hold misses,
+# which alone move; where any net changed, every signal and clock wire is routed again from a new
+# global route; fill again. Writes 7_eco
 # (database, SDC, DEF, netlist, SPEF), the final database. With nothing to repair it passes
 # 6_final through.
 source flow/lib/common.tcl
@@ -48,14 +49,17 @@ if {[llength $new_insts]} {
 ssu_lock_cells 0
 check_placement
 set changed [ssu_eco_unroute_changed $before]
-set changed [expr {$changed + [ssu_eco_unroute_neighbours $old_insts 1.0]}]
-ssu_figure 7_eco rerouted_nets $changed
+ssu_figure 7_eco changed_nets $changed
 ssu_pdn_nets
 if {$changed > 0} {
+  # Any changed net: the whole block is routed again, as stage 5_route routed it
+  # (ssu_eco_unroute_all gives the reason).
+  ssu_figure 7_eco rerouted_nets [expr {$changed + [ssu_eco_unroute_all]}]
   if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
   ssu_eco_detailed_route 3
 } else {
   # No net changed: the wires are 6_final's, whose markers the detailed route counted.
+  ssu_figure 7_eco rerouted_nets 0
   ssu_figure 7_eco router_drc_markers [ssu_drc_count [ssu_rpt 5_route drc]]
 }
 ssu_report_cells 7_eco

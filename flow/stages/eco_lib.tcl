@@ -418,45 +418,32 @@ proc ssu_eco_signatures {} {
   }
   return $sig
 }
-# The wires of every net on the cells beside a new cell (within dx um in its row) are routed again
-# too: with only the changed nets unrouted, the detailed router stopped with DRT-1231 (a pin without
-# access point: sub_data[75]_reg/SE, beside a hold buffer; scratch ECO of the slice), as the
-# closing notes describe for nets that weren't touched.
-proc ssu_eco_unroute_neighbours {old_insts dx} {
-  set block [ord::get_db_block]
-  set d [ssu_dbu $dx]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $old_insts [$inst getName]]} continue
-    set b [$inst getBBox]
-    lappend boxes [list [expr {[$b xMin] - $d}] [$b yMin] [expr {[$b xMax] + $d}] [$b yMax]]
-  }
+# Every wire of the block but the grid's destroyed, so that the detailed router routes the whole
+# block again from a new global route, as stage 5_route did (23,783 markers to 0 in seven passes on
+# the top, release run of 3929f3e). Unrouting only the changed nets and the nets of the cells
+# beside each new cell did not finish on the top: the router works over the whole block at each
+# pass all the same (30 min a pass at 8 threads), and with 2 new cells and 22 such nets (release
+# run of 3929f3e) its first pass left 257 markers, its second stopped on DRT-1231 at
+# u_uop_buf.a_q[32]_reg/D, and the run again in the same session began from those markers and
+# stood at 365 after three passes; with 403 buffers (release run of 7aeae70) 666 markers were left
+# (runs/ records 047, 048). signoff help closing (ECOs): destroying every wire and keeping the
+# guides routed clean, with slack within 7 ps. The second pass (eco_retime.tcl) swaps Vt again on
+# the new wires. Returns the nets unrouted here.
+proc ssu_eco_unroute_all {} {
   set n 0
-  if {![llength $boxes]} { return 0 }
-  foreach inst [$block getInsts] {
-    set m [$inst getMaster]
-    if {[$m isBlock] || [$m getType] in {CORE_WELLTAP CORE_SPACER}} continue
-    set b [$inst getBBox]
-    set hit 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} { set hit 1; break }
-    }
-    if {!$hit} continue
-    foreach it [$inst getITerms] {
-      set net [$it getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set w [$net getWire]
-      if {$w ne "NULL"} { odb::dbWire_destroy $w; incr n }
-    }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set w [$net getWire]
+    if {$w ne "NULL"} { odb::dbWire_destroy $w; incr n }
   }
-  ssu_figure 7_eco rerouted_neighbour_nets $n
   return $n
 }
 
 # Detailed route of the nets without wires; where it stops on a pin without access point
 # (DRT-1231), that pin's net loses its wires too and the router runs again (signoff help closing,
-# asap7: "Destroy those nets' wires too and run it again"), up to tries runs.
+# asap7: "Destroy those nets' wires too and run it again"), up to tries runs. A run again in the
+# same session began from the markers the stopped run left (257 on the top, release run of
+# 3929f3e; runs/ record 048).
 proc ssu_eco_detailed_route {tries} {
   set drc [ssu_rpt 7_eco drc]
   for {set t 1} {$t <= $tries} {incr t} {

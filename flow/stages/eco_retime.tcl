@@ -1,6 +1,6 @@
 # Stage 7_eco, second pass: setup and slew again on the database that the first pass
 # (flow/stages/eco.tcl) routed and extracted, by Vt swaps only (no new wire). The first pass swaps
-# before its hold buffers; their nets and their neighbours' are then routed again and nothing
+# before its hold buffers; the block's wires are then routed again and nothing
 # re-times the result: the release run's top ECO read +19.9 ps after its swaps, added 335 hold
 # buffers, routed 2,705 nets again and signed off at -10.4 ps of setup and two pins over the slew
 # limit (runs/ record 042). This pass reads the first pass's database and its SPEF (7_eco.spef;
