@@ -212,8 +212,8 @@ or lets the block overdraw the queue (interface, 10.6).
 7. Scan chains
 ==============
 
-7.1 40 chains (pass C: the top's chain headers at 3_place, the slice's at
-7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]``.
+7.1 40 chains (release run of 3929f3e: the top's chain headers at 6_final,
+the slice's at 7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table::
    :header-rows: 1
@@ -234,16 +234,21 @@ or lets the block overdraw the queue (interface, 10.6).
      - 744
      - 1 (DLLx1)
      - not inverted
-   * - 32, 33, 34, 36, 37
+   * - 32
      - top
-     - 807
+     - 801
      - 0
      - inverted
-   * - 35, 38
+   * - 33, 34, 36, 37
      - top
      - 808
      - 0
      - not inverted
+   * - 35, 38
+     - top
+     - 809
+     - 0
+     - inverted
    * - 39
      - top, ungated domain
      - 609
@@ -265,7 +270,7 @@ while ``scan_mode`` changes, keep ``scan_clk`` low while unused, and reset
 the block after the return to ``func`` (review CK-9); ``clk`` is not used (the
 root mux selects ``scan_clk``). Every clock gate passes the clock by its
 test enable. Budgets in ``shift``: 40% of the period outside, each way, at
-every port. 808 shift cycles fill the longest chain. Pass A's final
+every port. 809 shift cycles fill the longest chain. Pass A's final
 netlists flushed every chain with no error: 908 cycles of ``scan_clk``,
 6,602 bits checked, and the check fails on a copy with one SI pin tied off
 (own checks).

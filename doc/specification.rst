@@ -989,16 +989,18 @@ end 510-540 um from their west-edge ports (record 047).
 12.2 The RTL declares the scan ports; outputs are tied low until the flow
 stitches the chains.
 
-12.3 As stitched (pass C: top 3_place, flow commit 0d26a30, RTL of commit
-6529632, chain headers of the flow's scan chain trace; the slice of pass B,
-which pass C's top reads, chains unchanged since pass A): 40 chains, 29,876
-flops. Each slice: chains 0-2 of 736 flops, chain 3 of 744 flops with one
-lockup latch (DLLx1, transparent while its clock is low) where it crosses
-from the root-gated flops to the ungated ones. Top (``scan_in[39:32]``):
-five chains of 807, two of 808 and one of 609 (the ungated domain,
-``scan_in[39]``), no lockup latch; 8 x 2,952 + 6,260 = 29,876. Pass A's
-chain 39 held 491 flops (29,758 in all); the 118 more are the micro-op
-buffer's (10.8). No chain crosses between slice and top, since each slice's
+12.3 As stitched (release run of 3929f3e: chain headers of the flow's scan
+chain trace on the top's 6_final; the slice's chains unchanged since pass
+A): 40 chains, 29,876 flops. Each slice: chains 0-2 of 736 flops, chain 3
+of 744 flops with one lockup latch (DLLx1, transparent while its clock is
+low) where it crosses from the root-gated flops to the ungated ones. Top
+(``scan_in[39:32]``): one chain of 801 (``scan_in[32]``), four of 808
+(33, 34, 36, 37), two of 809 (35, 38) and one of 609 (the ungated domain,
+``scan_in[39]``), no lockup latch; 8 x 2,952 + 6,260 = 29,876. The chain
+ends of 12.1 moved flops between the top's gated chains (pass C: five of
+807, two of 808). Pass A's chain 39 held 491 flops (29,758 in all); the
+118 more are the micro-op buffer's (10.8). No chain crosses between slice
+and top, since each slice's
 chains have their own ports. ASAP7's SDFH has QN only, so each flop inverts the
 shifted bit; a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. Chain order and inversions are written with the final
