@@ -96,3 +96,7 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 046,c,2026-12-25 01:42,-,7aeae70,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release run of 7aeae70: SIGNOFF PASS, 28 pass",build/signoff/ssu_slice (release clone),046_si_skew_release_start.rst
 047,a,2026-12-25 07:41,-,7aeae70,6529632,ssu_top,7_eco,8,rcx,-16.7,-16.7,47.1,17.6,none,666,131300,53.1,60294,"release run: 128+10 Vt swaps, 403 hold buffers, 3,214 nets rerouted, DRT 64 passes; stopped before sign-off",build/ssu_top/reports/7_eco.summary.txt (release clone),047_chain_tails_release_rerun.rst
 047,c,2026-12-25 06:08,-,3929f3e,6529632,ssu_top,4_cts,6,placement,16.4,0,36.3,24.2,-,-,131300,-,-,"scratch: chain tails near their ports; 3_place -8.9 ps; GRT after repair -29.7 ps",build/ssu_top/reports (scratch),047_chain_tails_release_rerun.rst
+048,c,2026-12-25 13:47,-,fa9a4d9,6529632,ssu_slice,7_eco,4,rcx,5.3,0,24.1,6.5,none,0,7594.1,58.0,25772,"scratch: one forced BUFx2 on a scan input; whole block routed again (0 markers, one run); second pass 14 swaps",build/ssu_slice/reports/7_eco.summary.txt (scratch),048_eco_full_reroute_release.rst
+048,d,2026-12-25 15:01,-,fa9a4d9,6529632,ssu_top,7_eco,8,rcx,11.0,0,51.1,17.3,none,0,131300,53.1,59916,"release run: 151+123 Vt swaps, 2 new cells, whole block routed again (0 markers in six passes, 1 h 49 min)",reports/route/ssu_top_7_eco_048.summary.txt,048_eco_full_reroute_release.rst
+048,e,2026-12-25 15:55,-,fa9a4d9,6529632,hierarchy,checks,4,rcx,7.7,0,22.4,-4.9,-,-,131300,53.05,-,"release run: make checks status 1 (flat hold shift FF -4.9 ps, input ports into slice 6); skew 80.8 ps; IR 2.608%",reports/figures/checks_048.txt,048_eco_full_reroute_release.rst
+048,f,2026-12-25 12:49,-,fa9a4d9,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,-,6.20,-,0,7594.1,58.0,25771,"release run: SIGNOFF PASS, 28 pass",reports/signoff/ssu_slice_whole_048.txt,048_eco_full_reroute_release.rst
