@@ -508,7 +508,50 @@ power 71.365 mW at peak, idle 5.08%; IR 2.087% / 1.591% at peak and
 0.961%; SLVT 2.15% / 13.31%; slice utilisation 54.05%; channels 8.004 um;
 aspect 1.860; every chain flushes. Status 1 (two limits).
 
+Pictures: this run's ``doc/pictures/ssu_top_7_eco.png``,
+``ssu_top_7_eco_congestion.png``, ``ssu_slice_7_eco.png`` and
+``ssu_slice_7_eco_congestion.png`` are in git history; section 11's
+replace them.
+
+11. Release run of commit fa9a4d9
+=================================
+
+``make signoff`` in a clean clone with an empty build folder, begun at
+commit 3929f3e and continued at fa9a4d9 (records 047 d, 048; THREADS 8,
+signoff 1.6d, RTL of commit 6529632). The flow's changes over df85e2a: the
+clock's leaf trim and 7_eco's second pass (record 044), capacitance buffers
+and useful skew in 7_eco (records 045-046), scan-stitch ties broken by name
+and chain tails ended near their ports (records 046-047), hold repaired in
+7_eco only where it misses (record 047 e), and the whole block routed again
+in 7_eco wherever a net changed (record 048).
+
+11.1 Slice. 7_eco setup +5.0 ps, hold +22.4 / +6.2 ps (SS / FF, stage
+reading), 66 Vt swaps, no new cell, 0 router markers, 25,771 cells, 58.0%
+routed, SLVT 2.1%. Sign-off: SIGNOFF PASS, 28 checks; setup +4.36 ps, hold
++6.20 ps, 13.915 mW.
+
+11.2 Top. Setup WNS at SS by stage: 3_place -8.9 ps, 4_cts +16.4 ps, global
+route -29.7 ps after repair, 6_final -54.0 ps (stage reading; detailed
+route 23,783 markers to 0 in seven passes); 7_eco 151 Vt swaps, one skew
+buffer on ``uop_ready_reg``'s clock and one on its scan input, no hold
+miss, the whole block routed again (0 markers in six passes, 1 h 49 min),
+123 more swaps on the new wires: setup +11.0 ps, hold +51.1 / +17.3 ps;
+59,916 cells, 53.1%, SLVT 13.0%; chains 801, 808 x 4, 809 x 2, 609.
+Sign-off: SIGNOFF PASS, 29 checks, 2 h 11 min at ``-j 8``; setup +11.0 ps (``st_col_v[0]_reg`` to
+``col_data[231]_reg``), hold +17.3 ps at FF, worst slew 319.5 ps on 320 ps,
+port-register skew 30.2 / 36.2 / 42.2 ps (SS / TT / FF), clock slew 36.8
+ps, IR 1.086% / 0.644% (VDD / VSS, its own cells), 25.13 mW.
+
+11.3 Own checks (``make checks`` in the same run): flat setup +7.7 ps func
+at SS, +2,932.6 ps shift; flat hold +22.4 / +6.2 ps func, +22.4 / -4.9 ps
+shift (SS / FF; miss: input ports into slice 6, README section 5 item 19);
+core-clock skew 80.8 ps at SS and 78.4 ps at FF; standard-cell power
+71.676 mW at peak, idle 5.27%; IR 2.087% / 1.590% at peak and 2.608% /
+1.987% at 1.25 x peak (VDD / VSS), the top's own cells 1.379% / 0.968%;
+SLVT 2.07% / 12.98%; slice utilisation 54.05%; channels 8.004 um; aspect
+1.860; every chain flushes. Status 1 (one limit).
+
 Pictures: ``doc/pictures/ssu_top_7_eco.png``,
 ``ssu_top_7_eco_congestion.png``, ``ssu_slice_7_eco.png``,
-``ssu_slice_7_eco_congestion.png`` are this run's (earlier passes' pictures
-of the same names are in git history).
+``ssu_slice_7_eco_congestion.png`` and the eight ``*_ir_*`` pictures are
+this run's (earlier ones of the same names are in git history).

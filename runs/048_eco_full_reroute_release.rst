@@ -124,4 +124,21 @@
       LVS, grid, placement, crossings, macros, power, exceptions, clocks,
       constrained, sdc, mutants (the own bench alone: 86.7% of all, 95.0%
       of control), gatesim, coverage (lines 99.8%, branches 99.1%).
-   f. (The top's verdict follows.)
+   f. The top's whole sign-off ended at 17:13 (2 h 11 min): SIGNOFF PASS,
+      29 checks pass (not applicable: frozen, antenna, levels, faults,
+      record); routing 0 opens, 0 shorts, 0 rule violations, 0 nets above
+      M7; clocks: port-register skew 30.2 / 36.2 / 42.2 ps at SS / TT / FF
+      (775 port registers, limit 62.5 ps), clock-pin slew 36.8 ps at TT;
+      IR of its own cells 1.086% (VDD) and 0.644% (VSS) at peak; power
+      25.13 mW at TT on the workload; 29,462 timed endpoints; wire
+      1,345,851 um. ``make signoff`` ended with status 1, since the own
+      checks failed one limit (e); its step table:
+      ``reports/signoff/make_signoff_summary_048.txt``. Figures recorded
+      by sign-off: ``runs/signoff.csv``.
+
+5. Decided: commit fa9a4d9's whole-block ECO route stands. The release run
+   of fa9a4d9 signs off both levels (SIGNOFF PASS, slice 28 checks, top
+   29); release 1.0 is not marked while the own flat check misses shift-mode
+   hold at FF by 4.9 ps (README section 5, item 19).
+6. Changed after: documents, records, report excerpts and pictures only
+   (this record's commits).

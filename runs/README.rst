@@ -110,6 +110,7 @@ No.    Run                                                Decided
 045    Closure build: 7_eco skew and capacitance repair   both levels PASS; checks pass
 046    SI judged at the skew; release run of 221dc46      FF hold +11.0 ps (scratch)
 047    Release run of 7aeae70 stopped; chain tails; ECO   top -16.7 ps, 666 markers
+048    ECO routes the whole block; release run fa9a4d9   both PASS; checks 1 miss
 =====  =================================================  ==========================
 
 4. Sources, and what is lost
