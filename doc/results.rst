@@ -513,8 +513,8 @@ Pictures: this run's ``doc/pictures/ssu_top_7_eco.png``,
 ``ssu_slice_7_eco_congestion.png`` are in git history; section 11's
 replace them.
 
-11. Release run of commit fa9a4d9
-=================================
+11. Release run of commit fa9a4d9 (release 1.0)
+================================================
 
 ``make signoff`` in a clean clone with an empty build folder, begun at
 commit 3929f3e and continued at fa9a4d9 (records 047 d, 048; THREADS 8,

@@ -138,7 +138,11 @@
 
 5. Decided: commit fa9a4d9's whole-block ECO route stands. The release run
    of fa9a4d9 signs off both levels (SIGNOFF PASS, slice 28 checks, top
-   29); release 1.0 is not marked while the own flat check misses shift-mode
-   hold at FF by 4.9 ps (README section 5, item 19).
+   29). Release 1.0 is marked with commit fa9a4d9 and this run, not
+   signed off in full: ``make signoff`` exits 1 on the own flat check's
+   shift-mode hold at FF (-4.9 ps), listed with its reason (README
+   section 5, item 19). The run began at 3929f3e and went on at fa9a4d9
+   in the same clean clone; the commits between change only stage
+   7_eco's files, whose content stamps kept every earlier stage.
 6. Changed after: documents, records, report excerpts and pictures only
    (this record's commits).

@@ -8,7 +8,7 @@ The segment store sequencer of a long-vector server core, in ASAP7 at 800 MHz: i
 
 Documents (`doc/`, reStructuredText): the specification (`specification.rst`), the interface (`interface.rst`), the integration guide (`integration.rst`), the review table (`design_review.rst`), the long figure tables (`results.rst`: pass A in sections 1-7, pass B in 8, pass C in 9, the release runs in 10 and 11); also `constraints/README.md`, `flow/README.md`, `checks/README.md`, `model/README.md`, and the run records in `runs/` (table.csv and one record a run).
 
-**Sign-off status (release run of commit fa9a4d9, record 048): both levels SIGNOFF PASS (slice 28 checks, top 29); release 1.0 not marked: the own checks (`make checks`) miss flat hold in shift mode at FF by 4.9 ps on input paths into slice 6 (section 5, item 19).** The run is `make signoff` in a clean clone, begun at commit 3929f3e (record 047 d) and continued at fa9a4d9 (THREADS 8): fa9a4d9 routes the whole block again in stage 7_eco wherever a net changed, since the partial reroute of the top's two new cells stopped on DRT-1231 and then stood at 365 markers (item 20). The top's 7_eco: 151 Vt swaps and a skew buffer, the whole top routed again to 0 markers in six passes (1 h 49 min), 123 more swaps on the new wires; setup +11.0 ps and hold +17.3 ps at FF by sign-off; flat setup +7.7 ps, core-clock skew 80.8 ps, IR 2.608% at 1.25 x peak, every chain flushes. The closure build (records 044-045; working checkout, not a release) had both levels SIGNOFF PASS and every own check met.
+**Release 1.0: commit fa9a4d9, backed by its release run (record 048). Sign-off (`signoff run --record`): SIGNOFF PASS at both levels (slice 28 checks, top 29). Not signed off in full: `make signoff` exits 1, because the own checks (`make checks`) miss flat hold in shift mode at FF by 4.9 ps on input paths into slice 6 (section 5, item 19); every other own check is met.** The run is `make signoff` in a clean clone with an empty build folder, begun at commit 3929f3e (record 047 d) and continued at fa9a4d9 (THREADS 8); fa9a4d9 changes only stage 7_eco's files, so the content stamps kept every earlier stage as fa9a4d9 builds it (stages repeat at a fixed thread count, record 046 c), and the slice's 7_eco came out the same database: fa9a4d9 routes the whole block again in stage 7_eco wherever a net changed, since the partial reroute of the top's two new cells stopped on DRT-1231 and then stood at 365 markers (item 20). The top's 7_eco: 151 Vt swaps and a skew buffer, the whole top routed again to 0 markers in six passes (1 h 49 min), 123 more swaps on the new wires; setup +11.0 ps and hold +17.3 ps at FF by sign-off; flat setup +7.7 ps, core-clock skew 80.8 ps, IR 2.608% at 1.25 x peak, every chain flushes. The closure build (records 044-045; working checkout, not a release) had both levels SIGNOFF PASS and every own check met.
 
 ## 1. Targets and figures
 
@@ -98,7 +98,7 @@ Row by row, with the run that closed each: the review table.
 10. The slice's mutants check passes through the clock-gate extra bench, which a `--release` run does not count: by its own bench the slice is at 22 of 30 against 26. The eight survivors change no output of the design in any cycle of the 12 bench runs (a trace of the top's outputs and two slices' ports with each survivor on): seven are power-only clock-gate enables, which sign-off's proof leaves aside, and one is unreachable (review M6, M11). A `--release` run therefore fails the slice's mutants check with this gating.
 11. ECO stage: the resizer cannot repair setup on the routed database (signal 11, RSZ-0074; record 008): setup is repaired by own Vt swaps only.
 12. Run histories in the shared flow library's and the slice's script comments are not yet moved into runs/ records (the top's are); editing those files rebuilds both levels.
-13. Release 1.0 is not marked. The release run of fa9a4d9 (record 048) is the candidate: both levels SIGNOFF PASS with `--record` (slice 28 checks, top 29); its own checks miss one limit (item 19). The closure build (records 044-045) ran in the working checkout, not by one command from a clean clone. The release runs of df85e2a (record 042: top SIGNOFF FAIL) and 7aeae70 (record 047 a: stopped after the top's 7_eco) do not stand.
+13. Release 1.0 is marked with one listed miss (item 19): commit fa9a4d9, release run of record 048, both levels SIGNOFF PASS with `--record` (slice 28 checks, top 29), `make signoff` status 1 from the own checks. That run began at commit 3929f3e and went on at fa9a4d9 in the same clean clone (section 6), not in one pass from an empty folder at fa9a4d9; the commits between change only stage 7_eco's files. The closure build (records 044-045) ran in the working checkout. The release runs of df85e2a (record 042: top SIGNOFF FAIL) and 7aeae70 (record 047 a: stopped after the top's 7_eco) do not stand.
 14. Found while writing the interface: model and RTL differ on a VL field above 256 and on CREDIT_DEPTH after a write of 0; credits returned after a reset for earlier writes need an integration rule (the review table, I1-I4).
 15. Cells: the top has 33,224 cells without buffers against its 16,000 estimate and the limits' 32,000 ceiling (DR-11; specification 8.8); sign-off's size check passes.
 16. Probe scripts must not use `report_checks -from` a top clock pin: one ran 28 minutes without output (record 045 c); pin slack properties serve.
