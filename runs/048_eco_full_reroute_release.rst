@@ -19,7 +19,7 @@
    with BLOCK=ssu_slice and a scratch build folder (c); ``sh .ci/run`` (d).
 4. Seen:
 
-   a. The stopped 7_eco of (a) (logs of the session before): the router
+   a. The stopped 7_eco of (a) (its logs, kept in the build folder): the router
       read the database with every wire but the 22 unrouted nets'; its
       first pass went over the whole block (30 min 34 s at 8 threads,
       30.1 GB peak, as 5_route's first pass from nothing: 28 min) and
@@ -29,9 +29,9 @@
       stopped at once on DRT-1231 (``u_uop_buf.a_q[32]_reg/D`` had no
       access point; the pin-access step at the start had found every pin
       an access point). The stage unrouted that net and ran the router
-      again in the same session: its log begins at 257 markers, ends the
+      again in the same OpenROAD process: its log begins at 257 markers, ends the
       first pass at 515, and reads 365, 365 after the next two; it had
-      not finished when the session stopped. Resumed at 12:22 with the
+      not finished when the run was stopped at 12:11. Resumed at 12:22 with the
       same flow, 7_eco would have begun the same route again (the stages
       repeat at a fixed thread count, record 046 c), so the run was
       stopped at 12:26, before the route, with the slice's sign-off that
