@@ -44,9 +44,8 @@ export XDG_RUNTIME_DIR := /tmp/runtime-ssu
 
 # Which stage of the slice its views come from: the final database (7_eco), routed, filled, after
 # the slice's ECO, with extracted parasitics, so that the top is timed against the netlist that is
-# handed off. 4_cts served the top's first placement; its clock latency was 40 ps over a routed
-# block's, and a top balanced to it missed hold on the final views (closing notes, asap7). Pass A's
-# top read views of 6_final, before the slice's ECO swapped eight cells (runs/).
+# handed off: views of an earlier stage carry another clock latency and other cells (closing
+# notes, asap7; record 017).
 SLICE_VIEW_STAGE ?= 7_eco
 
 .PHONY: all views check-views power-sources slice top slice-views lint-slice lint-top early-slice early-top \

@@ -872,6 +872,28 @@ datapath gate moved to the centre of its sinks, mean latency 959 ps at SS;
 branch, and the slices' flops arrived about 100 ps before the top's
 (the results, 6 and 7).
 
+Order of the steps at the top (the top's clock file, stage 4_cts)::
+
+  clk pin -> root mux -> BUFx12 (floorplan)
+    -> trunk along the spine's centre line, a repeater every 80 um, to the
+       centre point C (midway between the first and last column's slice
+       clk pins)
+       C: slice tree root -> one buffer for the west pair of columns, one
+                             for the east pair -> a tap at each column on
+                             the centre line -> both slices' clk pins
+          spine subtrees  -> a clone of each root gate for its spine flops;
+                             a buffer for the spine's and the west end's
+                             ungated flops
+    -> trunk on east to the point E (centre of the east end's flops)
+       E: east subtrees   -> the root gate for the east end's flops; a
+                             buffer for the east end's ungated flops
+
+The tree builder grows each subtree; the trunk and the slice tree stay as
+placed. The balance (e) then pads each subtree's root and the slice tree's
+root with delay buffers, so that the middle of every group's arrivals, the
+slices' flops included (their published insertion delay: the view's clock
+tree paths), meets one target; the leaf trim (f) follows.
+
 10.10 Insertion delay and skew budget over the hierarchy. The limit is the
 core-clock skew over every flop of the top and the eight slices, at most
 100 ps (Exit; DR-14), in ``func`` mode at SS and FF, measured by the flat

@@ -49,3 +49,19 @@
    setup repair; M9 bundles use 2.0 um straps at 2.2 um spacing.
 7. Changed after: commit caa20a8 (east-end and column regions, clock trees,
    routing of the slice).
+
+8. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/synth.tcl``, ABC script: ABC's default script for -D
+      rewrote the slice's 49-bit address adder into a 35-level carry chain
+      of MAJ cells (1,200 ps of cell delay at SS; first slice run,
+      ``build/ssu_slice/reports/3_place.setup_paths.rpt``).
+
+   b. ``constraints/README.md``, section 3, slice budgets: The first placed
+      top (this flow on the RTL of commit 81c7646, func mode, SS, placement
+      parasitics, slice views from the slice's 4_cts) used less than its
+      share: from a slice's ``sub_data`` pin to the column port register 377
+      ps (slack 507.6 ps, ``u_slice_4`` to ``col_data[346]_reg``), with
+      295.4 ps of slack left into ``ctl_*`` pins and 317.1 ps into
+      ``lane_*`` pins.

@@ -43,3 +43,9 @@
    ``flow/lib/scan.tcl``). Pass A places every region member inside its
    region (19,044 of 19,044 east end, 1,707 of 1,707 a column;
    ``reports/place/ssu_top_summary.txt``).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/scan.tcl``, chain ends: First top run, 3_place:
+      ``o_mask_q[8]`` to ``scan_out[36]``, 430 um.

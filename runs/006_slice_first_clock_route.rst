@@ -33,3 +33,23 @@
    18 ps; fillers of every Vt flavour.
 6. Changed after: commit caa20a8; the routed slice of that commit is the
    one signed off in record 007 (hold +9.6 ps at FF).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/clock.tcl``, macro clock pins: Hung on leaf nets, the SRAM
+      clock pins (25 fF each) slowed four leaves to 87 ps of slew at TT,
+      over sign-off's 60 ps (first routed slice, sign-off ``clocks``:
+      ``u_pack.fa_q[8]_reg/CLK``).
+
+   b. ``flow/ssu_slice/clock.tcl``, hold margin: Repaired to 10 ps, the
+      first routed slice read +6.1 ps at FF on global-route parasitics, -1.4
+      ps extracted and -0.12 ps at sign-off (``scan_in[3]`` to
+      ``u_ctl.lv_q_reg/SI``).
+
+   c. ``flow/ssu_slice/clock.tcl``, macros off the tree: First slice run,
+      4_cts: SRAM ``rclk`` at 625 ps against 437-583 ps at the flops.
+
+   d. ``flow/ssu_slice/clock.tcl``, SRAM clock buffer: With the leaves'
+      BUFx8 the SRAMs' two 25 fF pins were clocked 30 ps after the flops,
+      the tail of the slice's 81 ps of skew.

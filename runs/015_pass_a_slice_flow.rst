@@ -51,3 +51,11 @@
 6. Changed after: none to pass A. The 52.41% at floorplan misses the
    requirements' 54% at RTL freeze as the own checks judge it (record 019);
    ``slice_growth`` is reworked after pass A.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_slice/floorplan.tcl``, outline: Taps: 38.5 um2 on 2,927.5
+      um2 of cells, 1.3% (pass A 2_floorplan;
+      ``reports/2_floorplan.summary.txt``). Pass A grew the cells by 5.5%
+      for repair buffers and the tree and read 52.4% at floorplan.

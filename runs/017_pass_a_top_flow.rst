@@ -69,3 +69,21 @@
    repaired, in this pass (README 5.2-5.5).
 6. Changed after: commit 1806af4 (excerpts, pictures
    ``docs/pictures/ssu_top_7_eco.png``, ``ssu_top_7_eco_congestion.png``).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``Makefile``, SLICE_VIEW_STAGE: 4_cts served the top's first
+      placement; its clock latency was 40 ps over a routed block's, and a
+      top balanced to it missed hold on the final views (closing notes,
+      asap7). Pass A's top read views of 6_final, before the slice's ECO
+      swapped eight cells.
+
+   b. ``flow/lib/place.tcl``, repair after the tree: Setup repair clones and
+      rebuffers: in pass A's top, its clones drove 464 ps of slew against
+      320 ps right after it (``5_route.grt_repaired.electrical.rpt``), and
+      338 pins missed after extraction.
+
+   c. ``flow/ssu_top/clock.tcl``, delay buffer of the balance: Pass A's
+      delay buffers of the stock builder, BUFx12 in a chain: 30.5 ps each
+      (``reports/7_eco.setup_paths.rpt``).

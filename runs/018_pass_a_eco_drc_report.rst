@@ -36,3 +36,9 @@
    5.13). README 5.13 also lists the routing stages'
    ``ssu_drc_count`` reading a missing report as 0 as open at pass A's
    flow.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/route.tcl``, marker count: Pass A's ECO read 0 from a
+      report that was never written.

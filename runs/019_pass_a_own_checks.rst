@@ -52,3 +52,37 @@
    the IR and idle-power limits are met on pass A.
 6. Changed after: commit 3070361 (excerpts, IR maps
    ``docs/pictures/ssu_top_7_eco_ir_*.png``, ``ssu_slice_7_eco_ir_*.png``).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``constraints/README.md``, 4.1: Pass A's flat timing read its worst
+      setup path from ``scan_in``, ``scan_in[13]`` to ``u_slice_3``'s first
+      SI pin, -135.0 ps at SS.
+
+   b. ``constraints/README.md``, 4.1, the slice's SDC: The slice's own
+      ``scan_in`` paths met setup without the exception (+66.5 ps at SS,
+      slice 7_eco of 2026-12-23 04:27 with the flow's SPEF).
+      ``write_timing_model`` on that 7_eco: ``setup_rising`` and
+      ``hold_rising`` at ``scan_in[3:0]`` without the exception,
+      ``hold_rising`` only with it.
+
+   c. ``constraints/README.md``, 4.1, flat timing: Flat timing with the
+      exception: func SS setup WNS -124.6 ps, TNS -11.56 ns (from -135.0 ps,
+      -12.2 ns), the worst path now ``g_addr_q[0]`` landing flop to
+      ``u_merge_plan.hit0_reg``; pass A's export
+      (``build/checks/run_7_eco_7_eco/export``), the SDC with the exception.
+      Hold unchanged (-26.5 ps at SS).
+
+   d. ``constraints/README.md``, 4.1, runs: ``signoff run
+      signoff/ssu_top.toml --early build/ssu_top/1_synth.v`` and the same
+      for the slice: ``sdc``, ``constrained`` and ``exceptions`` pass (the
+      top: 5 exceptions, 32 endpoints excepted, the slices' ``scan_in`` pins
+      through their views); the slice's runs with the exception in its SDC
+      (early on its 3_place.odb, ``--only
+      sdc,constrained,exceptions,crossings`` on its 7_eco.odb) passed too,
+      before it was left out of the slice's SDC for the views' sake. The
+      proof: both levels' 1_synth.v and 7_eco.v (slice of 2026-12-23 04:51,
+      top of 00:15, flat: 1,121,524 cells) prove; a slice netlist with
+      ``scan_in[0]`` on a gate's input, and the slice with ``scan_en`` left
+      free, fail it.

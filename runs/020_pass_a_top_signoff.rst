@@ -47,3 +47,10 @@
    listed in signoff/pending with their causes (README 5.2-5.5).
 6. Changed after: commit db35a51 (pending rows, recorded figures), and the
    second whole run (record 022).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/place.tcl``, repair margins: Pass A's top:
+      ``col_data[1621]_reg/D`` at 460 ps of slew against 320 ps, extracted,
+      from 5_route's global-route estimate.

@@ -22,3 +22,27 @@
 5. Decided: ICGx4 for gates with more than 8 loads, BUFx16f root, BUFx8 to
    BUFx16f, clusters of 30 within 60 um (variant v7).
 6. Changed after: commit 7f21fba; the slice rebuilt with it (record 025).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_slice/clock.tcl``, tree buffers: With BUFx12 at the root
+      and BUFx4-BUFx12 below, the mean arrival at the flops was 461 ps at SS
+      on placement parasitics (ICGx4, clusters of 20); with these (BUFx16f
+      at the root, BUFx8 to BUFx16f below), 429 ps (scratch 4_cts probes on
+      pass A's 3_place).
+
+   b. ``flow/ssu_slice/clock.tcl``, leaf clusters: The builder's defaults
+      gave leaves of about 10 flops and five buffer levels below the root
+      gate (pass A routed slice, SS: 415 ps at ``u_pack.fa_q[8]_reg/CLK``,
+      215 ps of it in the levels below the gate). Larger clusters moved the
+      mean by 3 ps, and 40 flops within 80 um tripled the skew (91 ps), in
+      the same probes.
+
+   c. ``flow/ssu_slice/clock.tcl``, gate upsizing: The RTL's ICGx1 drove the
+      root buffer at 86 ps of slew and 49 ps of delay, and its load buffer
+      took 51 ps more (same path); ICGx4 took the mean arrival from 515 to
+      461 ps in the probes.
+
+   d. ``flow/ssu_top/clock.tcl``, subtree builder: As the slice: 429 ps of
+      mean latency there against 515 ps with the stock builder.

@@ -27,3 +27,11 @@
       flat check (record 019).
 5. Decided: the structure of s4 (specification 10.9).
 6. Changed after: commit 7f21fba; the top rebuilt with it (record 026).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/clock.tcl``, header: Pass A used the stock builder
+      under the root gate moved to its sinks' centre: a 9-level H-tree, 959
+      ps of mean latency at SS, the slices' flops 100 ps before the top's
+      and 359 ps of skew over the hierarchy.

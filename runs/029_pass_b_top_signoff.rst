@@ -32,3 +32,11 @@
 5. Decided: the top is not signed off. New pending rows for each open item;
    a static ``[[crossing]]`` entry for ``scan_in`` in func mode.
 6. Changed after: signoff/pending, signoff/ssu_top.toml (not yet run).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/clock.tcl``, sink slew limit: In pass B one builder
+      buffer of the east end's datapath gate drove 18 loads, flops among
+      them, and 14 of its flops missed at 65.3 ps at TT (TT probe of pass
+      B's 7_eco: ``clkbuf_2_0_0_u_clk_rst.u_dp_icg.u_icg_n5_gclk``).

@@ -34,3 +34,11 @@
 5. Decided: the clock structure meets the hierarchy's skew limit at both
    corners; hold at FF and setup at SS stay open.
 6. Changed after: none yet.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/clock.tcl``, hold margin: Pass B's top sign-off had
+      hold at FF +1.9 ps func and -0.5 ps shift (record 029), the flat
+      timing -7.5 ps func and -23.9 ps shift at FF (this record), with 5 ps
+      of margin in the top's repairs.

@@ -40,3 +40,15 @@
 5. Decided: whole sign-off (record 036) and own checks (record 037) of this
    build at commit d985e06.
 6. Changed after: see records 036 and 037.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/floorplan.tcl``, grid halo: With no halo the spine's M5
+      straps ended 0.15 um from the south slices' M5 pins and the router
+      left 182 markers there (record 026). A halo of 1.0 um, as the rows',
+      cut the straps above the first row's VSS rail: that rail was fed only
+      from the channels, 4.6% of drop at 1.25 x peak at the south slices'
+      edge (records 031, 034). 0.5 um reaches both rails of the first row
+      (grid probe on pass C's floorplan: VSS M5 from 83.677 um, VDD from
+      83.947 um, slice edge 82.68 um).

@@ -42,3 +42,25 @@
    sooner on its chain's next SI pin); the ECO repairs hold only below
    0 ps, so this stands.
 6. Changed after: none.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_slice/clock.tcl``, lane input hold margin: The own checks'
+      flat reading of the top put ``lane_data[262]`` to
+      ``u_slice_4/stg_wdata[6]_reg`` at -13.2 ps of hold in shift mode at
+      FF, 31 ps under the slice's own 18 ps (record 037, ``hold_shift_FF``):
+      flat, the input delay counts from a top register's clock pin with no
+      reconvergence credit on the 200 ps of trunk that it shares with the
+      slice's clock, and the slice's own clock path carries the late derate.
+      Sign-off at the top read the same path at +39.7 ps (record 036). With
+      the margin on every input, the ``ctl_*`` ports (315 ps inside) fell to
+      -27.6 ps of setup at global route (scratch run on the parent of the
+      commit that set the margin).
+
+   b. ``constraints/README.md``, section 3, scan_out budget: Own checks,
+      record 037: -15.8 ps on the path from ``u_slice_7``'s pin to
+      ``scan_out[28]`` with the 900 ps split, where the slice's arc was 245
+      ps from its flop's clock, 145 ps of it an SDFHx1's clock-to-QN. At 980
+      ps the slice's repair left that arc untouched (+41 ps at 4_cts,
+      scratch run).

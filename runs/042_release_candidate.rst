@@ -51,3 +51,12 @@
 5. Decided: release 1.0 is not marked; the top's three sign-off misses and
    the flat skew are listed (README, section 5) with their next steps.
 6. Changed after: documents and records only.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/clock.tcl``, leaf trim: Release run: ``u_icg_n4``'s 26
+      sinks over 49 ps, the east end's 5,289 over 30 ps at placement. On the
+      release build that gave 109.9 ps of core-clock skew at SS over the
+      hierarchy (own checks) and 63.9 ps of port-register skew at TT
+      (sign-off ``clocks``).

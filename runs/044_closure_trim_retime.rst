@@ -84,3 +84,16 @@
    capacitance blindness are listed (README, section 5, item 1) with their
    next steps; release 1.0 is not marked.
 6. Changed after: documents and records only.
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/clock.tcl``, leaf trim rounds: A first version that
+      tried masters in place, one leaf after another, without estimating the
+      wires again, left the east end's leaves 40 ps early (scratch 4_cts of
+      the closure build).
+
+   b. ``flow/ssu_top/clock.tcl``, leaf nets: Counted as buffers, the
+      builder's dummy loads left 49 leaf nets of the closure build out of
+      the trim, their 8 flops or so each 5-40 ps early (scratch 4_cts, probe
+      of the placed tree).

@@ -124,3 +124,14 @@
    release run of 7aeae70 stands for release 1.0 when it ends, with every
    figure it gives (that of 221dc46 was stopped); UB-4 closed.
 6. Changed after: documents and records only (this record's commit).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/lib/scan.tcl``, ties in the serpentine order: The handles'
+      order moved with the checkout's path and swapped three flop pairs
+      between two builds of one commit.
+
+   b. ``flow/lib/scan.tcl``, tails near their ports: Record 046 f: the top's
+      six east-end chains ended 450-490 um from their west-edge ports, and
+      6_final read ``scan_out[33]`` at -71.3 ps (a 434 ps wire).

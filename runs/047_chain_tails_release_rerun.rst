@@ -120,3 +120,10 @@
    stand for release 1.0 (its top misses setup on ``scan_out``); the
    release run of 3929f3e does, once it ends, with every figure it gives.
 6. Changed after: documents and records only (this record's commit).
+
+7. Moved from the flow's comments (each comment now gives the setting's
+   reason and cites this record):
+
+   a. ``flow/ssu_top/setup.tcl``, tail limit: Release run of 7aeae70,
+      6_final: six east-end tails 450-490 um out, ``scan_out[33]`` -71.3 ps,
+      7_eco -16.8 ps after its Vt swaps.

@@ -37,8 +37,8 @@ proc ssu_clock_gate_of {net} {
 # The held pins back on the register tree, each macro's pins on a clock buffer of their own
 # (master: the block's clock.tcl): a sibling of the leaf buffer (same input net) nearest the
 # pins, behind the same clock gate as before. The macro then sits at the leaves' depth and adds no load to a flop leaf:
-# hung on leaf nets, the SRAM clock pins (25 fF each) slowed four leaves to 87 ps of slew at TT,
-# over sign-off's 60 ps (first routed slice, signoff clocks: u_pack.fa_q[8]_reg/CLK).
+# on leaf nets the SRAM clock pins (25 fF each) take the leaves' slew over sign-off's 60 ps at TT
+# (record 006).
 proc ssu_cts_attach_macro_clocks {held master} {
   set block [ord::get_db_block]
   set leaves {}

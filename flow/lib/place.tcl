@@ -72,9 +72,8 @@ proc ssu_repair_timing {parasitics} {
   ssu_port_hold_margin 1
   repair_timing -hold -hold_margin $::ssu_hold_margin -setup_margin $::ssu_setup_margin
   ssu_port_hold_margin 0
-  # Setup repair clones and rebuffers: in pass A's top, its clones drove 464 ps of slew against
-  # 320 ps right after it (5_route.grt_repaired.electrical.rpt), and 338 pins missed after
-  # extraction. Slew, capacitance and fanout are repaired again last.
+  # Setup repair's clones and new buffers can break the slew limit: slew, capacitance and fanout
+  # are repaired again last (record 017).
   ssu_parasitics $parasitics
   ssu_repair_electrical
 }
@@ -97,8 +96,7 @@ proc ssu_port_hold_margin {on} {
 }
 
 # Slew, capacitance and fanout repair with margins (percent of the Liberty limits), so that
-# extraction does not push the estimate's passes over (pass A's top: col_data[1621]_reg/D at
-# 460 ps against 320 ps extracted, from 5_route's global-route estimate; runs/). The block's longest
+# extraction does not push the estimate's passes over the limits (record 020). The block's longest
 # unbuffered wire, where it sets one (ssu_max_wire_um), holds at every repair.
 set ::ssu_slew_margin 20
 set ::ssu_cap_margin 20

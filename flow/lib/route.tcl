@@ -44,7 +44,7 @@ proc ssu_detailed_route {stage max_layer} {
 
 # Markers in the router's DRC report. The router writes the report at every run, empty when clean:
 # a missing report, or a non-empty one without a marker line that this reads, is an error, never 0
-# (pass A's ECO read 0 from a report that was never written; runs/). make check-drc-count shows
+# (record 018). make check-drc-count shows
 # this failing on a missing and on an unreadable report.
 proc ssu_drc_count {file} {
   if {![file exists $file]} { error "ssu_drc_count: no DRC report $file" }

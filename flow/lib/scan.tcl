@@ -116,9 +116,8 @@ proc ssu_scan_serpentine {items axis} {
   foreach k [lsort -command ssu_scan_cmp $keyed] { lappend out [lindex $k 2] }
   return $out
 }
-# Ties go by instance name: the instance handles' own strings are memory addresses, which moved
-# with the checkout's path and swapped three flop pairs between two builds of one commit (runs/
-# record 046 c).
+# Ties go by instance name: the instance handles' own strings are memory addresses, which move
+# with the checkout's path, so an order by handle differs between builds of one commit (record 046 c).
 proc ssu_scan_cmp {a b} {
   if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}] }
   set u [lindex $a 1]; set v [lindex $b 1]
@@ -189,7 +188,7 @@ proc ssu_scan_stitch {nchains first no_last max_len {tail_um 0}} {
     foreach s [ssu_scan_strips [dict get $flops $d] $k] { lappend chains $s }
   }
   # Each chain ends at the end nearer its scan_out port (a short last wire: scan_out is timed in
-  # the functional mode too; first top run, 3_place: o_mask_q[8] to scan_out[36], 430 um).
+  # the functional mode too; record 004).
   for {set c 0} {$c < [llength $chains]} {incr c} {
     set ch [lindex $chains $c]
     set bt [[ord::get_db_block] findBTerm "scan_out\[[expr {$first + $c}]\]"]
@@ -245,9 +244,9 @@ proc ssu_scan_stitch {nchains first no_last max_len {tail_um 0}} {
 # the flop of the same clock domain nearest that port, taken from whichever chain holds it: the
 # port's functional path then starts near the port, and the long wire moves to the shift path
 # into that flop's SI (timed at the 100 MHz shift clock in shift mode, static in func mode).
-# Record 046 f: the top's six east-end chains ended 450-490 um from their west-edge ports, and
-# 6_final read scan_out[33] at -71.3 ps (a 434 ps wire). Same domain only, so no lockup latch;
-# no current tail, no flop matching no_last; ties by distance, then name. Chains in index order.
+# A long tail wire misses scan_out's func-mode budget (record 046 f). Same domain only, so no
+# lockup latch; no current tail, no flop matching no_last; ties by distance, then name. Chains in
+# index order.
 proc ssu_scan_near_tails {chains flops first no_last tail_um} {
   set block [ord::get_db_block]
   set dom {}

@@ -39,9 +39,9 @@ yosys dfflibmap -liberty $dff_lib {*}$dont_use
 yosys opt
 
 # ABC maps for delay with flow/lib/abc_speed.script: rounds of SOP balancing (&if -g) and delay
-# mapping (&nf), then buffering and sizing against ssu_abc_delay_ps (setup.tcl). ABC's default
-# script for -D rewrote the slice's 49-bit address adder into a 35-level carry chain of MAJ cells
-# (1,200 ps of cell delay at SS; first slice run, build/ssu_slice/reports/3_place.setup_paths.rpt).
+# mapping (&nf), then buffering and sizing against ssu_abc_delay_ps (setup.tcl). Not ABC's default
+# script for -D: it maps the slice's 49-bit address adder to a carry chain of MAJ cells that is
+# almost a whole period long (record 001).
 set constr [file rootname $::env(OUT)].abc.constr
 set f [open $constr w]
 puts $f "set_driving_cell BUFx2_ASAP7_75t_R"

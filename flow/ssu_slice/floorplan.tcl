@@ -3,11 +3,9 @@
 # north row (MX), so there the lane edge faces north.
 
 # Outline: utilisation 54% at RTL freeze (cells, taps and SRAMs over the core at floorplan; the
-# requirements, Exit). slice_growth adds the taps to the synthesised cells' area: 38.5 um2 of taps
-# on 2,927.5 um2 of cells, 1.3% (pass A 2_floorplan; the scan flops that replace the synthesised
-# ones have the same area; reports/2_floorplan.summary.txt). Repair buffers and the tree come on
-# top of the 54%, which the requirement counts at RTL freeze; pass A grew the cells by 5.5% for
-# them and read 52.4% at floorplan (runs/).
+# requirements, Exit). slice_growth adds the taps to the synthesised cells' area (the scan flops
+# that replace the synthesised ones have the same area). Repair buffers and the tree come on top of
+# the 54%, which the requirement counts at RTL freeze (record 015).
 set ::slice_util 0.54
 set ::slice_growth 1.013
 # Width over height: the plan's 96 x 74 um keeps the top near 2:1 around a tall spine (plan 5).

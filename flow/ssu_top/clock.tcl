@@ -1,41 +1,22 @@
-# ssu_top: the clock as a structure (stage 4_cts: make top-cts; specification 10, the clock plan).
-# Every object is found by query; every coordinate is derived from the placed database.
-#
-#   clk pin -> root mux -> BUFx12 (floorplan: ssu_top_clock_root)
-#     -> trunk along the spine's centre line, a repeater every top_trunk_step_um, to the centre
-#        point C (midway between the first and last column's slice clock pins)
-#        C: slice tree root  -> one buffer for the west pair of columns, one for the east pair
-#                               -> a tap at each column on the centre line -> both slices' clk pins
-#           spine subtrees   -> a clone of each root gate for its spine flops; a buffer for the
-#                               spine's and the west end's ungated flops
-#        -> trunk on east to the point E (centre of the east end's flops)
-#        E: east subtrees    -> the root gate for the east end's flops; a buffer for the east
-#                               end's ungated flops
-#   The builder grows each subtree (clock_tree_synthesis -clk_nets); the trunk and the slice tree
-#   are left as placed here. top_clock_balance then pads each subtree's root and the slice tree's
-#   root with delay buffers, so that the middle of every group's arrivals, the slices' flops
-#   included (their published insertion delay: the view's clock tree paths), meets one target.
-#
-# Pass A used the stock builder under the root gate moved to its sinks' centre: a 9-level
-# H-tree, 959 ps of mean latency at SS, the slices' flops 100 ps before the top's and 359 ps of
-# skew over the hierarchy (runs/).
+# ssu_top: the clock as a structure (stage 4_cts: make top-cts). The structure and the order of its
+# steps: specification, "Clocks, reset, gating", 10.9 (Clock tree structure). Every object is found
+# by query; every coordinate is derived from the placed database.
 
 # Hold margin of the top's repairs (ps). The top times each slice through its Liberty view; over
-# the flat hierarchy the same paths (lane and credit inputs into slice and top flops) read worse:
-# pass B's top sign-off had hold at FF +1.9 ps func and -0.5 ps shift (record 029), the flat
-# timing -7.5 ps func and -23.9 ps shift at FF (record 030), with 5 ps of margin here.
+# the flat hierarchy the same paths (lane and credit inputs into slice and top flops) read up to
+# about 23 ps worse at FF (records 029, 030).
 set ::ssu_hold_margin 25
 set ::ssu_cts_detach {}
 # Subtree builder: BUFx16f at each subtree's root, BUFx8-BUFx16f below, leaf clusters of up to 30
-# sinks within 60 um (as the slice: 429 ps of mean latency there against 515 ps stock; runs/).
+# sinks within 60 um, as the slice (record 023).
 set ::ssu_cts_root_buf BUFx16f_ASAP7_75t_R
 set ::ssu_cts_bufs {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set ::ssu_cts_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
 # Trunk, slice tree and subtree roots: BUFx16f, a repeater every 80 um of trunk.
 set ::top_clk_buf BUFx16f_ASAP7_75t_R
 set ::top_trunk_step_um 80.0
-# Delay buffer of the balance and its delay at SS, to count how many a gap needs (pass A's
-# delay buffers of the stock builder, BUFx12 in a chain: 30.5 ps each; reports/7_eco.setup_paths.rpt).
+# Delay buffer of the balance and its delay at SS, to count how many a gap needs (BUFx12 in a
+# chain; record 017).
 set ::top_dly_buf BUFx12_ASAP7_75t_R
 set ::top_dly_ps 30.0
 # Root gates: the RTL's ICGx1 upsized, and cloned for the spine (same enable and test enable).
@@ -59,11 +40,9 @@ proc ssu_block_cts {} {
   top_clock_leaf_trim
 }
 
-# Sink slew limit of the builder's nets (ps, SS, placement parasitics). Sign-off's clock check
-# allows 60 ps at TT. In pass B one builder buffer of the east end's datapath gate drove 18 loads,
-# flops among them, and 14 of its flops missed at 65.3 ps at TT (runs/ record 029; TT probe of
-# pass B's 7_eco: clkbuf_2_0_0_u_clk_rst.u_dp_icg.u_icg_n5_gclk). The builder bounds its leaf
-# clusters, not the slew of the levels above them that also take flops.
+# Sink slew limit of the builder's nets (ps, SS, placement parasitics), under sign-off's 60 ps at
+# TT: the builder bounds its leaf clusters, not the slew of the levels above them that also take
+# flops (record 029).
 set ::top_clk_sink_slew_ps 45.0
 
 # A builder buffer whose loads see more slew than top_clk_sink_slew_ps gets a twin of the same
@@ -271,7 +250,7 @@ proc top_node_of {g nodes x} {
 # its sinks: a root gate's loads near each node behind a copy of the gate there (E keeps the RTL's
 # instance; the others are clones with the same enable and test enable), the ungated flops near
 # each node behind a buffer. A subtree over the whole spine (430 um) spread its sinks over 57-71 ps
-# (runs/ record 024). Returns a list of dicts {name net root sinks}: root
+# (record 024). Returns a list of dicts {name net root sinks}: root
 # is the ITerm where the balance pads delay, sinks the instances whose arrivals it reads.
 proc top_clock_split {g nodes} {
   set block [ord::get_db_block]
@@ -425,7 +404,7 @@ proc top_unpad {it chain} {
 }
 
 # The slice instances of a list of slice clock pins, in name order (sorted as handles, the order
-# would follow memory addresses, which move with the checkout's path; runs/ record 046 c).
+# would follow memory addresses, which move with the checkout's path; record 046 c).
 proc top_slice_insts {pins} {
   set block [ord::get_db_block]
   return [lmap n [lsort -unique [lmap it $pins {[$it getInst] getName}]] {$block findInst $n}]
@@ -484,20 +463,16 @@ proc top_clock_balance {groups} {
 }
 
 # Leaf trim. The balance above aligns each subtree's middle; within a subtree the builder's leaves
-# still spread (release run, record 042: u_icg_n4's 26 sinks over 49 ps, the east end's 5,289 over
-# 30 ps at placement), and the 30 ps step leaves each middle up to 15 ps off. On the release build
-# that gave 109.9 ps of core-clock skew at SS over the hierarchy (own checks; requirements, Exit:
-# at most 100 ps) and 63.9 ps of port-register skew at TT (sign-off clocks: at most 62.5 ps).
-# Here every leaf net (a builder buffer that drives flops and no buffer or gate) and the slices'
+# still spread, and the 30 ps step leaves each middle up to 15 ps off: without the trim, over the
+# core-clock skew limit (requirements, Exit: at most 100 ps) and sign-off's port-register skew
+# (at most 62.5 ps at TT) (record 042). Here every leaf net (a builder buffer that drives flops and no buffer or gate) and the slices'
 # tree (their clk pins plus the published insertion delay) are brought to T, the latest leaf
 # without a chain: a leaf more than top_trim_min_ps early gets a chain of buffers ahead of its
 # driver, whose length and masters give the delay that its gap needs, by the masters' delays of
 # top_trim_delays (ps at SS, input slew 20 ps, 1.4-2.9 fF: the kit's SS Liberty), scaled each
 # round by the BUFx12 delay measured in the design. A chain's input load differs from the leaf
-# driver's, so padding one leaf moves its siblings: a first version that tried masters in place,
-# one leaf after another, without estimating the wires again, left the east end's leaves 40 ps
-# early (scratch 4_cts of this build). So each round estimates every wire, measures every leaf,
-# and sets every chain from that one reading; up to top_trim_rounds rounds.
+# driver's, so padding one leaf moves its siblings (record 044): each round estimates every wire,
+# measures every leaf, and sets every chain from that one reading; up to top_trim_rounds rounds.
 set ::top_trim_min_ps 12.0
 set ::top_trim_rounds 6
 set ::top_trim_delays {BUFx6f_ASAP7_75t_R 28.0 BUFx3_ASAP7_75t_R 29.0 BUFx4f_ASAP7_75t_R 31.4
@@ -506,8 +481,7 @@ set ::top_trim_delays {BUFx6f_ASAP7_75t_R 28.0 BUFx3_ASAP7_75t_R 29.0 BUFx4f_ASA
 # Leaf nets: {name root_iterm sinks offset}; the driver's input is where a chain goes. Nets that
 # drive flops and buffers both are counted and left (their subtree's balance stands). The builder's
 # dummy loads (clkload*, an inverter whose output drives nothing) don't count as buffers: counted
-# so, 49 leaf nets of this build were left out, their 8 flops or so each 5-40 ps early (scratch
-# 4_cts, probe of the placed tree).
+# so, they hide leaf nets from the trim (record 044).
 proc top_clock_leaves {} {
   set block [ord::get_db_block]
   set leaves {}

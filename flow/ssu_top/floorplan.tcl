@@ -5,7 +5,7 @@
 # Channel between slices in a row (Exit: at most 12 um).
 set ::top_channel 8.0
 # Spine height between the rows (design review DR-10: sized at the east mouth by the top's first
-# global route). The plan's 90 um overflowed at the mouth on M2 and M4 (runs/ record 011); 100 um
+# global route). The plan's 90 um overflowed at the mouth on M2 and M4 (record 011); 100 um
 # gives the mouth 11% more horizontal tracks and keeps the outline within 1.8-2.2.
 set ::top_spine 100.0
 # Gap between the last slice column and the east end. The column buses turn north and south there
@@ -30,11 +30,9 @@ set ::top_margin 1.08
 set ::top_slice_halo 1.0
 # Halo of the top's M5/M6 straps around each slice (um); pdngen then trims each strap to its last
 # via on a row rail, so the straps end on the first row's rails, 1.0-1.3 um from the slice edge.
-# With no halo the spine's M5 straps ended 0.15 um from the south slices' M5 pins and the router
-# left 182 markers there (runs/ record 026). A halo of 1.0 um, as the rows', cut the straps above
-# the first row's VSS rail: that rail was fed only from the channels, 4.6% of drop at 1.25 x peak
-# at the south slices' edge (records 031, 034). 0.5 um reaches both rails of the first row (grid
-# probe on pass C's floorplan: VSS M5 from 83.677 um, VDD from 83.947 um, slice edge 82.68 um).
+# No halo leaves the straps too near the slices' M5 pins for the router (record 026); 1.0 um cuts
+# them off the first row's VSS rail, over the IR limit (records 031, 034); 0.5 um reaches both
+# rails of the first row (record 035).
 set ::top_grid_halo 0.5
 
 # Bumps (requirements 8; plan 6): 50 um pitch from the die's origin, first at 25 um; columns

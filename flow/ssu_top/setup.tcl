@@ -31,6 +31,5 @@ set ::ssu_scan_no_last {*rst_land_q_reg *rst_p1_q_reg}
 # A chain whose last flop lies over 200 um from its west-edge scan_out port ends on its domain's
 # flop nearest the port (flow/lib/scan.tcl). scan_out is timed in func mode against a 680 ps
 # budget, which leaves about 425 ps of wire after clock-to-output: about 450 um of buffered M4-M7
-# at SS. Release run of 7aeae70, 6_final: six east-end tails 450-490 um out, scan_out[33] -71.3 ps,
-# 7_eco -16.8 ps after its Vt swaps (record 047).
+# at SS; tails farther out missed it (record 047).
 set ::ssu_scan_tail_um 200

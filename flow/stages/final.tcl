@@ -3,8 +3,8 @@
 # parasitics (the platform's rules) and the final reports at SS and FF, with the committed SDC as
 # sign-off reads it (func mode, scan_en held), and the chains traced for the flush test.
 source flow/lib/common.tcl
-# Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050, "no fillers
-# found for LVTN", with the RVT fillers alone; first slice 6_final).
+# Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050 with the RVT
+# fillers alone; record 006).
 set ::ssu_fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 ssu_begin 6_final

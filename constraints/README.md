@@ -36,23 +36,23 @@ Every slice port but `clk` lands on a flop or leaves from one (specification 6.1
 |---|---|---|---|
 | `ctl_*`, `rst_n`, `scan_en`, `scan_in` in; `sub_*`, `bist_*` out | 900 ps | 315 ps | the spine: `ctl_grant` from `merge_plan` at the east end, and `sub_*` to the column port registers there, run up to about 420 um (floorplan: slice 0 to the east end), about 650-750 ps at SS with repeaters and the column select |
 | `lane_*` (lane valid, data, tag in; `lane_ready` out) | 600 ps | 615 ps | the top's 500 ps lane budget (section 2) plus about 100 ps for its port buffer and the edge wire between the die edge and the slice's lane edge (6 um of rows, specification 13.1) |
-| `scan_out` out | 1,040 ps | 175 ps | the top's 680 ps functional budget for `scan_out` (section 2) plus 360 ps: 293 ps across the top from `u_slice_7`'s pin to `scan_out[28]` at the west edge, and the flat reading, which counts the budget from the mean over every flop of the hierarchy (own checks, record 037: -15.8 ps on that path with the 900 ps split, where the slice's arc was 245 ps from its flop's clock, 145 ps of it an SDFHx1's clock-to-QN). The chain's last flop ends next to the pin (flow/lib/scan.tcl); at 980 ps the slice's repair left that arc untouched (+41 ps at 4_cts, scratch run) |
+| `scan_out` out | 1,040 ps | 175 ps | the top's 680 ps functional budget for `scan_out` (section 2) plus 360 ps: 293 ps across the top from `u_slice_7`'s pin to `scan_out[28]` at the west edge, and the flat reading, which counts the budget from the mean over every flop of the hierarchy (records 037, 039). The chain's last flop ends next to the pin (flow/lib/scan.tcl) |
 
 Shift mode: 40% of 10 ns outside, every port, as at the top. Hold: `-min` 0 at both levels. The slice's flow repairs hold on the lane inputs with 30 ps more than elsewhere (flow/ssu_slice/clock.tcl): the flat reading of those paths at the top is about 31 ps worse than the slice's own (record 037: `lane_data[262]` to `u_slice_4`, -13.2 ps in shift mode at FF), since an input delay counted from a register's clock pin gets no reconvergence credit for the clock trunk that the port's reference register and the slice share. The SDC keeps 0 ps.
 
-These figures are the sign-off configuration's port limits for the slice. The first placed top (this flow on the RTL of commit 81c7646, func mode, SS, placement parasitics, slice views from the slice's 4_cts) used less than its share: from a slice's `sub_data` pin to the column port register 377 ps (slack 507.6 ps, u_slice_4 to `col_data[346]_reg`), with 295.4 ps of slack left into `ctl_*` pins and 317.1 ps into `lane_*` pins. The split stands until the top is routed; a slice port path in the top that needs more than its share moves it, and this table with it.
+These figures are the sign-off configuration's port limits for the slice. The first placed top used less than its share on each crossing (record 001). The split stands until the top is routed; a slice port path in the top that needs more than its share moves it, and this table with it.
 
 ## 4. Exceptions
 
 Case analysis, each with its comment right above it: `scan_mode` (top) and `scan_en` (both levels) per mode. One false path, section 4.1. No multicycle paths, disabled arcs or clock groups. The project's rule: a false or multicycle path within one clock has a proof or a bench assertion, and its comment names it; sign-off's `exceptions` check asks for a written reason (a comment of three words or more right above or after the exception, or `-comment`), a path that it matches, and no blanket.
 
-4.1 `set_false_path -setup -from` the `scan_in` ports, `func` mode only, in the top's SDC. Case analysis holds `scan_en` at 0, but the scan flops' SI timing arcs are timed all the same: pass A's flat timing read its worst setup path there, `scan_in[13]` to `u_slice_3`'s first SI pin, -135.0 ps at SS (README 3.7). The exception rests on a proof: `checks/scan_func/prove.py` (`make checks-scanfunc`; checks/README.md 2.8) shows on the netlists, with the kit cells' own functions, that with `scan_en` = 0, `scan_mode` = 0 and `scan_in` free no register's next state, no latch, no SRAM input and no output depends on any `scan_in` bit. The comment above the exception and its `-comment` name the proof and its make target.
+4.1 `set_false_path -setup -from` the `scan_in` ports, `func` mode only, in the top's SDC. Case analysis holds `scan_en` at 0, but the scan flops' SI timing arcs are timed all the same, and flat timing read its worst functional setup path there (record 019). The exception rests on a proof: `checks/scan_func/prove.py` (`make checks-scanfunc`; checks/README.md 2.8) shows on the netlists, with the kit cells' own functions, that with `scan_en` = 0, `scan_mode` = 0 and `scan_in` free no register's next state, no latch, no SRAM input and no output depends on any `scan_in` bit. The comment above the exception and its `-comment` name the proof and its make target.
 
 - Setup only: the hold check from `scan_in` stays (sign-off: a clocked port keeps its hold check), so the flow, which reads the `func` SDC, still repairs hold there.
 - Only the `scan_in` ports that drive a pin get it. The synthesised netlists are not stitched (the slice's `scan_in` drives nothing, the top's `scan_in[31:0]` only the slices' pins), and an exception that matches no path fails sign-off's `exceptions` check.
-- The slice's SDC does not hold it: its own `scan_in` paths meet setup without it (+66.5 ps at SS, slice 7_eco of 2026-12-23 04:27 with the flow's SPEF), and the views written from an SDC with it keep only the hold arc at `scan_in[3:0]` (write_timing_model on that 7_eco: `setup_rising` and `hold_rising` without it, `hold_rising` with it), which would leave the top's shift-mode run with no setup check into the slices' `scan_in` pins.
-- Flat timing (checks/flat_timing.tcl) reads `constraints/ssu_top.sdc`, so the flat figure follows: func SS setup WNS -124.6 ps, TNS -11.56 ns (from -135.0 ps, -12.2 ns), the worst path now `g_addr_q[0]` landing flop to `u_merge_plan.hit0_reg`; pass A's export (build/checks/run_7_eco_7_eco/export), this SDC. Hold is unchanged (-26.5 ps at SS).
-- Runs: `signoff run signoff/ssu_top.toml --early build/ssu_top/1_synth.v` and the same for the slice: sdc, constrained and exceptions pass (the top: 5 exceptions, 32 endpoints excepted, the slices' `scan_in` pins through their views); the slice's runs with the exception in its SDC (early on its 3_place.odb, `--only sdc,constrained,exceptions,crossings` on its 7_eco.odb) passed too, before it was left out of the slice's SDC for the views' sake. The proof: both levels' 1_synth.v and 7_eco.v (slice of 2026-12-23 04:51, top of 00:15, flat: 1,121,524 cells) prove; a slice netlist with `scan_in[0]` on a gate's input, and the slice with `scan_en` left free, fail it.
+- The slice's SDC does not hold it: its own `scan_in` paths meet setup without it, and the views written from an SDC with it keep only the hold arc at `scan_in[3:0]` (record 019), which would leave the top's shift-mode run with no setup check into the slices' `scan_in` pins.
+- Flat timing (checks/flat_timing.tcl) reads `constraints/ssu_top.sdc`, so the flat figure follows the exception; hold is unchanged (record 019).
+- Runs: sign-off's early `sdc`, `constrained` and `exceptions` checks pass with the exception at both levels; the proof holds on both levels' synthesised and final netlists and fails on a spoiled netlist and on the slice with `scan_en` left free (record 019).
 
 ## 5. Known limits
 
