@@ -2,24 +2,43 @@
 Astilbe-SSU: specification
 =============================
 
-Scope: the function, interfaces, formats, pipeline, clocking, floorplan,
-power grid and budgets of the segment store sequencer, levels ``ssu_top``
-(the block) and ``ssu_slice`` (hardened partition, eight instances).
-Sources: the customer requirements (cited R1 to R9, Risks, Exit), the
-architecture plan (cited "plan" with its section) and the review table
-(findings DR-1 to DR-14 of the plan's design review, C1 to C5 of its second
-review). Where this document differs from the plan, the difference and its
-reason are given in section 14. Figures measured on the design are those of
-pass A and name their run in the results; the interface gives what is seen
-at every port and register cycle by cycle.
+0. The design
+=============
 
-Reading order. Sections 1 to 9 describe normal operation in the order of the
-plan: terms, ports, formats, registers, staging, the slice-top protocol, the
-top units and the pipeline. Sections 10 to 12 give the clocks, reset, gating,
-memory BIST and scan; 13, 15 and 16 the physical plan (floorplan, power grid,
-budgets and sizes, each size and margin derived once); 14 the differences
-from the plan. Section numbers are those of the first edition: project files
-cite them, and new material comes after the old in each section.
+0.1 Astilbe-SSU is the segment store sequencer of a long-vector server
+core, one unit in each of the CPU's 48 cores, in ASAP7 at 800 MHz (R1, R5).
+It executes indexed and strided segment stores: each segment (one to eight
+fields of 8 to 64 bits) goes to one address, base plus stride times element
+or base plus an index element. The unit generates each segment's address,
+packs its fields into a byte-masked 64-byte sub-line (split in two where the
+segment crosses a line), merges adjacent segments that hit the same line and
+issues one line write a cycle against store-queue credits (R1, R2).
+
+0.2 Two levels: ``ssu_top`` (the block) and ``ssu_slice``, a hardened
+partition placed eight times in two rows of four. Slice l serves vector
+lane l: it stages the lane's fields in four 64x64 two-port SRAMs and its
+indices in a 1,024-bit flop buffer, generates the addresses and packs one
+segment every two cycles. The top decodes micro-ops and configuration
+packets, steers the slices' words in element order, merges up to
+``MERGE_PORTS`` segments a cycle and drives the line-write port (R1, R3;
+sections 5 to 8). Single supply; full scan, root clock gating and memory
+BIST (R5, R9).
+
+0.3 Sources: the customer requirements (cited R1 to R9, Risks, Exit), the
+architecture plan ("plan" with its section) and the review table (DR-1 to
+DR-14, C1 to C5). Differences from the plan, with their reasons: section 14.
+
+0.4 Reading order: 1 to 9 normal operation (terms, ports, formats,
+registers, staging, slice-top protocol, top units, pipeline); 10 to 12
+clocks, reset, gating, memory BIST and scan; 13, 15 and 16 the physical
+plan; 14 the differences from the plan. Section numbers are those of the
+first edition: project files cite them, and new material comes after the
+old in each section. The interface gives what is seen at every port and
+register cycle by cycle.
+
+0.5 Figures: a limit gives its source; a measured figure names the run that
+produced it (pass, record or commit, corner) where it is given. The results
+hold the measured tables by run.
 
 1. Terms
 ========
