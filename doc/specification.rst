@@ -12,7 +12,7 @@ fields of 8 to 64 bits) goes to one address, base plus stride times element
 or base plus an index element. The unit generates each segment's address,
 packs its fields into a byte-masked 64-byte sub-line (split in two where the
 segment crosses a line), merges adjacent segments that hit the same line and
-issues one line write a cycle against store-queue credits (R1, R2).
+sends one line write a cycle against store-queue credits (R1, R2).
 
 0.2 Two levels: ``ssu_top`` (the block) and ``ssu_slice``, a hardened
 partition placed eight times in two rows of four. Slice l serves vector
