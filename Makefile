@@ -255,7 +255,8 @@ clean-$(subst ssu_,,$(1)):
 	rm -rf $(B)/$(1)
 endef
 
-# ---- The slice's views for the top: abstract LEF, Liberty at SS, TT, FF (one session a corner) ----
+# ---- The slice's views for the top: abstract LEF, Liberty at SS, TT, FF (one session a corner; the
+# three side by side, each about 2 minutes of constraint measurement, flow/lib/abstract.tcl) ----
 SLICE_VIEWS := $(B)/ssu_slice/abstract/ssu_slice.lef $(foreach c,SS TT FF,$(B)/ssu_slice/abstract/ssu_slice_$(c).lib)
 
 $(B)/ssu_slice/stamps/views: FORCE $(B)/ssu_slice/$(SLICE_VIEW_STAGE).odb
@@ -265,11 +266,13 @@ $(B)/ssu_slice/stamps/views: FORCE $(B)/ssu_slice/$(SLICE_VIEW_STAGE).odb
 
 $(SLICE_VIEWS) &: $(B)/ssu_slice/stamps/views | $(KIT_LIBS)
 	@mkdir -p $(B)/ssu_slice/logs
-	@for c in SS TT FF; do echo "== ssu_slice: views $$c"; \
+	@pids=""; for c in SS TT FF; do echo "== ssu_slice: views $$c"; \
 	  BLOCK=ssu_slice VIEW_CORNER=$$c VIEW_STAGE=$(SLICE_VIEW_STAGE) CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_VIEW_STAGE)),0,1) \
 	  THREADS=1 $(OPENROAD) -no_init -no_splash -exit \
-	    flow/stages/views.tcl > $(B)/ssu_slice/logs/views_$$c.log 2>&1 || (tail -30 $(B)/ssu_slice/logs/views_$$c.log; exit 1); \
-	done
+	    flow/stages/views.tcl > $(B)/ssu_slice/logs/views_$$c.log 2>&1 & pids="$$pids $$!"; \
+	done; fail=0; for p in $$pids; do wait $$p || fail=1; done; \
+	if [ $$fail = 1 ]; then for c in SS TT FF; do tail -5 $(B)/ssu_slice/logs/views_$$c.log; done; exit 1; fi
+	@grep -h "view constraints" $(B)/ssu_slice/logs/views_*.log
 	@ls -l $(SLICE_VIEWS)
 
 KIT_GDS := $(foreach v,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(v)_220121a.gds)

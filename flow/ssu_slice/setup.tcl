@@ -26,3 +26,6 @@ set ::ssu_scan_chains 4
 set ::ssu_scan_first 0
 set ::ssu_scan_max_len 1000
 set ::ssu_scan_no_last {*rst_n_q_reg}
+# The top's clock slew at the slice's clock pin, for the hold constraints of the slice's timing
+# views (flow/lib/abstract.tcl): sign-off's worst clock slew at the top was 36.8 ps (record 048 f).
+set ::ssu_view_clock_slew_ps 40

@@ -5,7 +5,14 @@ source flow/lib/common.tcl
 ssu_begin views
 set corner $::env(VIEW_CORNER)
 set ::env(SDC_NO_DRIVER) 1
+# Port budgets against the clock, not a reference register: the constraints are measured from each
+# input at 0 ps (ssu_write_timing_view), and an input delay with a reference pin can't be replaced.
+# The model's arcs count from the clock pin, so the budgets don't enter it. Clocks are propagated
+# here instead of by the SDC.
+set tree [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+set ::env(CLOCK_TREE_BUILT) 0
 ssu_load_db $::ssu_build/$::env(VIEW_STAGE).odb $corner
+if {$tree} { set_propagated_clock [all_clocks] }
 # Routed databases: extracted parasitics (the platform's rules); earlier ones: the placement estimate.
 # 7_eco is routed too: without it in the list its views would carry the placement estimate.
 ssu_parasitics [expr {$::env(VIEW_STAGE) in {5_route 6_final 7_eco} ? "rcx" : "placement"}]
