@@ -35,3 +35,11 @@ proc ssu_block_repair {} {
 # picked before the SPEF was read, 14 ps off sign-off's on scan_out[27]; records 031, 033. The
 # stage now reads the SDC after its parasitics.)
 set ::ssu_eco_setup_margin 20
+
+# Input-port hold as shift mode times it (ssu_eco_port_hold): at FF the shift-mode port reference
+# register's clock arrives 26.7 ps after the functional one's (scan_in[2] into slice 0: +6.9 ps in
+# func, -19.8 ps in shift, same wires; record 049); 30 ps covers it, and the repaired endpoints
+# stand at least 8 ps over it.
+set ::ssu_eco_port_hold_margin 30
+set ::ssu_eco_port_hold_target 8
+set ::ssu_eco_port_hold_ports {lane_valid[*] lane_data[*] lane_tag[*] uop_valid uop_data[*] lw_credit rst_n scan_mode scan_in[*]}

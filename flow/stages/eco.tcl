@@ -20,6 +20,9 @@ foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/6_final.spef }
 # reference register is then the one that sign-off chooses (read before the SPEF, the top's ECO
 # timed scan_out[27] against another register, 14 ps apart; records 033 and 035).
 ssu_resource_sdc
+# The SDC's loads, read after the SPEF, leave those nets timed wrongly until the SPEF is read
+# again (signoff help timing, port budgets; review item 5 of release 1.1): read it once more.
+foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/6_final.spef }
 set ::ssu_parasitics_kind rcx
 ssu_figure 7_eco before_setup_wns_ps [format %.1f [ssu_corner_slack SS max]]
 ssu_figure 7_eco before_hold_wns_ps [format %.1f [ssu_corner_slack SS min]]

@@ -127,8 +127,26 @@ proc ssu_eco_repair {} {
   }
   ssu_figure 7_eco slew_swaps [ssu_eco_slew_swap 3]
   ssu_figure 7_eco hold_cells [ssu_eco_hold_fix $::ssu_hold_margin $::ssu_eco_hold_cell 6]
+  if {[info exists ::ssu_eco_port_hold_margin]} { ssu_figure 7_eco port_hold_cells [ssu_eco_port_hold] }
   set pct [ssu_slvt_pct]
   if {$pct > 32.0} { error "ssu_eco_repair: SLVT at [format %.1f $pct]% of cells, over the 32% allowed (Exit)" }
+}
+
+# Hold from the input ports as sign-off's shift mode times it, repaired in the functional mode:
+# shift mode times the ports against its own port reference register, which the clock reaches
+# later than the functional one, so the same wires read worse there (record 049: scan_in[2] into
+# slice 0 at FF, +6.9 ps in func, -19.8 ps in shift, on the slice's derated views). The flow repairs
+# in func mode only: during this second hold fix the ports' min input delay is lowered by
+# ssu_eco_port_hold_margin (flow/lib/place.tcl, ssu_port_hold_margin), and each endpoint under 0
+# is buffered up to ssu_eco_port_hold_target. Returns the buffers added.
+proc ssu_eco_port_hold {} {
+  set ::ssu_port_hold_margin $::ssu_eco_port_hold_margin
+  set ::ssu_port_hold_ports $::ssu_eco_port_hold_ports
+  ssu_port_hold_margin 1
+  set n [ssu_eco_hold_fix $::ssu_eco_port_hold_target $::ssu_eco_hold_cell 6 ssu_port_hold]
+  ssu_port_hold_margin 0
+  unset ::ssu_port_hold_margin ::ssu_port_hold_ports
+  return $n
 }
 
 # Useful skew, where Vt swaps leave a flop's setup under the margin: a delay buffer (cell) on that
@@ -205,7 +223,7 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
 # passes (record 047). A port, or a pin still short after max buffers, is printed and counted in
 # the figure hold_left. Returns the buffers that stand.
 set ::ssu_eco_hold_cell BUFx2_ASAP7_75t_R
-proc ssu_eco_hold_fix {margin cell max} {
+proc ssu_eco_hold_fix {margin cell max {prefix ssu_hold}} {
   set master [lindex [get_lib_cells */$cell] 0]
   if {$master eq ""} { error "ssu_eco_hold_fix: no cell $cell" }
   set block [ord::get_db_block]
@@ -234,7 +252,7 @@ proc ssu_eco_hold_fix {margin cell max} {
       set h [get_property $pin slack_min]
       if {$h >= $margin} break
       set s [get_property $pin slack_max]
-      set b ssu_hold_${n}
+      set b ${prefix}_${n}
       set old_net [ssu_eco_buffer_pin $dbinst $pname $master $b $loc]
       set s2 [get_property $pin slack_max]
       if {$s2 < 0.0 && $s2 < $s} {
@@ -247,7 +265,7 @@ proc ssu_eco_hold_fix {margin cell max} {
     puts "ssu: eco: hold: $name: [format %.1f $h0] -> [format %.1f $h] ps, setup [format %.1f [get_property $pin slack_max]] ps"
     if {$h < 0.0} { incr left }
   }
-  ssu_figure 7_eco hold_left $left
+  ssu_figure 7_eco [expr {$prefix eq "ssu_hold" ? "hold_left" : "${prefix}_left"}] $left
   return $n
 }
 
@@ -380,9 +398,15 @@ proc ssu_eco_slew_swap {rounds} {
   return $swaps
 }
 
-# Pins over their slew limit at the loaded corners, read from report_check_types. A violator line
-# that this does not read, or a count that differs from the tool's, is an error.
+# Pins over their slew limit less the ECO's margin at the loaded corners, read from
+# report_check_types. A violator line that this does not read, or a count that differs from the
+# tool's, is an error. The margin: on the top, _48370_/B2 read 267.9 ps on 6_final's wires and
+# 319.5 ps after 7_eco's reroute and swaps, 0.5 ps under the kit's 320 ps (record 049): the swaps
+# stopped at the limit itself. 16 ps is 5% of it.
+set ::ssu_eco_slew_limit_ps 320
+set ::ssu_eco_slew_margin_ps 16
 proc ssu_eco_slew_violators {} {
+  set_max_transition [expr {$::ssu_eco_slew_limit_ps - $::ssu_eco_slew_margin_ps}] [current_design]
   set f [ssu_rpt 7_eco slew_scan]
   sta::redirect_file_begin $f
   report_check_types -max_slew -violators

@@ -46,6 +46,8 @@ if {$rerouted == 0} {
 ssu_load_db $::ssu_build/7_eco.odb {SS FF}
 foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/7_eco.spef }
 ssu_resource_sdc
+# The SPEF again after the SDC's loads (as in the first pass, flow/stages/eco.tcl).
+foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/7_eco.spef }
 set ::ssu_parasitics_kind rcx
 ssu_allow_slvt
 # A filler takes its neighbours' implant (DPL-0050): the fill is redone after the swaps, as in the
