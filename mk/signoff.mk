@@ -3,7 +3,7 @@
 #
 #   make signoff   every level to GDS, ECO stages included (signoff-inputs, slice-final, top-synth,
 #                  slice-views, top-final),
-#                  signoff run at both levels with --record (signoff-run-slice: -j 6,
+#                  signoff run at both levels with --release --record (signoff-run-slice: -j 6,
 #                  signoff-run-top: -j 8), the project's own checks (checks), the four-state
 #                  simulation (fourstate) and the hand-off with its check (handoff); each step a make
 #                  of its own, in three phases whose steps run side by side (mk/signoff.sh). Every
@@ -20,6 +20,9 @@
 
 SIGNOFF_LOG ?= $(SIGNOFF_DIR)/make_signoff
 SIGNOFF_RECORD ?= --record
+# The release bars at both levels (signoff help overview): nothing may be open, and only the
+# design's own bench counts for the mutants check.
+SIGNOFF_RELEASE ?= --release
 signoff_dry := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-inputs signoff-run-slice signoff-run-top
@@ -28,10 +31,10 @@ signoff_dry := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff-inputs: $(SRAM_VIEW) $(KIT_LIBS)
 
 signoff-run-slice:
-	$(SIGNOFF) run signoff/ssu_slice.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_slice
+	$(SIGNOFF) run signoff/ssu_slice.toml -j 6 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_slice
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/ssu_top.toml -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_top
+	$(SIGNOFF) run signoff/ssu_top.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_top
 
 signoff:
 	@[ "$(abspath $(B))" = "$(abspath build)" ] || \

@@ -28,10 +28,13 @@ model = ["tb/ssu_fault_pkg.sv", "tb/fakeregfile_64x64.sv"]
 # internal and leakage power; the 2 mW a SRAM comes from the limits (make views builds it).
 lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
-# The hardened slice: abstract LEF and Liberty written from its database, one corner a session.
+# The hardened slice: abstract LEF and Liberty written from its database, one corner a session;
+# its final GDS, which the top's GDS holds, so that the levels check ties the top's run to the
+# slice's own run on the same GDS and RTL (signoff help levels).
 [[macro]]
 name = "ssu_slice"
 lef = "build/ssu_slice/abstract/ssu_slice.lef"
+gds = "build/ssu_slice/7_eco.gds"
 lib = { slow = "build/ssu_slice/abstract/ssu_slice_SS.lib", typical = "build/ssu_slice/abstract/ssu_slice_TT.lib", fast = "build/ssu_slice/abstract/ssu_slice_FF.lib" }
 
 # The committed feed points equal the ones the grid script writes.
