@@ -27,7 +27,7 @@
     "sync": true
   },
   "bench": {
-    "top": "ssu_tb",
+    "top": "ssu_gate_tb",
     "files": [
       "rtl/top/clk_rst.sv",
       "rtl/top/uop_buf.sv",
@@ -43,7 +43,8 @@
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ssu_gate_pkg.sv",
-      "tb/ssu_tb.sv"
+      "tb/ssu_tb.sv",
+      "tb/ssu_gate_checks.sv"
     ],
     "inc": [],
     "data": [
@@ -64,7 +65,7 @@
       "+test=bist_fault",
       "+test=cross"
     ],
-    "instance": "dut.u_slice_0"
+    "instance": "tb.dut.u_slice_0"
   },
   "spec": "doc/specification.rst",
   "model": "model/ssu_model.py",

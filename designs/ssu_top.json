@@ -43,12 +43,13 @@
     "sync": true
   },
   "bench": {
-    "top": "ssu_tb",
+    "top": "ssu_gate_tb",
     "files": [
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ssu_gate_pkg.sv",
-      "tb/ssu_tb.sv"
+      "tb/ssu_tb.sv",
+      "tb/ssu_gate_checks.sv"
     ],
     "inc": [],
     "data": [
