@@ -27,7 +27,7 @@
     "sync": true
   },
   "bench": {
-    "top": "ssu_gate_tb",
+    "top": "ssu_tb",
     "files": [
       "rtl/top/clk_rst.sv",
       "rtl/top/uop_buf.sv",
@@ -43,8 +43,7 @@
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ssu_gate_pkg.sv",
-      "tb/ssu_tb.sv",
-      "tb/ssu_gate_checks.sv"
+      "tb/ssu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,7 +64,7 @@
       "+test=bist_fault",
       "+test=cross"
     ],
-    "instance": "tb.dut.u_slice_0"
+    "instance": "dut.u_slice_0"
   },
   "spec": "doc/specification.rst",
   "model": "model/ssu_model.py",

@@ -43,13 +43,12 @@
     "sync": true
   },
   "bench": {
-    "top": "ssu_gate_tb",
+    "top": "ssu_tb",
     "files": [
       "tb/ssu_fault_pkg.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ssu_gate_pkg.sv",
-      "tb/ssu_tb.sv",
-      "tb/ssu_gate_checks.sv"
+      "tb/ssu_tb.sv"
     ],
     "inc": [],
     "data": [

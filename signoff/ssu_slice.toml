@@ -74,11 +74,30 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # ---- Clock-gate checks (tb/ssu_gate_checks.sv, rules in tb/ssu_gate_pkg.sv; specification
-# 10.2-10.6, plan 4, DR-3 to DR-5). They are part of the design's own bench (designs/*.json,
-# top ssu_gate_tb): ssu_tb with monitors bound to the kit ICG cells and to ssu_slice. The
-# bench binds them because a fault of a gate enable (a gate left open, a term that another
-# term covers) changes no output of the design in any cycle and costs power only, so checks
-# at the ports cannot judge the enables; the monitors read each cell's ENA and SE pins.
+# 10.2-10.6, plan 4, DR-3 to DR-5). The gates' enables are inside the design, where the bench
+# may not reach: this bench is ssu_tb with monitors bound to the ICG cells and to ssu_slice,
+# and runs the same vector files. Its file list is the bench's in the design file, plus the
+# binding file; keep the two lists in step.
+[[extra_bench]]
+top = "ssu_gate_tb"
+files = ["rtl/top/clk_rst.sv",
+         "rtl/top/uop_buf.sv",
+         "rtl/top/uop_dec.sv",
+         "rtl/top/seq.sv",
+         "rtl/top/addr_q.sv",
+         "rtl/top/merge_plan.sv",
+         "rtl/top/steer.sv",
+         "rtl/top/merge_data.sv",
+         "rtl/top/lw_out.sv",
+         "rtl/top/bist_ctl.sv",
+         "rtl/top/ssu_top.sv",
+         "tb/ssu_fault_pkg.sv",
+         "tb/fakeregfile_64x64.sv",
+         "tb/ssu_gate_pkg.sv",
+         "tb/ssu_tb.sv",
+         "tb/ssu_gate_checks.sv"]
+plusargs = ["+test=workload", "+test=scatter", "+test=strided", "+test=formats", "+test=vl_edges", "+test=credits",
+            "+test=stalls", "+test=config", "+test=reset", "+test=bist", "+test=bist_fault", "+test=cross"]
 
 [power]
 workload = "test=workload"

@@ -1,10 +1,6 @@
-// Astilbe-SSU: ssu_gate_tb, the top of the design's bench at both levels:
-// the bench ssu_tb with the clock-gate monitors bound inside the design
-// (specification 10.2-10.6; the rules, their cycle figures and the summary
-// are in tb/ssu_gate_pkg.sv). The monitors are bound to the kit ICG cells
-// because a fault of a gate enable (a gate left open, a term that another
-// term covers) changes no output of the design in any cycle and costs power
-// only, so the port checks of ssu_tb cannot judge the enables.
+// Astilbe-SSU: the extra bench ssu_gate_tb, the bench ssu_tb with the clock-
+// gate monitors bound inside the design (specification 10.2-10.6; the rules,
+// their cycle figures and the summary are in tb/ssu_gate_pkg.sv).
 //
 // ssu_tb runs unchanged (same vector files, same plusargs, same BENCH PASS /
 // BENCH FAIL); here it also finds every gate's enable:

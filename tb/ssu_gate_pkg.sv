@@ -2,12 +2,10 @@
 // 10.2-10.6; architecture plan 4; design review DR-3, DR-4, DR-5): the
 // package of the checks, their rules and their summary, and the datapath
 // gate's checker that the bench instantiates. The monitors that read the
-// gates' enables inside the design are bound by tb/ssu_gate_checks.sv, whose
-// ssu_gate_tb is the top of the design's bench at both levels. They are bound
-// because a fault of a gate enable (a gate left open, a term that another
-// term covers) changes no output of the design in any cycle and costs power
-// only: a bench that reads the ports alone cannot judge the enables. ssu_tb
-// run alone, without the binding file, says so in its summary.
+// gates' enables inside the design are bound by tb/ssu_gate_checks.sv, the
+// top of the extra bench ssu_gate_tb: the bench itself may not reach inside
+// the design, so in ssu_tb alone the summary says the enables were not
+// checked.
 //
 // In ssu_gate_tb the gates' enables are read at the kit ICG cells themselves:
 // ssu_icg_mon is bound to every ICGx1_ASAP7_75t_R and publishes its ENA and SE pins in
@@ -70,17 +68,13 @@
 // Visibility. In RTL runs of ssu_gate_tb, and in the mutants check's
 // flattened RTL, every gate is a kit cell instance and all rules run; an
 // ssu_clk_gate wrapper whose cell is not seen is an error. In gate-level
-// netlists as sign-off simulates them (gatesim) the cells are flattened into
-// latch statements: the gates of that level are not visible, and the summary
-// line says which were checked. The top's netlist holds every gate of the
-// unit, so there no gate, wrapper or slice is seen and no enable is checked;
-// the summary says so and the port checks of ssu_tb still run. The mutants
-// check of ssu_top flattens the whole top: there the cells are seen but
-// ssu_slice is no module of its own, so the slice rules and the slice-port
-// terms of T-O do not run (the summary says so; the slice's own mutants
-// check runs them all). A run of ssu_gate_tb in
-// which an RTL wrapper or a slice checker is seen but no gate is visible
-// fails.
+// netlists as sign-off simulates them the cells are flattened into latch
+// statements: the gates of that level are not visible, and the summary line
+// says which were checked. The mutants check of ssu_top flattens the whole
+// top: there the cells are seen but ssu_slice is no module of its own, so the
+// slice rules and the slice-port terms of T-O do not run (the summary says
+// so; the slice's own mutants check runs them all). A run of ssu_gate_tb in
+// which no gate is visible fails.
 //
 // Each miss prints a line that starts with %Error and counts in
 // ssu_gate_pkg::errors; the bench adds them to its own count (BENCH FAIL).
@@ -105,7 +99,7 @@ package ssu_gate_pkg;
   bit sl_grant [NumSlices];
   bit sl_desc  [NumSlices];
   int top_checkers;
-  bit bound;                   // set by ssu_gate_tb, the top of the bench, which binds the monitors
+  bit bound;                   // set by ssu_gate_tb, the bench that binds the monitors
 
   // counts
   int errors;
@@ -160,24 +154,14 @@ package ssu_gate_pkg;
 
   // Summary of the run: prints what was checked and returns the errors.
   function automatic int finish(input string test);
-    int n_root, n_bank, n_dp, n_flat, n_seen;
+    int n_root, n_bank, n_dp, n_flat;
     string seen;
     n_root = 0; n_bank = 0; n_dp = 0;
-    n_seen = unknown_cells;
-    for (int g = 0; g < NumGates; g++) n_seen += cells[g] + wrapped[g];
-    for (int s = 0; s < NumSlices; s++) n_seen += checkers[s];
-    if (bound && n_seen == 0 && top_checkers == 1) begin
-      // the whole unit as one gate-level netlist (gatesim of ssu_top): its gates are latch
-      // statements and its slices no modules, so nothing is bound inside the design
-      $display("ssu_gate %s: gates checked: none (a gate-level netlist of the whole unit: no gate cell, RTL wrapper or slice is seen); %0d errors",
-               test, errors);
-      return errors;
-    end
     if (!bound) begin
-      // ssu_tb alone, without the binding file: the enables are judged by ssu_gate_tb
+      // this bench may not reach inside the design: the enables are judged by ssu_gate_tb
       for (int g = 0; g < NumGates; g++)
         if (cells[g] != 0) miss("setup", $sformatf("%s: a cell monitor without ssu_gate_tb", gate_name(g)));
-      $display("ssu_gate %s: clock-gate enables not checked: ssu_tb run alone; the bench's top ssu_gate_tb (tb/ssu_gate_checks.sv) binds the monitors; %0d errors",
+      $display("ssu_gate %s: clock-gate enables not checked in this bench (no reach into the design); the extra bench ssu_gate_tb (tb/ssu_gate_checks.sv) binds the monitors and runs the same runs; %0d errors",
                test, errors);
       return errors;
     end

@@ -262,10 +262,9 @@ module ssu_tb;
   // The datapath gate is judged against the top's ports, the stores this bench has
   // handed over (accepted at uop_*, last line write not yet seen) and the count of stores
   // done (stores below cur_store: last line write seen, or ended by a reset); the slices' gates by
-  // checkers bound to ssu_slice. The enables are read inside the design, where this
-  // module does not reach: the bench's top ssu_gate_tb (tb/ssu_gate_checks.sv) binds the
-  // monitors; their misses are added to errors in finish_run, and the summary line says
-  // what was checked.
+  // checkers bound to ssu_slice. The enables are read inside the design, so only the
+  // extra bench ssu_gate_tb (tb/ssu_gate_checks.sv) binds them; its misses are added to
+  // errors in finish_run, and the summary line says what was checked.
   ssu_top_gate_chk u_gate_chk (
     .clk         (clk),
     .rst_n       (rst_n),
