@@ -231,10 +231,12 @@ Runs of pass A are as the results name them.
      - sign-off mutants (slice), with the clock-gate bench
        (``tb/ssu_gate_checks.sv``, specification 10.3, 10.4)
      - closed in the slice's function runs: caught by the clock-gate bench
-       (``ssu_gate_tb``, ``+test=config``); slice mutants 29 of 30 against a
-       bar of 26 (commit 7c9f084, and again with the micro-op buffer's RTL).
-       Open at a ``--release`` run: the extra bench does not count there, and
-       this mutant survives again (23 of 30 without it, as pass A)
+       only (``ssu_gate_tb``, ``+test=config``); slice mutants 29 of 30
+       against a bar of 26 with it, 22 of 30 by the own bench (commit
+       89f2356, ``signoff run signoff/ssu_slice.toml --only
+       design,bench,coverage,mutants``; earlier 7c9f084). Open at a
+       ``--release`` run: the extra bench does not count there, and this
+       mutant survives (M11)
    * - M2
      - Slice mutant 7, top mutant 15: root gate enable stuck at 1
      - 3
@@ -242,8 +244,9 @@ Runs of pass A are as the results name them.
        point when the gate would close (10.6): power only
      - sign-off mutants; slice: with the clock-gate bench
      - slice: as M1; top: survives, since the top's mutants check flattens
-       the slices and the slice rules do not run there (10.3); the top's
-       check passes, 26 of 30
+       the slices and the slice rules do not run there (10.3), with the gate
+       checks bound or not (commits 7165c2a and 89f2356, M11); the top's
+       check passes by its own bench, 26 of 30
    * - M3
      - Slice mutant 8: ``ctl_busy || lane_busy`` inverted in the slice's
        busy term
@@ -278,7 +281,9 @@ Runs of pass A are as the results name them.
        one slice in consecutive cycles, which 7.3 forbids (asserted)
      - sign-off mutants (slice)
      - open, accepted: the one survivor of the slice's check, which passes
-       at 29 of 30 with the clock-gate bench (bar 26; runs as M1)
+       at 29 of 30 with the clock-gate bench (bar 26; run as M1); also the
+       one survivor with the gate checks bound into the own bench (commit
+       7165c2a, M11)
    * - M7
      - Slice mutant 30: BIST-end clear of the staging-done flags stuck off
      - 3
@@ -292,19 +297,27 @@ Runs of pass A are as the results name them.
    * - M8
      - Top mutant 12: column valid register stuck at 1
      - 3
-     - none: slices deliver ``sub_valid`` exactly when the plan record says
-       (7.4, asserted in ``steer``): the term equals the record's bit
+     - none: no input of the top reaches it: a slice reads a segment only
+       on a grant (7.3) and its word is on ``sub_valid`` in cycle 4 exactly
+       (7.4), so the selected slice's ``sub_valid`` equals the record's bit
+       (asserted in ``steer`` in every bench run); the clock-gate checks do
+       not reach it either (no gate enable)
      - sign-off mutants (top)
-     - open, accepted: the top's mutants check passes, 26 of 30 (commit
-       7c9f084, and again with the micro-op buffer's RTL)
+     - open, accepted: the top's mutants check passes by its own bench, 26
+       of 30, control 19 of 20; survivors 12 (this row), 15 and 16 (M2, M4),
+       20 (M9), control 101 (M10) (commit 89f2356, ``signoff run
+       signoff/ssu_top.toml --only design,bench,coverage,mutants``; the same
+       with the gate checks bound, commit 7165c2a; earlier 7c9f084)
    * - M9
      - Top mutant 19 (20 in the draw of the micro-op buffer's RTL): column
        valid dropped from the datapath gate enable
      - 3
-     - none: a column is valid only while its store is open, which already
-       holds the enable
+     - none: no input of the top reaches it: a column is valid only for an
+       element of an open store, and a store is open from its acceptance
+       until its last line write has left (8.1), a term of the enable (10.3):
+       the term is always covered, so the enable does not change
      - sign-off mutants (top)
-     - as M8
+     - as M8 (top mutant 20)
    * - M10
      - Top mutant 101: lane busy stuck at 1
      - 3
@@ -315,8 +328,8 @@ Runs of pass A are as the results name them.
      - At the release bars the slice's own bench catches 22 of 30 drawn mutants (bar 26): survivors 1 and 10 (index-buffer bank enables), 5, 7, 8, 16, 25 (root-gate enable and wake terms) and 29 (M6); the clock-gate bench, which catches all but 29, does not count at a release
      - 3
      - none in the design: a bench run of all 12 tests with each survivor on, tracing the top's outputs and the ports of slices 0 and 5 every cycle, showed no difference in any cycle for any of the eight (power-only gate enables; M6 unreachable). A port-level test cannot catch them; sign-off's proof leaves clock-gate enables aside (``signoff help function``, mutants), so the release bar is not reachable with this gating
-     - sign-off mutants at commit f692a7f, slice and top, by the own bench (slice 22 of 30, control 20 of 20; top 26 of 30, control 19 of 20); the trace bench was scratch, not kept
-     - open: a ``--release`` run fails the slice's mutants check; a normal run passes with the clock-gate bench (29 of 30)
+     - sign-off mutants at commit f692a7f, slice and top, by the own bench (slice 22 of 30, control 20 of 20; top 26 of 30, control 19 of 20); the trace bench was scratch, not kept. Commit 7165c2a made ``ssu_gate_tb`` the design's own bench at both levels (``signoff run signoff/ssu_LEVEL.toml --only design,bench,coverage,mutants``; ``--release`` with ``--only`` is refused: "a release runs every check"): slice 29 of 30 (survivor 29, M6), control 20 of 20; top 26 of 30 (survivors 12, 15, 16, 20), control 19 of 20; the 12 runs 2.4 s together at each level; bench and coverage pass, but the design check fails at both levels (bench/inside: the three ``bind`` statements of ``tb/ssu_gate_checks.sv``; the design's bench may not reach inside the design, ``signoff help function``, design). Commit 89f2356 reverts it
+     - open: at commit 89f2356 (command as above) the slice passes at 29 of 30 with the clock-gate bench and is at 22 of 30 by its own bench (control 20 of 20), survivors as in this row; a ``--release`` run fails the slice's mutants check. The top passes by its own bench, 26 of 30 (M8)
    * - I1
      - VL field 257-511: the RTL takes 256, the model a VL of up to 511; the
        first edition of the specification said only 1-256
