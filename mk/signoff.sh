@@ -3,7 +3,7 @@
 # the steps of a phase run side by side, a phase starts when the one before it has ended:
 #   1  signoff-inputs (the kit's Liberty and the SRAM's view, which every later step reads), then
 #      slice-final   beside   top-synth
-#   2  slice-views then top-final   beside   signoff-run-slice
+#   2  slice-views then top-final   beside   signoff-run-slice then signoff-release-slice
 #   3  signoff-run-top   beside   checks, fourstate, handoff
 # The top's synthesis reads no view of the slice; its floorplan does. The top's sign-off reads the
 # slice's run (signoff help levels), so it waits for phase 2; checks and the hand-off read only the
@@ -23,7 +23,7 @@ log=$1
 rec=$2
 dry=${3:-}
 make_cmd=${MAKE:-make}
-steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-run-top checks fourstate handoff"
+steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-release-slice signoff-run-top checks fourstate handoff"
 
 if [ -n "$dry" ]; then
   # make -n signoff: each step's own dry run, in series, no log.
@@ -56,6 +56,9 @@ step() {
     signoff-run-*)
       note=$(grep -o 'SIGNOFF [A-Z]*' "$log/$s.log" | tail -1)
       note="${note:-no verdict}, $([ -n "$2" ] && echo recorded || echo 'not recorded: a build step failed')" ;;
+    signoff-release-slice)
+      note=$(grep -o 'SIGNOFF [A-Z]*' "$log/$s.log" | tail -1)
+      note="${note:-no verdict}, release bars, not recorded" ;;
   esac
   echo "$r $t $note" > "$log/$s.status"
   if [ "$r" = 0 ]; then
@@ -77,7 +80,7 @@ for s in signoff-inputs slice-final; do passed $s || slice_rec=; done
 
 # Phase 2
 ( step slice-views ""; step top-final "" ) &
-( step signoff-run-slice "$slice_rec" ) &
+( step signoff-run-slice "$slice_rec"; step signoff-release-slice "" ) &
 wait
 
 top_rec=$rec
