@@ -61,7 +61,14 @@ four times.
      - timing model at one corner a session, ``func`` mode only
        (``scan_en`` held at 0), from the SDC without ``set_driving_cell``;
        the top's with the slice's view of the same corner and the top's
-       SPEF; each carries the kit's nominal voltage and temperature
+       SPEF; each carries the kit's nominal voltage and temperature. The
+       setup and hold constraints at the input pins include the SDC's 5%
+       derates (the model writer leaves them out: up to 42 ps at SS on the
+       slice) and, for hold, a clock slew of 40 ps at the clock pin; each is
+       the larger of the derated measurement and the model moved by the
+       derates (record 049). Behind the slice's root clock gate the
+       hold constraints stand up to 7.9 ps above the timer's own path, so the
+       views read hold up to about 15 ps worse than flat timing at FF
    * - final netlist
      - ``BLOCK.v``
      - a copy of ``build/BLOCK/7_eco.v`` (stitched chains, tree and repair

@@ -36,10 +36,10 @@ proc ssu_block_repair {} {
 # stage now reads the SDC after its parasitics.)
 set ::ssu_eco_setup_margin 20
 
-# Input-port hold as shift mode times it (ssu_eco_port_hold): at FF the shift-mode port reference
-# register's clock arrives 26.7 ps after the functional one's (scan_in[2] into slice 0: +6.9 ps in
-# func, -19.8 ps in shift, same wires; record 049); 30 ps covers it, and the repaired endpoints
-# stand at least 8 ps over it.
-set ::ssu_eco_port_hold_margin 30
+# Input-port hold as shift mode times it (ssu_eco_port_hold): at FF, port paths into the slices
+# read 24 to 29 ps worse in shift mode than in func mode on the same wires (scan_in[2] into slice 0:
+# +30.8 and +2.7 ps on the top's 6_final; lane_data[37] into slice 4 after the port pass: +1.2 ps
+# in shift; record 049 e, g). 35 ps covers that, and the repaired endpoints stand 8 ps over it.
+set ::ssu_eco_port_hold_margin 35
 set ::ssu_eco_port_hold_target 8
 set ::ssu_eco_port_hold_ports {lane_valid[*] lane_data[*] lane_tag[*] uop_valid uop_data[*] lw_credit rst_n scan_mode scan_in[*]}

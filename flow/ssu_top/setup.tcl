@@ -33,3 +33,6 @@ set ::ssu_scan_no_last {*rst_land_q_reg *rst_p1_q_reg}
 # budget, which leaves about 425 ps of wire after clock-to-output: about 450 um of buffered M4-M7
 # at SS; tails farther out missed it (record 047).
 set ::ssu_scan_tail_um 200
+# The clock slew at the top's clock port for the hold constraints of the top's hand-off views
+# (flow/lib/abstract.tcl): the slice's budget (flow/ssu_slice/setup.tcl), for the chip's tree.
+set ::ssu_view_clock_slew_ps 40

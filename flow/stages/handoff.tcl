@@ -9,7 +9,7 @@
 source flow/lib/common.tcl
 
 # Libraries at the given corners, the final database, its SPEF (each corner), the SDC.
-proc ssu_handoff_load {corners} {
+proc ssu_handoff_load {corners {budgets_from_pin 1}} {
   ssu_read_liberty $corners
   read_db $::ssu_build/7_eco.odb
   ssu_set_rc
@@ -19,9 +19,12 @@ proc ssu_handoff_load {corners} {
   } else {
     foreach c $corners { read_spef -corner $c $spef }
   }
-  # The final database has its tree: propagated clocks, port budgets from a reference pin.
-  set ::env(CLOCK_TREE_BUILT) 1
+  # The final database has its tree: propagated clocks, port budgets from a reference pin. A
+  # timing view takes budgets against the clock instead (flow/stages/views.tcl gives the reason)
+  # and propagates the clocks itself.
+  set ::env(CLOCK_TREE_BUILT) $budgets_from_pin
   ssu_read_sdc
+  if {!$budgets_from_pin} { set_propagated_clock [all_clocks] }
 }
 
 # Timing view at one corner (and the abstract LEF with the SS session). Func mode whatever make's
@@ -29,7 +32,7 @@ proc ssu_handoff_load {corners} {
 proc ssu_handoff_view {out corner} {
   set ::env(SDC_NO_DRIVER) 1
   set ::env(SIGNOFF_MODE) func
-  ssu_handoff_load [list $corner]
+  ssu_handoff_load [list $corner] 0
   ssu_write_timing_view $out/${::ssu_design}_$corner.lib $corner
   if {$corner eq "SS"} { ssu_write_abstract_lef $out/$::ssu_design.lef }
 }
