@@ -206,13 +206,14 @@ $(B)/$(1)/7_eco.gds: $(B)/$(1)/stamps/gds
 
 # Stage 7_eco (flow/stages/eco.tcl, make slice-eco, top-eco): the last setup violations repaired on
 # the routed, filled database by Vt swaps of our own (no new wires), hold by buffers where hold
-# misses (their nets routed again), fill again; writes 7_eco (database, SDC, DEF, netlist, SPEF),
-# the final database: GDS, pictures and sign-off read it. Where nets were routed again, a second
-# pass (flow/stages/eco_retime.tcl) swaps Vt again on the extracted result, with a hold floor.
+# misses (their nets routed again, each detailed route and the closing steps in OpenROAD processes
+# of their own, flow/stages/eco_route.tcl), fill again; writes 7_eco (database, SDC, DEF, netlist,
+# SPEF), the final database: GDS, pictures and sign-off read it. Where nets were routed again, a
+# second pass (flow/stages/eco_retime.tcl) swaps Vt again on the extracted result, with a hold floor.
 $(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/stages/eco_lib.tcl \
-	  flow/stages/eco_retime.tcl flow/$(1)/setup.tcl \
+	  flow/stages/eco_route.tcl flow/stages/eco_retime.tcl flow/$(1)/setup.tcl \
 	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
 
 $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)

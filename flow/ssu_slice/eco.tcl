@@ -12,7 +12,7 @@ set ::ssu_setup_margin 20
 # Setup repair may use SLVT: repair_timing only touches failing paths, so SLVT lands only where
 # repair needs it (requirements, Exit: at most 32% of cells). The resizer fixes its cell choice at
 # its first repair_timing in a session: SLVT must be allowed before that call, not after a first
-# RVT/LVT pass (an SLVT pass after one left 0 SLVT cells; 3_place log, first slice run).
+# RVT/LVT pass (record 001).
 proc ssu_block_repair {} {
   ssu_allow_slvt
   ssu_repair_setup $::ssu_setup_margin

@@ -12,9 +12,9 @@ set ::ssu_setup_margin 20
 # Setup repair may use SLVT: repair_timing only touches failing paths, so SLVT lands only where
 # repair needs it (requirements, Exit: at most 32% of cells). The resizer fixes its cell choice at
 # its first repair_timing in a session: SLVT must be allowed before that call, not after a first
-# RVT/LVT pass (an SLVT pass after one left 0 SLVT cells; 3_place log, first slice run).
+# RVT/LVT pass (record 001).
 # Longest wire without a buffer (um). The slices' timing views give their input pins no slew limit,
-# so repair_design left the scan_in ports' wires to the far slices unbuffered (runs/ record 013).
+# so repair_design left the scan_in ports' wires to the far slices unbuffered (record 013).
 set ::ssu_max_wire_um 150
 
 proc ssu_block_repair {} {
@@ -29,9 +29,6 @@ proc ssu_block_repair {} {
 }
 
 # Setup margin of the routed ECO (7_eco; the stage's default is 5 ps). The own checks time the
-# hierarchy flat, where a path through a slice can read worse than sign-off reads it on
-# the slice's views (u_slice_7 to scan_out[28]: -15.8 ps flat, record 037); 20 ps at the top keeps
-# the top's share of such paths away from 0. (It first covered the ECO's port reference register,
-# picked before the SPEF was read, 14 ps off sign-off's on scan_out[27]; records 031, 033. The
-# stage now reads the SDC after its parasitics.)
+# hierarchy flat, where a path through a slice can read worse than sign-off reads it on the
+# slice's views (record 037); 20 ps at the top keeps the top's share of such paths away from 0.
 set ::ssu_eco_setup_margin 20

@@ -4,10 +4,10 @@
 # -17.9 ps). The SPEF is read, not extracted again here: extract_parasitics drops the router's
 # patches from the database in memory (signoff help layout), which is written after the ECO.
 # Setup by Vt swaps of our own (no new wires); hold by buffers of our own where hold misses,
-# which alone move; where any net changed, every signal and clock wire is routed again from a new
-# global route; fill again. Writes 7_eco
-# (database, SDC, DEF, netlist, SPEF), the final database. With nothing to repair it passes
-# 6_final through.
+# which alone move. Only the nets whose pins changed are routed again, each detailed route in an
+# OpenROAD process of its own (flow/stages/eco_route.tcl; ssu_eco_route gives the reasons); the
+# whole block is routed again only where that fails. Fill again. Writes 7_eco (database, SDC, DEF,
+# netlist, SPEF), the final database. With nothing to repair it passes 6_final through.
 source flow/lib/common.tcl
 source flow/stages/eco_lib.tcl
 
@@ -16,9 +16,8 @@ source flow/$::ssu_block/eco.tcl
 source flow/$::ssu_block/clock.tcl
 ssu_load_db $::ssu_build/6_final.odb {SS FF}
 foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/6_final.spef }
-# The SDC with the tree built is read after the parasitics, as sign-off reads it: the port budgets'
-# reference register is then the one that sign-off chooses (read before the SPEF, the top's ECO
-# timed scan_out[27] against another register, 14 ps apart; records 033 and 035).
+# The SDC with the tree built is read after the parasitics, as sign-off reads it, so that the port
+# budgets' reference register is the one sign-off chooses (records 033, 035).
 ssu_resource_sdc
 set ::ssu_parasitics_kind rcx
 ssu_figure 7_eco before_setup_wns_ps [format %.1f [ssu_corner_slack SS max]]
@@ -30,12 +29,10 @@ set before [ssu_eco_signatures]
 set old_insts {}
 foreach inst [[ord::get_db_block] getInsts] { dict set old_insts [$inst getName] 1 }
 ssu_eco_repair
-# New cells (hold buffers) are legalised with every cell that was there before locked; with none
-# (Vt swaps only) the placement stands. Locking every placed cell after the repair locked the new
-# buffers too: the detailed placer moved nothing and check_placement found 36 overlaps (scratch
-# ECO of the slice, this flow).
-# A new cell keeps one site free on each side: abutting a hold buffer, sub_data[75]_reg/SE had no
-# access point left and the detailed router stopped (DRT-1231; scratch ECO of the slice).
+# New cells are legalised with every cell that was there before locked, so that only they move
+# (locking after the repair locked them too: 36 overlaps, record 014). A new cell keeps one site
+# free on each side: abutting a hold buffer, a flop's SE pin had no access point (DRT-1231, record
+# 014).
 set new_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $old_insts [$inst getName]]} { lappend new_insts [$inst getName]; continue }
@@ -48,30 +45,15 @@ if {[llength $new_insts]} {
 }
 ssu_lock_cells 0
 check_placement
-set changed [ssu_eco_unroute_changed $before]
-ssu_figure 7_eco changed_nets $changed
+set changed [ssu_eco_changed_nets $before]
+ssu_figure 7_eco changed_nets [llength $changed]
 ssu_pdn_nets
-if {$changed > 0} {
-  # Any changed net: the whole block is routed again, as stage 5_route routed it
-  # (ssu_eco_unroute_all gives the reason).
-  ssu_figure 7_eco rerouted_nets [expr {$changed + [ssu_eco_unroute_all]}]
-  if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
-  ssu_eco_detailed_route 3
+if {[llength $changed]} {
+  # The routed database comes back from the route's own process; the closing steps read it there.
+  ssu_eco_finish_apart [ssu_eco_route $changed]
 } else {
   # No net changed: the wires are 6_final's, whose markers the detailed route counted.
   ssu_figure 7_eco rerouted_nets 0
   ssu_figure 7_eco router_drc_markers [ssu_drc_count [ssu_rpt 5_route drc]]
+  ssu_eco_finish
 }
-ssu_report_cells 7_eco
-ssu_figure 7_eco slvt_pct [format %.1f [ssu_slvt_pct]]
-ssu_fill
-ssu_end 7_eco
-write_def $::ssu_build/7_eco.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::ssu_build/7_eco.v
-
-ssu_resource_sdc
-ssu_scan_en_restore
-ssu_report_timing 7_eco rcx
-ssu_report_clock 7_eco
-ssu_report_clock_sinks 7_eco
-ssu_scan_trace $::ssu_scan_chains $::ssu_scan_first $::ssu_build/reports/scan_chains.txt $::ssu_build/7_eco.odb

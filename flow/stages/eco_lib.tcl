@@ -1,7 +1,7 @@
 # Procedures of stage 7_eco, shared by its two passes: flow/stages/eco.tcl (Vt swaps, hold buffers,
 # their routing) and flow/stages/eco_retime.tcl (Vt swaps again on the rerouted, extracted database).
-# Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050, "no fillers
-# found for LVTN", with the RVT fillers alone; first slice 6_final).
+# Fillers of every Vt flavour: a filler must match its neighbours' implant (DPL-0050 with the RVT
+# fillers alone, record 006 e).
 set ::ssu_fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 # Setup margin of the ECO (ps): the parasitics are extracted, not estimated, so the placement
@@ -13,9 +13,7 @@ set ::ssu_eco_setup_margin 5
 # margin or no cell is left to swap. The flavours share one footprint and pin geometry (the kit's
 # three cell LEFs), so the wires stay as routed and only the GDS changes (signoff help closing,
 # ASAP7: "swapMaster between flavors on a routed database needs no new routing"). The resizer is not
-# used for setup here: on the routed slice it stopped with signal 11 (grt::GlobalRouter::addDirtyNet
-# from odb::dbInst::swapMaster, the global router holding no routes) and, after a fresh global route
-# that skips routed nets, with RSZ-0074 (logs/7_eco.log, commit 7170fc2 and scratch runs).
+# used for setup here: on the routed slice it stopped (signal 11, then RSZ-0074; record 008).
 proc ssu_eco_vt_swap {margin max_swaps} {
   set n 0
   set tries 0
@@ -111,10 +109,9 @@ proc ssu_eco_faster {cell} {
   return ""
 }
 
-# Hold by the resizer's buffers, with the block's hold margin (clock.tcl), only where hold misses
-# (below 0 ps at SS or FF): buffers need new wires, which the detailed router may not finish on a
-# routed block (DRT-1231 on the slice, sub_data[75]_reg/SE, a pin of no changed net and with no new
-# cell within 2 um, after 41 hold buffers for the 5 ps margin at 9.4 ps of FF hold; scratch ECO).
+# The repairs in order: capacitance, setup by Vt swaps, useful skew (where the block has a cell for
+# it), slew, then hold by buffers only where hold misses (below 0 ps at SS or FF): buffers need new
+# wires, which a routed block takes only where few (record 014 a).
 proc ssu_eco_repair {} {
   ssu_allow_slvt
   ssu_figure 7_eco cap_buffers [ssu_eco_cap_repair $::ssu_eco_cap_cell 20]
@@ -136,9 +133,8 @@ proc ssu_eco_repair {} {
 # margin and hold at its data pin and at its scan input keeps the block's hold margin at every
 # loaded corner (a scan input short of it alone gets up to two buffers of its own); else the last
 # buffer is taken out again. (signoff help closing: "For useful skew, use insert_buffer
-# -load_pins after the tree, one leaf net at a time".) A port path's capture flop is timed against
-# the register nearest the mean clock arrival: uop_ready_reg, on an early leaf of the west end,
-# 143 ps before that register at SS with 182.6 ps of slack after it, missed by 4.1 ps (record 044).
+# -load_pins after the tree, one leaf net at a time".) A port path's capture flop on an early leaf
+# misses against the port budgets' reference register (uop_ready_reg, record 045).
 # The new wires have no parasitics until the retime pass reads the ECO's own extraction. Returns
 # the clock buffers that stand; the scan-input buffers that stand are counted in ::ssu_eco_si_cells.
 proc ssu_eco_clock_delay {margin cell max_flops chain} {
@@ -171,9 +167,8 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
       set launch [get_property $ck slack_max]
       set hold [get_property $end slack_min]
       # The scan input is judged too (the flow times it with scan_en free): the skew comes off the
-      # hold of the path from the chain's previous flop, often on the same leaf (uop_ready_reg/SI,
-      # 41 ps to +0.1 ps at FF, record 045). Up to two buffers of the same cell on SI alone give it
-      # back; they lengthen only a shift path (+2,965 ps of setup in shift mode, record 045).
+      # hold of the path from the chain's previous flop, often on the same leaf. Up to two buffers
+      # of the same cell on SI alone give it back; they lengthen only a shift path (record 045).
       set si_bufs {}
       set si_hold [ssu_eco_si_hold $name]
       while {$si_hold < $::ssu_hold_margin && [llength $si_bufs] < 2} {
@@ -199,11 +194,9 @@ proc ssu_eco_clock_delay {margin cell max_flops chain} {
 # delay, each up to the block's hold margin, by buffers (cell) on the endpoint pin alone, at most
 # max a pin, each kept while the pin's setup slack stays at 0 ps or more. Endpoints between 0 ps
 # and the margin stay as routed, as they do when nothing misses. The resizer's hold repair, which
-# this replaces, took every endpoint under the margin once one missed: in the release run of
-# 7aeae70 two scan-input pins missed at FF (-10.2 and -1.1 ps) and 397 endpoints lay under 25 ps;
-# 403 buffers, 3,214 nets routed again, and the detailed route ended at 666 markers after its 64
-# passes (record 047). A port, or a pin still short after max buffers, is printed and counted in
-# the figure hold_left. Returns the buffers that stand.
+# this replaces, took every endpoint under the margin once one missed, and its 403 buffers left the
+# detailed route unfinished (record 047 a). A port, or a pin still short after max buffers, is
+# printed and counted in the figure hold_left. Returns the buffers that stand.
 set ::ssu_eco_hold_cell BUFx2_ASAP7_75t_R
 proc ssu_eco_hold_fix {margin cell max} {
   set master [lindex [get_lib_cells */$cell] 0]
@@ -288,19 +281,17 @@ proc ssu_eco_unbuffer_pin {dbinst pin b old_net} {
 
 # The cell of ssu_eco_clock_delay, by block; a block without an entry gets no useful skew. Set here,
 # not in the block's eco.tcl, which placement and the tree read too. ssu_top: BUFx2 R, about 30 ps at
-# SS with one clock pin as load (the clock trim's table, flow/ssu_top/clock.tcl); uop_ready_reg
-# missed by 4.1 ps at sign-off with 182.6 ps after it and 70.1 ps of hold at its data pin (record
-# 044). ssu_slice: none (sign-off passes at +1.65 ps, record 044).
+# SS with one clock pin as load (the clock trim's table, flow/ssu_top/clock.tcl; record 045).
+# ssu_slice: none (its sign-off passes, record 044).
 set ::ssu_eco_skew_cell {ssu_top BUFx2_ASAP7_75t_R}
 
 # Capacitance misses on the routed database: a buffer (cell) at the driver takes over the net's
 # loads, so the driver sees only the buffer's input pin; its new wires are routed with the stage's
 # other new cells, and the Vt swaps that follow see its delay. The worst pin is read from
 # report_check_types -max_capacitance without -violators: with -violators, and in
-# sta::max_capacitance_violation_count, the tool listed none where the full report showed
-# _42559_/Y at 23.60 fF on a 23.04 fF limit (the top's 6_final of record 044, scratch session;
-# sign-off electrical read 23.5 fF). A row that this does not read is an error. Up to max buffers;
-# returns the buffers put in. The retime pass reads the worst pin again on the new extraction.
+# sta::max_capacitance_violation_count, the tool listed none where the full report showed a miss
+# (record 045). A row that this does not read is an error. Up to max buffers; returns the buffers
+# put in. The retime pass reads the worst pin again on the new extraction.
 set ::ssu_eco_cap_cell BUFx4f_ASAP7_75t_R
 proc ssu_eco_cap_repair {cell max} {
   set master [lindex [get_lib_cells */$cell] 0]
@@ -348,9 +339,9 @@ proc ssu_eco_cap_worst {} {
 }
 
 # Slew misses on the routed database by Vt swaps of the driving cells (a faster flavour has the
-# faster edges; no new wire). Extraction put one slice pin 1.5 ps over the 320 ps limit after the
-# global-route repair's 20% margin (sub_data[31]_reg/D; sign-off electrical on the resized slice's
-# 7_eco; runs/). Rounds until no miss is left or no driver has a faster flavour; returns the swaps.
+# faster edges; no new wire): extraction put a slice pin over the 320 ps limit after the
+# global-route repair's margin (record 025). Rounds until no miss is left or no driver has a faster
+# flavour; returns the swaps.
 proc ssu_eco_slew_swap {rounds} {
   set swaps 0
   for {set r 0} {$r < $rounds} {incr r} {
@@ -418,17 +409,32 @@ proc ssu_eco_signatures {} {
   }
   return $sig
 }
-# Every wire of the block but the grid's destroyed, so that the detailed router routes the whole
-# block again from a new global route, as stage 5_route did (23,783 markers to 0 in seven passes on
-# the top, release run of 3929f3e). Unrouting only the changed nets and the nets of the cells
-# beside each new cell did not finish on the top: the router works over the whole block at each
-# pass all the same (30 min a pass at 8 threads), and with 2 new cells and 22 such nets (release
-# run of 3929f3e) its first pass left 257 markers, its second stopped on DRT-1231 at
-# u_uop_buf.a_q[32]_reg/D, and the run again in the same session began from those markers and
-# stood at 365 after three passes; with 403 buffers (release run of 7aeae70) 666 markers were left
-# (runs/ records 047, 048). signoff help closing (ECOs): destroying every wire and keeping the
-# guides routed clean, with slack within 7 ps. The second pass (eco_retime.tcl) swaps Vt again on
-# the new wires. Returns the nets unrouted here.
+# Names of the nets whose signature changed (ssu_eco_signatures before the repair).
+proc ssu_eco_changed_nets {before} {
+  set nets {}
+  dict for {name pins} [ssu_eco_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    lappend nets $name
+  }
+  return $nets
+}
+
+# Destroys the wires of the nets named; returns how many had wires.
+proc ssu_eco_unroute {names} {
+  set block [ord::get_db_block]
+  set n 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ssu_eco_unroute: no net $name" }
+    set w [$net getWire]
+    if {$w ne "NULL"} { odb::dbWire_destroy $w; incr n }
+  }
+  return $n
+}
+
+# Every wire of the block but the grid's destroyed: the last fallback of ssu_eco_route, which routes
+# the whole block again from a new global route, as 5_route does (release run of fa9a4d9: 1 h 49
+# min, 31.3 GB; record 048 d). Returns the nets unrouted here.
 proc ssu_eco_unroute_all {} {
   set n 0
   foreach net [[ord::get_db_block] getNets] {
@@ -439,54 +445,234 @@ proc ssu_eco_unroute_all {} {
   return $n
 }
 
-# Detailed route of the nets without wires; where it stops on a pin without access point
-# (DRT-1231), that pin's net loses its wires too and the router runs again (signoff help closing,
-# asap7: "Destroy those nets' wires too and run it again"), up to tries runs. A run again in the
-# same session began from the markers the stopped run left (257 on the top, release run of
-# 3929f3e; runs/ record 048).
-proc ssu_eco_detailed_route {tries} {
-  set drc [ssu_rpt 7_eco drc]
-  for {set t 1} {$t <= $tries} {incr t} {
-    set log $::ssu_build/logs/7_eco.detailed_route_$t.log
-    # The command as a list: in braces tee ran it unsubstituted and the report went to a file
-    # named "$drc" in the working folder (pass A's top ECO; its log reads 0 violations at the end).
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc -verbose 1]} err]} {
-      if {![file exists $drc]} { error "7_eco: the router wrote no DRC report ($drc)" }
-      ssu_figure 7_eco detailed_route_runs $t
-      ssu_figure 7_eco router_drc_markers [ssu_drc_count $drc]
-      return
-    }
-    set h [open $log]
-    set text [read $h]
-    close $h
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} { error "7_eco: detailed route stopped: $err" }
-    foreach {all pin} $pins {
-      # The router prints the name as the database holds it, brackets escaped with a backslash
-      # (u_pack.seg_q\[250\]_reg/SE, record 040): that name first, then the name unescaped.
-      set k [string last / $pin]
-      set iname [string range $pin 0 [expr {$k - 1}]]
-      set inst [[ord::get_db_block] findInst $iname]
-      if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ ""} $iname]] }
-      if {$inst eq "NULL"} { error "7_eco: DRT-1231 on $pin, an instance not found" }
-      set net [[$inst findITerm [string range $pin [expr {$k + 1}] end]] getNet]
-      puts "ssu: eco: DRT-1231 on $pin: net [$net getName] routed again"
-      set w [$net getWire]
-      if {$w ne "NULL"} { odb::dbWire_destroy $w }
+# Nets whose wire ends (truncated, as the router splits wires at its worker boxes) exactly on a
+# worker edge of the router's incremental passes, inside a pin of the same net that crosses that
+# edge. A detailed route of a routed block passes over every worker in its first passes (offsets
+# 0, -2 and -5 gcells of 7-gcell workers) and takes in each routed net at its pins there; at such
+# a pin the wire's end puts the pin in the worker on one side of the edge while its access points
+# lie on the other, and the router stops (DRT-1231). On 6_final of the release run of 3929f3e
+# exactly three pins are so: u_uop_buf.a_q[32]_reg/D (offset -2; the stop of record 048 a),
+# u_merge_plan.rec_c_q[45]_reg/SI (offset -5; the stop of record 047 a) and lw_data[171]_reg/SI
+# (record 049). Their nets are routed again from their guides in the first pass.
+proc ssu_eco_edge_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set step [lindex [$grid getGridX] 1]
+  set x0 [lindex [$grid getGridX] 0]
+  set y0 [lindex [$grid getGridY] 0]
+  set nets {}
+  set dec [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $dec begin $wire
+    set layer ""
+    while {[set op [$dec next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+        set layer [$dec getLayer]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$dec getPoint_ext] x y ext
+        if {$ext != 0} continue
+        set ex [ssu_eco_on_edge [expr {$x - $x0}] $step]
+        set ey [ssu_eco_on_edge [expr {$y - $y0}] $step]
+        if {($ex || $ey) && [ssu_eco_pin_across $net $layer $x $y $ex $ey]} {
+          lappend nets [$net getName]
+          break
+        }
+      }
     }
   }
-  error "7_eco: detailed route did not finish in $tries runs"
+  return $nets
 }
 
-proc ssu_eco_unroute_changed {before} {
-  set block [ord::get_db_block]
+# 1 where c (dbu from the gcell grid's origin) is an edge of a worker of 7 gcells at offset 0, -2
+# or -5 gcells (the router's first three passes).
+proc ssu_eco_on_edge {c step} {
+  if {$c % $step} { return 0 }
+  return [expr {(($c / $step) % 7) in {0 5 2}}]
+}
+
+# 1 where a standard cell's pin of net on layer holds (x, y) and crosses the edge through it (ex:
+# the vertical line x, ey: the horizontal line y).
+proc ssu_eco_pin_across {net layer x y ex ey} {
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    set m [$inst getMaster]
+    # A block's pin (a slice's) has its access point where the wire meets it, on the edge itself.
+    if {[$m isBlock]} continue
+    lassign [$inst getLocation] ix iy
+    set w [$m getWidth]
+    set h [$m getHeight]
+    set o [$inst getOrient]
+    foreach mpin [[$it getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} continue
+        lassign [ssu_eco_place_box $o $ix $iy $w $h [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+          x1 y1 x2 y2
+        if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+        if {($ex && $x > $x1 && $x < $x2) || ($ey && $y > $y1 && $y < $y2)} {
+          puts "ssu: eco: [$net getName]: wire end ($x $y) on a worker edge in [$inst getName]/[[$it getMTerm] getName]"
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A master's box placed at (ix, iy), the instance's lower left, in orientation o (rows: R0, MX).
+proc ssu_eco_place_box {o ix iy w h a b c d} {
+  switch $o {
+    R0 { return [list [expr {$ix + $a}] [expr {$iy + $b}] [expr {$ix + $c}] [expr {$iy + $d}]] }
+    MX { return [list [expr {$ix + $a}] [expr {$iy + $h - $d}] [expr {$ix + $c}] [expr {$iy + $h - $b}]] }
+    MY { return [list [expr {$ix + $w - $c}] [expr {$iy + $b}] [expr {$ix + $w - $a}] [expr {$iy + $d}]] }
+    R180 { return [list [expr {$ix + $w - $c}] [expr {$iy + $h - $d}] [expr {$ix + $w - $a}] [expr {$iy + $h - $b}]] }
+    default { error "ssu_eco_place_box: orientation $o" }
+  }
+}
+
+# Guides held by the nets not named (the global route must leave them as 6_final has them).
+proc ssu_eco_guides_except {names} {
+  set skip {}
+  foreach name $names { dict set skip $name 1 }
   set n 0
-  dict for {name pins} [ssu_eco_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set w [[$block findNet $name] getWire]
-    if {$w ne "NULL"} { odb::dbWire_destroy $w }
-    incr n
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $skip [$net getName]]} continue
+    incr n [llength [$net getGuides]]
   }
   return $n
 }
 
+# Routes the changed nets again and returns the routed database's path. Only their wires are
+# destroyed, and those of the nets of ssu_eco_edge_nets; the global route gives them guides and
+# leaves every routed net's guides as they were (checked: guides_changed_elsewhere). The detailed
+# route runs in an OpenROAD process of its own
+# (ssu_eco_route_run), so each run starts from a new router state: run again in the process that
+# stopped, the router kept the stopped run's markers (its log began at 257 of them) and stood at
+# 365 (record 048 a). Where a run stops on a pin without access point (DRT-1231), every net of
+# that pin's instance loses its wires too and a new process routes again (signoff help closing,
+# asap7), up to tries runs. Where no run ends at 0 markers, the whole block is routed again from
+# a new global route, as the last fallback (figure whole_block_route).
+proc ssu_eco_route {nets} {
+  set edge [ssu_eco_edge_nets]
+  ssu_figure 7_eco edge_nets [llength $edge]
+  set nets [lsort -unique [concat $nets $edge]]
+  ssu_eco_unroute $nets
+  set kept [ssu_eco_guides_except $nets]
+  if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
+  ssu_figure 7_eco guides_changed_elsewhere [expr {[ssu_eco_guides_except $nets] - $kept}]
+  set tries 3
+  for {set t 1} {$t <= $tries} {incr t} {
+    lassign [ssu_eco_route_run $t] status pins
+    if {$status eq "clean"} {
+      ssu_figure 7_eco rerouted_nets [llength $nets]
+      ssu_figure 7_eco whole_block_route 0
+      return [ssu_eco_route_db $t]
+    }
+    if {$status ne "access"} break
+    set nets [lsort -unique [concat $nets [ssu_eco_access_nets $pins]]]
+    ssu_eco_unroute $nets
+  }
+  puts "ssu: eco: the changed nets did not route clean; the whole block is routed again"
+  ssu_figure 7_eco rerouted_nets [expr {[llength $nets] + [ssu_eco_unroute_all]}]
+  ssu_figure 7_eco whole_block_route 1
+  if {[ssu_global_route 7_eco $::ssu_max_layer]} { error "7_eco: global route overflows" }
+  lassign [ssu_eco_route_run whole] status pins
+  if {$status ne "clean"} { puts "ssu: eco: the whole block's route ended $status; its markers are the figure" }
+  return [ssu_eco_route_db whole]
+}
+
+proc ssu_eco_route_db {run} { return $::ssu_build/7_eco.route_$run.odb }
+
+# One detailed route of the database as it stands, in a new OpenROAD process
+# (flow/stages/eco_route.tcl). Returns {clean ""}, {markers ""} (finished with markers) or
+# {access pins} (stopped on DRT-1231); the run's figures are the markers after each of the
+# router's passes (route_markers_run_RUN) and at its end.
+proc ssu_eco_route_run {run} {
+  set in $::ssu_build/7_eco.route_in.odb
+  set log $::ssu_build/logs/7_eco.detailed_route_$run.log
+  file mkdir $::ssu_build/logs
+  write_db $in
+  set ::env(SSU_ECO_STEP) route
+  set ::env(SSU_ECO_IN) $in
+  set ::env(SSU_ECO_OUT) [ssu_eco_route_db $run]
+  set ::env(SSU_ECO_RUN) $run
+  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/stages/eco_route.tcl >& $log}]
+  set h [open $log]
+  set text [read $h]
+  close $h
+  set passes [regexp -all -inline {Number of violations = (\d+)} $text]
+  set counts {}
+  foreach {all n} $passes { lappend counts $n }
+  ssu_figure 7_eco route_markers_run_$run [expr {[llength $counts] ? [join $counts ,] : "none"}]
+  set pins {}
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { lappend pins $pin }
+  if {[llength $pins]} {
+    puts "ssu: eco: run $run stopped on DRT-1231 at [join $pins {, }]"
+    return [list access $pins]
+  }
+  # A run that ends otherwise (a crash, a kill) is no routing result: the stage stops (in scratch,
+  # a run killed by hand sent the stage on to the whole-block route; record 049).
+  if {$failed || ![file exists [ssu_eco_route_db $run]]} {
+    error "7_eco: detailed route run $run failed; the end of $log:\n[join [lrange [split $text \n] end-20 end] \n]"
+  }
+  set n [ssu_drc_count [ssu_rpt 7_eco drc]]
+  ssu_figure 7_eco router_drc_markers $n
+  return [list [expr {$n == 0 ? "clean" : "markers"}] ""]
+}
+
+# The signal nets of the instances of the pins that DRT-1231 named. The router prints the name
+# as the database holds it, brackets escaped (u_pack.seg_q\[250\]_reg/SE, record 040): that name
+# first, then the name unescaped.
+proc ssu_eco_access_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    set iname [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $iname]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $iname]] }
+    if {$inst eq "NULL"} { error "7_eco: DRT-1231 on $pin, an instance not found" }
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets [$net getName]
+    }
+  }
+  puts "ssu: eco: DRT-1231: nets routed again: [join $nets {, }]"
+  ssu_figure 7_eco access_retry_nets [llength $nets]
+  return $nets
+}
+
+# The stage's closing steps on the database in memory: cell figures, fill, the final database,
+# DEF, netlist and SDC, then extraction, timing, clock and scan reports.
+proc ssu_eco_finish {} {
+  ssu_report_cells 7_eco
+  ssu_figure 7_eco slvt_pct [format %.1f [ssu_slvt_pct]]
+  ssu_fill
+  ssu_end 7_eco
+  write_def $::ssu_build/7_eco.def
+  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::ssu_fill_masters] $::ssu_build/7_eco.v
+  ssu_resource_sdc
+  ssu_scan_en_restore
+  ssu_report_timing 7_eco rcx
+  ssu_report_clock 7_eco
+  ssu_report_clock_sinks 7_eco
+  ssu_scan_trace $::ssu_scan_chains $::ssu_scan_first $::ssu_build/reports/scan_chains.txt $::ssu_build/7_eco.odb
+}
+
+# The closing steps on the routed database, in a new OpenROAD process: this process holds the
+# database from before the route.
+proc ssu_eco_finish_apart {db} {
+  set ::env(SSU_ECO_STEP) finish
+  set ::env(SSU_ECO_IN) $db
+  set log $::ssu_build/logs/7_eco.finish.log
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/stages/eco_route.tcl >& $log}]} {
+    set h [open $log]
+    set text [read $h]
+    close $h
+    error "7_eco: the closing steps failed; the end of $log:\n[join [lrange [split $text \n] end-30 end] \n]"
+  }
+  puts "ssu: eco: closing steps in $log"
+  file delete $::ssu_build/7_eco.route_in.odb $db
+}

@@ -1,9 +1,7 @@
 # Stage 7_eco, second pass: setup and slew again on the database that the first pass
 # (flow/stages/eco.tcl) routed and extracted, by Vt swaps only (no new wire). The first pass swaps
-# before its hold buffers; the block's wires are then routed again and nothing
-# re-times the result: the release run's top ECO read +19.9 ps after its swaps, added 335 hold
-# buffers, routed 2,705 nets again and signed off at -10.4 ps of setup and two pins over the slew
-# limit (runs/ record 042). This pass reads the first pass's database and its SPEF (7_eco.spef;
+# before its hold buffers and the new wires; nothing else re-times the result, which signed off
+# with setup and slew misses (record 042). This pass reads the first pass's database and its SPEF (7_eco.spef;
 # extraction is not run before the database is written, as it drops the router's patches), the SDC
 # after the SPEF as sign-off reads it, and swaps with a hold floor, since it can add no hold buffer.
 # Where the first pass routed no net again, or nothing misses, the database stands as written.
@@ -21,9 +19,8 @@ source flow/$::ssu_block/eco.tcl
 source flow/$::ssu_block/clock.tcl
 
 # Hold floor of the retime's swaps (ps): a swap may not take hold at SS or FF below this (nor below
-# where it stood). The first pass repairs hold to the block's margin; at FF the stage's reading
-# equalled sign-off's on the slice (6.5 ps both) and lay 10 ps below it at the top (7.8 ps against
-# 18.2 ps; release run, record 042), so 5 ps keeps sign-off's reading above 0.
+# where it stood). At FF the stage's reading equals sign-off's on the slice and lies below it at the
+# top (record 042), so 5 ps keeps sign-off's reading above 0.
 set ::ssu_eco_hold_floor 5.0
 
 # The first pass's figures, read from its summary; a figure that is missing stops the pass.
