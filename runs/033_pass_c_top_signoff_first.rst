@@ -28,6 +28,6 @@
    (record 031, 3); the top built again (record 035).
 6. Changed after: record 035.
 7. Moved from the comments of ``flow/ssu_top/eco.tcl`` and
-   ``flow/stages/eco.tcl`` (record 049): read before the SPEF, the top's
+   ``flow/stages/eco.tcl`` (record 050): read before the SPEF, the top's
    ECO timed ``scan_out[27]`` against another reference register than
    sign-off's, 14 ps apart (records 033 and 035).

@@ -97,7 +97,7 @@
    checkout (README, section 5, item 13).
 6. Changed after: documents and records only.
 7. Moved from the comment of ``flow/stages/eco_lib.tcl``
-   (``ssu_eco_clock_delay``; record 049): ``uop_ready_reg`` sits on an
+   (``ssu_eco_clock_delay``; record 050): ``uop_ready_reg`` sits on an
    early leaf of the west end, 143 ps before the port budgets' reference
    register at SS, with 182.6 ps of slack after it; it missed by 4.1 ps
    at sign-off (record 044). On its scan input the skew took hold from

@@ -111,7 +111,7 @@ No.    Run                                                Decided
 046    SI judged at the skew; release run of 221dc46      FF hold +11.0 ps (scratch)
 047    Release run of 7aeae70 stopped; chain tails; ECO   top -16.7 ps, 666 markers
 048    ECO routes the whole block; release run fa9a4d9   both PASS; checks 1 miss
-049    ECO routes only the changed nets (scratch)         changed nets only
+050    ECO routes only the changed nets (scratch)         changed nets only
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

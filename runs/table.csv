@@ -100,4 +100,4 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 048,d,2026-12-25 15:01,-,fa9a4d9,6529632,ssu_top,7_eco,8,rcx,11.0,0,51.1,17.3,none,0,131300,53.1,59916,"release run: 151+123 Vt swaps, 2 new cells, whole block routed again (0 markers in six passes, 1 h 49 min)",reports/route/ssu_top_7_eco_048.summary.txt,048_eco_full_reroute_release.rst
 048,e,2026-12-25 15:55,-,fa9a4d9,6529632,hierarchy,checks,4,rcx,7.7,0,22.4,-4.9,-,-,131300,53.05,-,"release run: make checks status 1 (flat hold shift FF -4.9 ps, input ports into slice 6); skew 80.8 ps; IR 2.608%",reports/figures/checks_048.txt,048_eco_full_reroute_release.rst
 048,f,2026-12-25 12:49,-,fa9a4d9,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,-,6.20,-,0,7594.1,58.0,25771,"release run: SIGNOFF PASS, 28 pass",reports/signoff/ssu_slice_whole_048.txt,048_eco_full_reroute_release.rst
-049,a,2026-12-26 00:28,16b23d7,16b23d7,6529632,ssu_top,7_eco,8,rcx,20.1,0,53.8,8.4,none,0,131300,53.1,59916,"scratch on the release run's 6_final: 151 Vt swaps, 2 new cells, 7 nets routed again (0 markers in five passes, 43 min, 27.2 GB); no second-pass swap",reports/route/ssu_top_7_eco_049.summary.txt,049_eco_partial_reroute.rst
+050,a,2026-12-26 00:28,16b23d7,16b23d7,6529632,ssu_top,7_eco,8,rcx,20.1,0,53.8,8.4,none,0,131300,53.1,59916,"scratch on the release run's 6_final: 151 Vt swaps, 2 new cells, 7 nets routed again (0 markers in five passes, 43 min, 27.2 GB); no second-pass swap",reports/route/ssu_top_7_eco_050.summary.txt,050_eco_partial_reroute.rst

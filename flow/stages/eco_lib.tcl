@@ -453,7 +453,7 @@ proc ssu_eco_unroute_all {} {
 # lie on the other, and the router stops (DRT-1231). On 6_final of the release run of 3929f3e
 # exactly three pins are so: u_uop_buf.a_q[32]_reg/D (offset -2; the stop of record 048 a),
 # u_merge_plan.rec_c_q[45]_reg/SI (offset -5; the stop of record 047 a) and lw_data[171]_reg/SI
-# (record 049). Their nets are routed again from their guides in the first pass.
+# (record 050). Their nets are routed again from their guides in the first pass.
 proc ssu_eco_edge_nets {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -613,7 +613,7 @@ proc ssu_eco_route_run {run} {
     return [list access $pins]
   }
   # A run that ends otherwise (a crash, a kill) is no routing result: the stage stops (in scratch,
-  # a run killed by hand sent the stage on to the whole-block route; record 049).
+  # a run killed by hand sent the stage on to the whole-block route; record 050).
   if {$failed || ![file exists [ssu_eco_route_db $run]]} {
     error "7_eco: detailed route run $run failed; the end of $log:\n[join [lrange [split $text \n] end-20 end] \n]"
   }

@@ -1,7 +1,7 @@
-"""Record 049 (d): wire ends of a routed DEF (ext 0, truncated) that lie exactly on a worker edge
+"""Record 050 (d): wire ends of a routed DEF (ext 0, truncated) that lie exactly on a worker edge
 of the detailed router's passes with offsets 0, -2 and -5 gcells (7-gcell workers, 570 nm
 gcells), inside an M1/M2 pin of the same net that crosses that edge. Standard cells only (the
-kit's cell LEFs under FLOW_HOME). Usage: 049_wire_ends.py ROUTED.def [all]; "all" checks every
+kit's cell LEFs under FLOW_HOME). Usage: 050_wire_ends.py ROUTED.def [all]; "all" checks every
 offset and prints every hit."""
 import os, re, sys, collections
 DEF = sys.argv[1]

@@ -1,4 +1,4 @@
-049 The ECO routes only the changed nets again; cause of the DRT-1231 stops
+050 The ECO routes only the changed nets again; cause of the DRT-1231 stops
 ===========================================================================
 
 1. Date and commits: 2026-12-25 22:55 to 2026-12-26 00:45 (UTC), branch
@@ -22,8 +22,8 @@
    ``u_uop_buf.a_q[32]_reg``; (d) a scan of every wire end on the edges
    of the router's workers (a Python scan of 6_final.def and the kit's
    cell LEFs, then the stage's own ``ssu_eco_edge_nets``).
-3. Commands (probes (d) and (h): ``runs/probes/049_wire_ends.py``,
-   ``runs/probes/049_final_read.tcl``): ``openroad -no_init -no_splash -exit flow/stages/eco.tcl``,
+3. Commands (probes (d) and (h): ``runs/probes/050_wire_ends.py``,
+   ``runs/probes/050_final_read.tcl``): ``openroad -no_init -no_splash -exit flow/stages/eco.tcl``,
    then ``flow/stages/eco_retime.tcl``, each under ``/usr/bin/time -v``,
    with BUILD_DIR on the scratch folder (``make top-eco``'s environment);
    whole-machine memory sampled every 20 s.
@@ -158,5 +158,5 @@
       records, with the record number left in the comment: records 033
       and 045 gain a point for the figures they did not hold.
 6. Changed after: this record's commit. Excerpts: the stage's summary
-   (``reports/route/ssu_top_7_eco_049.summary.txt``) and the router's
-   pass lines (``reports/route/ssu_top_7_eco_049_route_run1.txt``).
+   (``reports/route/ssu_top_7_eco_050.summary.txt``) and the router's
+   pass lines (``reports/route/ssu_top_7_eco_050_route_run1.txt``).

@@ -1,4 +1,4 @@
-# Record 049 (h): the top's 7_eco database read as sign-off reads it (SPEF, then the SDC);
+# Record 050 (h): the top's 7_eco database read as sign-off reads it (SPEF, then the SDC);
 # worst setup at SS, hold at SS and FF. Run from the checkout with make's environment.
 source flow/lib/common.tcl
 set ::ssu_block ssu_top

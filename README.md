@@ -105,7 +105,7 @@ Row by row, with the run that closed each: the review table.
 17. Builds of one commit differed with the checkout's path up to commit 7aeae70: the scan stitch broke ties of equal coordinates by the instance handles' strings, which are memory addresses (record 046 c: the slice of the release run of 221dc46 had three flop pairs swapped against the closure build, and from global route on other figures: 7_eco setup +4.6 ps against +1.7 ps). Closed by comparing names: a second clone at another path now builds the release run's slice again to the same 7_eco DEF and netlist bytes and the same GDS layout (record 046 c); the databases still differ in bytes. The closure build (records 044-045) was built before the fix; the release run's figures stand for release 1.0.
 18. ECO hold: up to commit 3929f3e, stage 7_eco ran the resizer's hold repair with the block's margin (the top: 25 ps) once any endpoint missed, so it took every endpoint under the margin: in the release run of 7aeae70, 2 misses (scan inputs at FF, -10.2 and -1.1 ps) brought 403 buffers for 397 endpoints, 3,214 nets were routed again, and the detailed route ended at 666 markers after all 64 passes, in the east end (record 047 a, e). The stage records its markers and does not stop on them; sign-off's routing and DRC checks judge them. Commit 037d31a gives delay only to the endpoints that miss, each up to the margin (BUFx2 R on the pin alone): 7 buffers on that 6_final, by a probe to the end of the repair, without routing (record 047 e). Not yet run through a detailed route. The release run of fa9a4d9 had no hold miss at 7_eco (+8.7 ps at FF before repair), so its hold step added nothing (record 048 d).
 19. Flat hold in shift mode at FF on the release run of fa9a4d9 (own checks, record 048 e): -4.9 ps, TNS -48.3 ps. The worst endpoints are slice 6's input flops fed from top input ports (`lane_valid[6]` to `u_slice_6/u_ctl.lv_q_reg/D` -4.9 ps; `lane_data[423]`, `[416]`, `[394]`, `[434]` -4.5 to -3.5 ps); on the chains' pins -3.3 ps (`scan_in[2]` into slice 0). The input's external delay starts at the port budgets' reference register's clock (`st_data[9]_reg`, 426.5 ps in the flat reading), the data takes 121.3 ps, and the slice flop's clock arrives 117 ps after that register's. Sign-off times the top against the slice's timing views and reads its hold at FF as +17.3 ps; the slice's own sign-off reads +6.20 ps; the top's 7_eco, on the same views, saw no miss. Flat timing reads a slice's inputs a few ps worse than its views, and the port budgets' reference register moves between readings (item 3). Earlier builds read +5.9 ps (record 042) and +0.1 ps (record 045) here. Not repaired: hold margin at the slice's input pins, or delay on these nets at the top, then a new top 7_eco (whole-block route 1 h 49 min) and sign-off (about 2 h 35 min). Func-mode flat hold at FF is +6.2 ps.
-20. ECO routing: stage 7_eco routes again only the nets whose pins changed, with the nets whose wire ends on a worker edge of the router's first passes inside a standard cell's pin (flow/README.md 4.6); each detailed route runs in an OpenROAD process of its own; the whole block is routed again only where no run ends at 0 markers. Cause of the earlier stops (record 049): in an incremental route the router's first passes take every routed net in at its pins, and a wire end written exactly on a worker edge inside a pin that crosses it leaves that pin without an access point in the worker (DRT-1231); 6_final of the release run has three such pins, two of them the stops of records 047 a and 048 a. A run again in the same process began at the stopped run's markers, since the router keeps its design between runs (record 048 a). On the release run's 6_final (scratch): 7 nets, 0 markers in five passes, 43 min and 27.2 GB, against the whole route's 1 h 49 min and 31.3 GB (commit fa9a4d9, record 048 d). Not yet shown: a release run and sign-off of this route; the source of the 825 markers that the router's own check finds on 6_final as read (record 049 e).
+20. ECO routing: stage 7_eco routes again only the nets whose pins changed, with the nets whose wire ends on a worker edge of the router's first passes inside a standard cell's pin (flow/README.md 4.6); each detailed route runs in an OpenROAD process of its own; the whole block is routed again only where no run ends at 0 markers. Cause of the earlier stops (record 050): in an incremental route the router's first passes take every routed net in at its pins, and a wire end written exactly on a worker edge inside a pin that crosses it leaves that pin without an access point in the worker (DRT-1231); 6_final of the release run has three such pins, two of them the stops of records 047 a and 048 a. A run again in the same process began at the stopped run's markers, since the router keeps its design between runs (record 048 a). On the release run's 6_final (scratch): 7 nets, 0 markers in five passes, 43 min and 27.2 GB, against the whole route's 1 h 49 min and 31.3 GB (commit fa9a4d9, record 048 d). Not yet shown: a release run and sign-off of this route; the source of the 825 markers that the router's own check finds on 6_final as read (record 050 e).
 
 ## 6. Commit of the figures
 
