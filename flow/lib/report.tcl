@@ -29,9 +29,32 @@ proc ssu_parasitics {kind} {
         foreach c [sta::scenes] { read_spef -corner $c $spef }
       }
     }
+    rcx_read {
+      # The stage's extraction, written just before by the kind rcx, read again (no new extraction).
+      set spef $::ssu_build/$::ssu_stage.spef
+      if {[llength [sta::scenes]] < 2} {
+        read_spef $spef
+      } else {
+        foreach c [sta::scenes] { read_spef -corner $c $spef }
+      }
+      set kind rcx
+    }
     default { error "ssu_parasitics: unknown kind $kind" }
   }
   set ::ssu_parasitics_kind $kind
+}
+
+# Extracted timing read as sign-off reads it: the extraction and its SPEF first, then the SDC, so
+# that the port budgets' reference register is chosen on extracted clock wires, then the SPEF
+# again, since the SDC's loads leave their nets timed wrongly until it is read again (signoff help
+# timing). The closing report of 7_eco read the SDC before extracting and gave setup -18.5 ps and
+# hold -4.3 ps at FF where its second pass, reading in this order, gave +20.1 ps and no miss
+# (record 050). scan_en is held, as in sign-off's modes.
+proc ssu_report_timing_extracted {stage} {
+  ssu_parasitics rcx
+  ssu_resource_sdc
+  ssu_scan_en_restore
+  ssu_report_timing $stage rcx_read
 }
 
 # Worst slack and TNS of one loaded corner (ps); "" if that corner isn't loaded.
@@ -53,7 +76,7 @@ proc ssu_corner_tns {corner min_max} {
 proc ssu_report_timing {stage {parasitics placement}} {
   ssu_parasitics $parasitics
   set corners [expr {[llength [sta::scenes]] < 2 ? {SS} : [sta::scenes]}]
-  ssu_figure $stage parasitics $parasitics
+  ssu_figure $stage parasitics $::ssu_parasitics_kind
   ssu_figure $stage setup_wns_ps [format %.1f [ssu_corner_slack SS max]]
   ssu_figure $stage setup_tns_ps [format %.1f [ssu_corner_tns SS max]]
   foreach c $corners {

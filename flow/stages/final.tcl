@@ -22,7 +22,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 
 catch {ssu_report_wires 6_final}
 ssu_figure 6_final router_drc_markers [ssu_drc_count [ssu_rpt 5_route drc]]
-ssu_report_timing 6_final rcx
+ssu_report_timing_extracted 6_final
 ssu_report_clock 6_final
 ssu_report_clock_sinks 6_final
 ssu_scan_trace $::ssu_scan_chains $::ssu_scan_first $::ssu_build/reports/scan_chains.txt $::ssu_build/6_final.odb

@@ -91,7 +91,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 17. Closed: builds repeat from any checkout path since commit 7aeae70 (record 046 c).
 18. 7_eco repairs hold only where it misses since commit 037d31a (7 buffers by a probe, record 047 e); not yet through a detailed route, as fa9a4d9 had no hold miss at 7_eco (record 048 d).
 19. Flat hold in shift mode at FF: -4.9 ps, TNS -48.3 ps, inputs into slice 6 (`lane_valid[6]` to `u_slice_6/u_ctl.lv_q_reg/D`; record 048 e); sign-off on the slice's views reads +17.3 ps. Not repaired: it needs margin at the slice's inputs or delay at the top, then a new top 7_eco (route 1 h 49 min) and sign-off (about 2 h 35 min).
-20. Since fa9a4d9, 7_eco routes the whole block again where a net changed (partial reroutes ended at 666 and 365 markers, records 047 a, 048 a): 1 h 49 min to 0 markers, setup +11.0 ps, under the ECO's 20 ps margin (record 048 d). The retry after a DRT-1231 stop has not run since.
+20. 7_eco routes again only the nets whose pins changed, and the nets whose wire ends exactly on a worker edge of the router's first passes inside a cell pin (the cause of the DRT-1231 stops of records 047 a and 048 a); each detailed route runs in its own OpenROAD process, since the router keeps its markers between runs of one process; the whole-block route is the last fallback. Scratch on the release run's 6_final: 7 nets, 0 markers in five passes, 43 min, 27.2 GB (record 050); not yet through a release run and sign-off.
 
 ## 6. Commit of the figures
 
