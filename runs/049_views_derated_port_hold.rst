@@ -1,5 +1,5 @@
 049 Derated slice views, shift-mode port hold, the ECO's slew margin, the slice GDS at the top
-=============================================================================================
+==============================================================================================
 
 1. Date and commits: 2026-12-25 22:52 to this record's commit. Flow of
    commits fb452db (views), 8d9ebcb (7_eco), c21f083 (sign-off
@@ -117,6 +117,23 @@
       By its own bench the slice catches 22 of 30 mutants (control 20 of
       20), the top 26 of 30 (control 19 of 20); ``--release`` with
       ``--only`` is refused ("a release runs every check").
+
+   l. The port pass at 35 ps (commit 8f43485; the same copy of the stage,
+      the same 6_final): 64 BUFx2 R on 46 slice pins (6 ``scan_in`` of
+      slices 0 and 4, 39 ``lane_data`` of slices 0, 2, 4 and 7,
+      ``u_slice_7/lane_valid``), from -17.8 ps at worst (``u_slice_4/scan_in[1]``) to 8.2 ps or more by
+      the margin's reading, none left; ``u_slice_7/lane_valid`` setup
+      31.7 ps after; setup +20.0 ps at SS, 5 slew swaps. Shift mode at FF on that database: +2.96 ps
+      (``u_slice_4/ctl_desc_base[35]``, a path from a top register, the same
+      in func mode); the worst port path +5.7 ps (``u_slice_4/lane_data[60]``).
+   m. The top's hand-off view written by ``flow/stages/handoff.tcl`` with the
+      same measurement on the release run's top 7_eco at FF: 2,764
+      constraints, largest plain-against-model difference -0.86 ps, largest
+      increase 43.1 ps; 10 min 45 s at 2 threads, 2.6 GB.
+   n. The slice's 7_eco stage of commit c2b74cf on the release run's slice
+      6_final (THREADS 4): no net changed, so no route; the closing report in
+      sign-off's order (extraction, SDC, SPEF again) read setup +5.0 ps and
+      hold +22.4 / +6.2 ps (SS / FF), the release run's own slice figures.
 
 5. Decided: the derated views (c), the ECO's input-port pass (g), the
    SPEF read again after the SDC in 7_eco (``signoff help timing``: a load

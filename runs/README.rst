@@ -110,8 +110,10 @@ No.    Run                                                Decided
 045    Closure build: 7_eco skew and capacitance repair   both levels PASS; checks pass
 046    SI judged at the skew; release run of 221dc46      FF hold +11.0 ps (scratch)
 047    Release run of 7aeae70 stopped; chain tails; ECO   top -16.7 ps, 666 markers
-048    ECO routes the whole block; release run fa9a4d9   both PASS; checks 1 miss
+048    ECO routes the whole block; release run fa9a4d9    both PASS; checks 1 miss
+049    Derated views; shift-mode port hold (probes)       view hold +23 ps FF
 050    ECO routes only the changed nets (scratch)         changed nets only
+051    Release run of c2b74cf (release 1.1)               in progress
 =====  =================================================  ==========================
 
 4. Sources, and what is lost
