@@ -47,7 +47,7 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 
 | command | what | time (run) |
 |---|---|---|
-| `make test` | CI: model, four-state, sign-off function and early checks | 628 s (6c87e16, THREADS 4, clean clone, empty HOME) |
+| `make test` | CI: model, four-state, sign-off function and early checks | 508 s (c2b74cf, THREADS 4, clean clone, empty HOME) |
 | `make slice-final` | slice to 7_eco and GDS | 33 min (df85e2a; record 042) |
 | `make slice-views` | slice LEF and Liberty | 1.4 min (record 042) |
 | `make top-final` | top to 7_eco and GDS | 2 h 13 min (record 042); 7_eco alone 2 h 31 min (record 048) |
@@ -65,6 +65,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 - Routing: 0 markers, DRC and LVS pass at both levels; the top's clock tree is a structure (specification 10.9).
 - The top's func-mode `scan_in` setup is false by a proof (timing constraints, 4.1).
 - Function: 12 bench runs at RTL and gate level, coverage above 99%, mutants, four-state simulation.
+- The top's levels check with the slice's GDS under its macro: PASS on release 1.0's databases (record 049 j).
 - Items 2, 9, 12, 17 (section 5).
 
 ## 4. Repository
