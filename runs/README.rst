@@ -113,7 +113,8 @@ No.    Run                                                Decided
 048    ECO routes the whole block; release run fa9a4d9    both PASS; checks 1 miss
 049    Derated views; shift-mode port hold (probes)       view hold +23 ps FF
 050    ECO routes only the changed nets (scratch)         changed nets only
-051    Release run of c2b74cf (release 1.1)               in progress
+051    Release run of c2b74cf, stopped at 4_cts           ECO buffers misplaced
+052    Release run of the commit after it (release 1.1)   in progress
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

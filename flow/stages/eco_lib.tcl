@@ -239,7 +239,7 @@ proc ssu_eco_hold_fix {margin cell max {prefix ssu_hold}} {
     }
     set pname [get_property $pin lib_pin_name]
     set dbinst [ssu_eco_dbinst [get_cells -of_objects $pin]]
-    set loc [list [ssu_um [lindex [$dbinst getLocation] 0]] [ssu_um [lindex [$dbinst getLocation] 1]]]
+    set loc [ssu_eco_pin_loc $dbinst $pname]
     set h0 [get_property $pin slack_min]
     for {set k 1} {$k <= $max} {incr k} {
       set h [get_property $pin slack_min]
@@ -279,6 +279,15 @@ proc ssu_eco_si_hold {name} {
 }
 
 # A buffer (master) named b at loc (um) that drives the pin alone; returns the pin's old net.
+# Where a buffer for one pin goes: at the pin. A slice's pins lie on its edge, up to about 270 um
+# from the instance's origin: the input-port pass's buffers, placed at the slices' origins, drove
+# stages of 100-130 ps at SS after routing and took setup to -148.7 ps (record 051 e).
+proc ssu_eco_pin_loc {dbinst pname} {
+  lassign [[$dbinst findITerm $pname] getAvgXY] ok x y
+  if {!$ok} { error "ssu_eco_pin_loc: [$dbinst getName]/$pname has no shape" }
+  return [list [ssu_um $x] [ssu_um $y]]
+}
+
 proc ssu_eco_buffer_pin {dbinst pin master b loc} {
   set old_net [[$dbinst findITerm $pin] getNet]
   insert_buffer -buffer_cell $master -net [get_nets [$old_net getName]] \
