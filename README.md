@@ -6,7 +6,7 @@ Segment store sequencer of a long-vector server core, ASAP7, 800 MHz: indexed an
 
 *Routed top (7_eco), release run of fa9a4d9 (record 048): slices 0-3 south, 4-7 north, east end right.*
 
-**Status: release 1.0 is commit fa9a4d9 (its release run, record 048): SIGNOFF PASS at both levels (slice 28 checks, top 29), not signed off in full, since the own checks miss flat hold in shift mode at FF by 4.9 ps (item 19). Release 1.1 is not marked: the release run of commit c2b74cf (`make signoff` from an empty build folder, begun 2026-12-26 00:34 UTC; record 051) has not ended, and the slice's release bars fail its mutants check (item 10), so `make signoff` will exit 1. The figures below are release 1.0's.**
+**Status: release 1.0 is commit fa9a4d9 (its release run, record 048): SIGNOFF PASS at both levels (slice 28 checks, top 29), not signed off in full, since the own checks miss flat hold in shift mode at FF by 4.9 ps (item 19). Release 1.1 is not marked: the release run of commit 72d6518 (`make signoff` from an empty build folder, begun 2026-12-26 02:20 UTC; record 052) has not ended (the run of c2b74cf was stopped for a fault in the ECO's buffer placement, record 051), and the slice's release bars fail its mutants check (item 10, record 051 d), so `make signoff` will exit 1. The figures below are release 1.0's.**
 
 ## 1. Targets and figures
 
@@ -52,10 +52,10 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 | `make slice-views` | slice LEF and Liberty | 1.4 min (record 042) |
 | `make top-final` | top to 7_eco and GDS | 2 h 13 min (record 042); 7_eco alone 2 h 31 min (record 048) |
 | `make signoff-run-slice`, `-top` | sign-off, recorded (the top with `--release`) | 18 min; 2 h 11 min (record 048) |
-| `make signoff-release-slice` | the slice's release bars, a run of their own | not yet timed (record 051) |
+| `make signoff-release-slice` | the slice's release bars, a run of their own | 751 s; SIGNOFF FAIL on mutants, 23 of 30 (record 051 d) |
 | `make checks` | own checks over the hierarchy | 1 h 35 min (record 048) |
 | `make handoff` | hand-off, checked | 18 min (record 048) |
-| `make signoff` | all, in three phases | 5 h 8 min in series (record 042); 4 h 45 min from the top's 6_final (record 048); from empty, more than 6 h on this machine (record 051) |
+| `make signoff` | all, in three phases | 5 h 8 min in series (record 042); 4 h 45 min from the top's 6_final (record 048); from empty, more than 6 h on this machine (record 051 a) |
 
 Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 cores.
 
@@ -76,7 +76,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 
 1. Useful skew: a clock buffer on `uop_ready_reg` and one on its scan input stand (SI hold +30.4 ps; record 048 d), as placement puts the micro-op buffer's control 216 um from its port (record 044); a region would remove them.
 2. Closed: chain tails end near their `scan_out` ports (commit 3929f3e); every `scan_out` path met (record 048 e).
-3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or set its loads after the SPEF without reading it again (`signoff help timing`), so their port-path readings differed from sign-off's (the top's 7_eco summary: -47.6 ps, record 042; -18.5 ps where the stage's second pass read +20.1 ps, record 050). Since c2b74cf, 7_eco reads its SPEF again after the SDC, and the closing reports of 6_final and 7_eco read extraction, SDC, SPEF. Agreement with sign-off at the top is to be shown by the release run of c2b74cf (record 051).
+3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or set its loads after the SPEF without reading it again (`signoff help timing`), so their port-path readings differed from sign-off's (the top's 7_eco summary: -47.6 ps, record 042; -18.5 ps where the stage's second pass read +20.1 ps, record 050). Since c2b74cf, 7_eco reads its SPEF again after the SDC, and the closing reports of 6_final and 7_eco read extraction, SDC, SPEF. Agreement with sign-off at the top is to be shown by the release run of 72d6518 (record 052).
 4. Flat readings: section 1, item 19; earlier, df85e2a missed setup (-10.4 ps) and skew (109.9 ps; record 042).
 5. Balance and leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11 open; leaves 27 ps apart, record 044); the 45 ps split limit is from one TT reading (record 029), not derived.
 6. The top's 25 ps hold margin adds about 2,900 hold buffers at 4_cts (record 031 c).
@@ -92,7 +92,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 16. Probes must not use `report_checks -from` a top clock pin (28 min, no output; record 045 c).
 17. Closed: builds repeat from any checkout path since commit 7aeae70 (record 046 c).
 18. 7_eco repairs hold only where it misses since commit 037d31a (7 buffers by a probe, record 047 e); not yet through a detailed route, as fa9a4d9 had no hold miss at 7_eco (record 048 d).
-19. Flat hold in shift mode at FF on release 1.0: -4.9 ps (TNS -48.3 ps), inputs into slice 6, and -3.3 ps on `scan_in[2]` into slice 0 (record 048 e); sign-off through the slice's views read +17.3 ps. Causes (review RV-1, record 049): the views left the SDC's derates out of their constraints (12-42 ps); shift mode reads port paths into the slices 24-29 ps worse than func mode, where alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair. Since c2b74cf: derated views (hold with a 40 ps clock slew), the ECO's input-port hold pass at 35 ps, the partial ECO route (item 20). Not yet shown by a release run (record 051).
+19. Flat hold in shift mode at FF on release 1.0: -4.9 ps (TNS -48.3 ps), inputs into slice 6, and -3.3 ps on `scan_in[2]` into slice 0 (record 048 e); sign-off through the slice's views read +17.3 ps. Causes (review RV-1, record 049): the views left the SDC's derates out of their constraints (12-42 ps); shift mode reads port paths into the slices 24-29 ps worse than func mode, where alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair. Since c2b74cf: derated views (hold with a 40 ps clock slew), the ECO's input-port hold pass at 35 ps (its buffers at their pins since 72d6518), the partial ECO route (item 20). Not yet shown by a release run (record 052).
 20. 7_eco routes again only the nets whose pins changed, and the nets whose wire ends exactly on a worker edge of the router's first passes inside a cell pin (the cause of the DRT-1231 stops of records 047 a and 048 a); each detailed route runs in its own OpenROAD process, since the router keeps its markers between runs of one process; the whole-block route is the last fallback. Scratch on the release run's 6_final: 7 nets, 0 markers in five passes, 43 min, 27.2 GB (record 050); not yet through a release run and sign-off.
 21. The derated views read hold up to about 15 ps worse than flat timing at FF: behind the slice's root clock gate the model's constraints stand up to 7.9 ps above the timer's path, and hold takes a 40 ps clock slew at the clock pin (record 049 c, d). Safe, at the cost of the top's port-pass buffers (64 on the release run's 6_final, record 049 l).
 
