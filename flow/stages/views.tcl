@@ -4,6 +4,9 @@
 source flow/lib/common.tcl
 ssu_begin views
 set corner $::env(VIEW_CORNER)
+# The three corners run side by side: each writes its extraction under a name of its own
+# (views_CORNER.spef; with one name, one session read another's SPEF half written, record 052).
+set ::ssu_stage views_$corner
 set ::env(SDC_NO_DRIVER) 1
 # Port budgets against the clock, not a reference register: the constraints are measured from each
 # input at 0 ps (ssu_write_timing_view), and an input delay with a reference pin can't be replaced.
