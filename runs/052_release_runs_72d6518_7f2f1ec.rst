@@ -1,0 +1,32 @@
+052 Release runs of commits 72d6518 (stopped) and 7f2f1ec (release 1.1)
+=======================================================================
+
+1. Date and commits: 2026-12-26 from 02:20 UTC. (a) Commit 72d6518: the
+   flow and sign-off configuration of c2b74cf (record 051) and the ECO hold
+   fix's buffers at their endpoint pins. (b) Commit 7f2f1ec: 72d6518 and
+   each slice view session's extraction under a name of its own. RTL of
+   commit 6529632. signoff 1.6d.
+2. Configuration: for each, a clean clone with an empty build folder,
+   ``make signoff`` with an empty HOME and the machine's tools (THREADS 8,
+   the default); the locked limits beside it.
+3. Command: ``env -i PATH=... HOME=$(mktemp -d) FLOW_HOME=... PYTHON_EXE=...
+   PDK_ROOT=... LANG=C.UTF-8 make signoff``.
+4. Seen:
+
+   a. Run of 72d6518, begun 02:20:05: top-synth 75 s; slice-final to 03:05;
+      slice-views failed after 159 s: the three corners' sessions, side by
+      side since c2b74cf, each wrote its extraction to the one file
+      ``build/ssu_slice/views.spef`` and read it back, and two of them read
+      a file that another was writing (``[ERROR STA-1670]
+      build/ssu_slice/views.spef line 1, syntax error``). In the run of
+      c2b74cf the three had not met (record 051 b). With a failed step
+      ``make signoff`` cannot pass, so the run was stopped at 03:10, at the
+      top's floorplan. Commit 7f2f1ec names each session's SPEF
+      ``views_CORNER.spef``; the three corners by hand on the slice of
+      record 048 then gave the views of record 051 b exactly (776
+      constraints a corner; largest increases 42.28 / 32.18 / 24.65 ps).
+   b. Run of 7f2f1ec, begun 03:11:32 (to be continued as the run goes on).
+      From empty, the build's stages take more than six hours on this
+      machine (record 051 a), so the run cannot end within the working
+      period it began in; make resumes it in the same clone at the same
+      commit, keeping each finished stage by its content stamp.

@@ -6,7 +6,7 @@ Segment store sequencer of a long-vector server core, ASAP7, 800 MHz: indexed an
 
 *Routed top (7_eco), release run of fa9a4d9 (record 048): slices 0-3 south, 4-7 north, east end right.*
 
-**Status: release 1.0 is commit fa9a4d9 (its release run, record 048): SIGNOFF PASS at both levels (slice 28 checks, top 29), not signed off in full, since the own checks miss flat hold in shift mode at FF by 4.9 ps (item 19). Release 1.1 is not marked: the release run of commit 72d6518 (`make signoff` from an empty build folder, begun 2026-12-26 02:20 UTC; record 052) has not ended (the run of c2b74cf was stopped for a fault in the ECO's buffer placement, record 051), and the slice's release bars fail its mutants check (item 10, record 051 d), so `make signoff` will exit 1. The figures below are release 1.0's.**
+**Status: release 1.0 is commit fa9a4d9 (its release run, record 048): SIGNOFF PASS at both levels (slice 28 checks, top 29), not signed off in full, since the own checks miss flat hold in shift mode at FF by 4.9 ps (item 19). Release 1.1 is not marked: the release run of commit 7f2f1ec (`make signoff` from an empty build folder, begun 2026-12-26 03:11 UTC; record 052 b) has not ended (the runs of c2b74cf and 72d6518 were stopped for faults in the ECO's buffer placement and in the slice views' side-by-side sessions, records 051, 052 a), and the slice's release bars fail its mutants check (item 10, record 051 d), so `make signoff` will exit 1. The figures below are release 1.0's.**
 
 ## 1. Targets and figures
 
@@ -76,7 +76,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 
 1. Useful skew: a clock buffer on `uop_ready_reg` and one on its scan input stand (SI hold +30.4 ps; record 048 d), as placement puts the micro-op buffer's control 216 um from its port (record 044); a region would remove them.
 2. Closed: chain tails end near their `scan_out` ports (commit 3929f3e); every `scan_out` path met (record 048 e).
-3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or set its loads after the SPEF without reading it again (`signoff help timing`), so their port-path readings differed from sign-off's (the top's 7_eco summary: -47.6 ps, record 042; -18.5 ps where the stage's second pass read +20.1 ps, record 050). Since c2b74cf, 7_eco reads its SPEF again after the SDC, and the closing reports of 6_final and 7_eco read extraction, SDC, SPEF. Agreement with sign-off at the top is to be shown by the release run of 72d6518 (record 052).
+3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or set its loads after the SPEF without reading it again (`signoff help timing`), so their port-path readings differed from sign-off's (the top's 7_eco summary: -47.6 ps, record 042; -18.5 ps where the stage's second pass read +20.1 ps, record 050). Since c2b74cf, 7_eco reads its SPEF again after the SDC, and the closing reports of 6_final and 7_eco read extraction, SDC, SPEF. Agreement with sign-off at the top is to be shown by the release run of 7f2f1ec (record 052).
 4. Flat readings: section 1, item 19; earlier, df85e2a missed setup (-10.4 ps) and skew (109.9 ps; record 042).
 5. Balance and leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11 open; leaves 27 ps apart, record 044); the 45 ps split limit is from one TT reading (record 029), not derived.
 6. The top's 25 ps hold margin adds about 2,900 hold buffers at 4_cts (record 031 c).
