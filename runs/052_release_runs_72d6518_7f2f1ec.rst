@@ -25,7 +25,27 @@
       ``views_CORNER.spef``; the three corners by hand on the slice of
       record 048 then gave the views of record 051 b exactly (776
       constraints a corner; largest increases 42.28 / 32.18 / 24.65 ps).
-   b. Run of 7f2f1ec, begun 03:11:32 (to be continued as the run goes on).
+   b. Scratch, beside the runs: 72d6518's whole 7_eco by hand on release
+      1.0's top 6_final with the derated slice views (THREADS 6, from
+      02:21): 151 Vt swaps, no hold miss, the input-port pass 64 BUFx2 R, now
+      at their pins, 5 slew swaps; 66 new cells, 114 changed nets, 3 edge
+      nets, no overflow; 117 nets routed again, 323, 115, 115, 2, 0 markers,
+      57 min at 6 threads, 26.3 GB peak in the router's process (no
+      whole-block route); the stage 1 h 17 min. Second pass: setup +9.4 ps,
+      1 swap, +20.0 ps, no slew miss (8 min). Closing report: setup +20.0
+      ps, hold +53.8 / +3.0 ps (SS / FF). Probes on its 7_eco and
+      7_eco.spef, as sign-off reads them (SPEF, SDC, SPEF), through the
+      derated views: shift mode at FF +3.0 ps (``u_slice_4/ctl_desc_base[35]``,
+      from a top register; the same in func mode), the worst port path
+      +5.9 ps (``u_slice_4/lane_data[60]``); shift mode at SS +53.6 ps;
+      worst slew 302.6 ps (``_53171_/B``, 17.4 ps under 320 ps); worst
+      capacitance ``_41120_/Y`` 19.68 fF on 23.04 fF. The same stage with
+      the buffers at the slices' corners had ended at -63.9 ps (record
+      051 e).
+   c. Run of 7f2f1ec, begun 03:11:32: top-synth 88 s; slice-final to 04:00
+      (49 min); slice-views 142 s, the three corners side by side, each
+      with its own SPEF; top-final from 04:02:39; the slice's whole
+      sign-off from 04:00:17 (to be continued as the run goes on).
       From empty, the build's stages take more than six hours on this
       machine (record 051 a), so the run cannot end within the working
       period it began in; make resumes it in the same clone at the same
