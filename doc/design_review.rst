@@ -523,7 +523,7 @@ Runs of pass A are as the results name them.
      - Flat hold in shift mode at FF -4.9 ps on input ports into slice 6 and -3.3 ps on ``scan_in[2]`` into slice 0, where sign-off through the slice's views read +17.3 ps (record 048 e)
      - 1
      - three causes (record 049 a, e, f): the slice's views left the SDC's 5% derates out of their setup and hold constraints (``write_timing_model``; 12-42 ps); shift mode times port paths into the slices 24-29 ps worse than func mode, in which alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair (one wire 22 ps faster). Fixes: views measured again with the derates and a 40 ps clock slew (commit fb452db); the ECO's input-port hold pass at 35 ps (8d9ebcb, 8f43485; its buffers at their pins, 72d6518); the ECO routes only the changed nets (RV-4). The D-pin check of a chained flop in shift mode stays timed: the kit's SDFHx1 gives D arcs with no ``when`` (record 049 b)
-     - probes on the release run's databases (record 049 d, g): views read shift-mode hold at FF -19.8 ps on its 7_eco, +3.0 ps after the port pass on its 6_final; the whole new 7_eco on that 6_final (scratch, record 052 b): shift-mode hold at FF +3.0 ps through the views; ``make checks`` of the release run of 7f2f1ec
+     - probes on the release run's databases (record 049 d, g): views read shift-mode hold at FF -19.8 ps on its 7_eco, +3.0 ps after the port pass on its 6_final; the whole new 7_eco on that 6_final (scratch, record 052 b): shift-mode hold at FF +3.0 ps through the views; the own flat timing check on it: every limit met, hold +6.2 ps at FF in both modes (record 052 b); ``make checks`` of the release run of 7f2f1ec
      - open: the release run of 7f2f1ec (record 052) has not reached its checks
    * - RV-2
      - The release bars: the slice's own bench catches 22 of 30 mutants (bar 26); only the clock-gate extra bench, which a release does not count, brings it to 29

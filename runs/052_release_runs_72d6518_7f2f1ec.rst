@@ -41,7 +41,13 @@
       worst slew 302.6 ps (``_53171_/B``, 17.4 ps under 320 ps); worst
       capacitance ``_41120_/Y`` 19.68 fF on 23.04 fF. The same stage with
       the buffers at the slices' corners had ended at -63.9 ps (record
-      051 e).
+      051 e). The own flat timing check (``checks/run_export.sh``,
+      ``checks/run_timing.sh``, THREADS 4) on this 7_eco and release 1.0's
+      slice: every limit met; setup +9.0 ps (func, SS); hold +22.4 / +6.2 ps
+      at SS / FF in both modes (shift mode at FF was -4.9 ps on release
+      1.0, record 048 e; the chains' pins +6.2 ps, was -3.3 ps; the FF
+      figure is the slice's own, +6.20 ps at its sign-off); core-clock skew
+      84.3 ps (SS). Excerpt: ``reports/timing/flat_timing_052b.txt``.
    c. Run of 7f2f1ec, begun 03:11:32: top-synth 88 s; slice-final to 04:00
       (49 min); slice-views 142 s, the three corners side by side, each
       with its own SPEF; top-final from 04:02:39; the slice's whole

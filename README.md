@@ -92,7 +92,7 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 16. Probes must not use `report_checks -from` a top clock pin (28 min, no output; record 045 c).
 17. Closed: builds repeat from any checkout path since commit 7aeae70 (record 046 c).
 18. 7_eco repairs hold only where it misses since commit 037d31a (7 buffers by a probe, record 047 e); not yet through a detailed route, as fa9a4d9 had no hold miss at 7_eco (record 048 d).
-19. Flat hold in shift mode at FF on release 1.0: -4.9 ps (TNS -48.3 ps), inputs into slice 6, and -3.3 ps on `scan_in[2]` into slice 0 (record 048 e); sign-off through the slice's views read +17.3 ps. Causes (review RV-1, record 049): the views left the SDC's derates out of their constraints (12-42 ps); shift mode reads port paths into the slices 24-29 ps worse than func mode, where alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair. Since c2b74cf: derated views (hold with a 40 ps clock slew), the ECO's input-port hold pass at 35 ps (its buffers at their pins since 72d6518), the partial ECO route (item 20). On release 1.0's 6_final, the whole new 7_eco (scratch) read shift-mode hold at FF +3.0 ps and setup +20.0 ps through the derated views (record 052 b); not yet shown by a release run (record 052 c).
+19. Flat hold in shift mode at FF on release 1.0: -4.9 ps (TNS -48.3 ps), inputs into slice 6, and -3.3 ps on `scan_in[2]` into slice 0 (record 048 e); sign-off through the slice's views read +17.3 ps. Causes (review RV-1, record 049): the views left the SDC's derates out of their constraints (12-42 ps); shift mode reads port paths into the slices 24-29 ps worse than func mode, where alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair. Since c2b74cf: derated views (hold with a 40 ps clock slew), the ECO's input-port hold pass at 35 ps (its buffers at their pins since 72d6518), the partial ECO route (item 20). On release 1.0's 6_final, the whole new 7_eco (scratch) read shift-mode hold at FF +3.0 ps and setup +20.0 ps through the derated views, and the own flat timing check met every limit on it (hold +6.2 ps at FF in both modes, setup +9.0 ps, skew 84.3 ps; record 052 b); not yet shown by a release run (record 052 c).
 20. 7_eco routes again only the nets whose pins changed, and the nets whose wire ends exactly on a worker edge of the router's first passes inside a cell pin (the cause of the DRT-1231 stops of records 047 a and 048 a); each detailed route runs in its own OpenROAD process, since the router keeps its markers between runs of one process; the whole-block route is the last fallback. Scratch on release 1.0's 6_final: 7 nets, 0 markers in five passes, 43 min, 27.2 GB (record 050); with the derated views and the port pass, 117 nets, 0 markers, 57 min, then setup +20.0 ps and the worst slew 302.6 ps, 17.4 ps under the limit (record 052 b). Not yet through a release run and sign-off.
 21. The derated views read hold up to about 15 ps worse than flat timing at FF: behind the slice's root clock gate the model's constraints stand up to 7.9 ps above the timer's path, and hold takes a 40 ps clock slew at the clock pin (record 049 c, d). Safe, at the cost of the top's port-pass buffers (64 on the release run's 6_final, record 049 l).
 
