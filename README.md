@@ -76,14 +76,14 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 
 1. Useful skew: a clock buffer on `uop_ready_reg` and one on its scan input stand (SI hold +30.4 ps; record 048 d), as placement puts the micro-op buffer's control 216 um from its port (record 044); a region would remove them.
 2. Closed: chain tails end near their `scan_out` ports (commit 3929f3e); every `scan_out` path met (record 048 e).
-3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or set its loads after the SPEF without reading it again (`signoff help timing`), so their port-path readings differed from sign-off's (the top's 7_eco summary: -47.6 ps, record 042; -18.5 ps where the stage's second pass read +20.1 ps, record 050). Since c2b74cf, 7_eco reads its SPEF again after the SDC, and the closing reports of 6_final and 7_eco read extraction, SDC, SPEF. Agreement with sign-off at the top is to be shown by the release run of 7f2f1ec (record 052).
+3. Port-budget readings (review RV-5): stages read the SDC before their parasitics, or its loads after the SPEF, and disagreed with sign-off (-47.6 ps, record 042; -18.5 ps against +20.1 ps, record 050). Since c2b74cf, 7_eco and the closing reports read extraction, SDC, then the SPEF again; agreement at the top awaits the release run of 7f2f1ec (record 052).
 4. Flat readings: section 1, item 19; earlier, df85e2a missed setup (-10.4 ps) and skew (109.9 ps; record 042).
 5. Balance and leaf trim run at SS on placement parasitics only (review CK-2, CK-5, CK-11 open; leaves 27 ps apart, record 044); the 45 ps split limit is from one TT reading (record 029), not derived.
 6. The top's 25 ps hold margin adds about 2,900 hold buffers at 4_cts (record 031 c).
 7. The slice's FF hold falls at 7_eco from 11.3 to 6.5 ps with Vt swaps of capture flops (record 039); a 10 ps hold floor ended at 269 markers, not landed (record 040).
 8. The build folder keeps stale global-route summaries (record 031) and an old 7_eco's DRC report and logs (record 048).
 9. Closed: review row UB-4 (record 046 d).
-10. The slice's release bars (review RV-2): by its own bench the slice catches 22 of 30 mutants (bar 26); the clock-gate extra bench, which a release does not count, brings it to 29. Binding the gate checks into the design's own bench fails sign-off's design check (bench/inside; commits 7165c2a, 89f2356, record 049 k); the seven gate-enable survivors change no output (review M1-M5, M11), survivor 29 is unreachable (M6). `make signoff` runs the slice's release bars in a run of their own, which fails; the top passes by its own bench (26 of 30).
+10. The slice's release bars fail mutants (review RV-2): 23 of 30 by its own bench in the release run of c2b74cf (bar 26; record 051 d); the clock-gate extra bench catches more but does not count at a release, and binding it into the design's bench fails the design check (bench/inside; record 049 k). The survivors are gate enables that change no output (review M1-M5, M11), M6, and survivor 30 (not yet reviewed). The top passes by its own bench (26 of 30).
 11. The resizer cannot repair setup on a routed database (RSZ-0074, record 008): the ECO repairs setup by own Vt swaps only.
 12. Closed: the flow's comments give reasons and cite records; their content stamps change, so the next build redoes both levels.
 13. Release 1.0 carries one listed miss (item 19); its run began at 3929f3e and went on at fa9a4d9 in one clone, not one pass from an empty folder (record 048). The release runs of df85e2a (top SIGNOFF FAIL, record 042) and 7aeae70 (stopped, record 047 a) do not stand.
@@ -92,8 +92,8 @@ Also `make checks-scanfunc` (the `scan_in` proof) and `make vectors`. On 15 core
 16. Probes must not use `report_checks -from` a top clock pin (28 min, no output; record 045 c).
 17. Closed: builds repeat from any checkout path since commit 7aeae70 (record 046 c).
 18. 7_eco repairs hold only where it misses since commit 037d31a (7 buffers by a probe, record 047 e); not yet through a detailed route, as fa9a4d9 had no hold miss at 7_eco (record 048 d).
-19. Flat hold in shift mode at FF on release 1.0: -4.9 ps (TNS -48.3 ps), inputs into slice 6, and -3.3 ps on `scan_in[2]` into slice 0 (record 048 e); sign-off through the slice's views read +17.3 ps. Causes (review RV-1, record 049): the views left the SDC's derates out of their constraints (12-42 ps); shift mode reads port paths into the slices 24-29 ps worse than func mode, where alone the flow repairs; the ECO's whole-block route redrew boundary wires after its hold repair. Since c2b74cf: derated views (hold with a 40 ps clock slew), the ECO's input-port hold pass at 35 ps (its buffers at their pins since 72d6518), the partial ECO route (item 20). On release 1.0's 6_final, the whole new 7_eco (scratch) read shift-mode hold at FF +3.0 ps and setup +20.0 ps through the derated views, and the own flat timing check met every limit on it (hold +6.2 ps at FF in both modes, setup +9.0 ps, skew 84.3 ps; record 052 b); not yet shown by a release run (record 052 c).
-20. 7_eco routes again only the nets whose pins changed, and the nets whose wire ends exactly on a worker edge of the router's first passes inside a cell pin (the cause of the DRT-1231 stops of records 047 a and 048 a); each detailed route runs in its own OpenROAD process, since the router keeps its markers between runs of one process; the whole-block route is the last fallback. Scratch on release 1.0's 6_final: 7 nets, 0 markers in five passes, 43 min, 27.2 GB (record 050); with the derated views and the port pass, 117 nets, 0 markers, 57 min, then setup +20.0 ps and the worst slew 302.6 ps, 17.4 ps under the limit (record 052 b). Not yet through a release run and sign-off.
+19. Flat hold in shift mode at FF on release 1.0: -4.9 ps, inputs into slice 6 (record 048 e), where sign-off through the views read +17.3 ps. Causes (review RV-1, record 049): views without the SDC's derates (12-42 ps), port paths 24-29 ps worse in shift mode than in func mode (where alone the flow repairs), the ECO's whole-block route. Fixed since c2b74cf/72d6518 by derated views, the ECO's input-port hold pass and the partial ECO route; on release 1.0's 6_final (scratch) the own flat check then met every limit (hold +6.2 ps at FF both modes, setup +9.0 ps; record 052 b). Not yet shown by a release run.
+20. 7_eco routes again only the changed nets and those whose wire ends on a router worker edge inside a pin (the cause of the DRT-1231 stops), each detailed route in its own OpenROAD process (the router keeps stale markers within one); the whole-block route is the last fallback (record 050). Scratch on release 1.0's 6_final with the port pass: 117 nets, 0 markers, 57 min, setup +20.0 ps, worst slew 302.6 ps (record 052 b). Not yet through a release run.
 21. The derated views read hold up to about 15 ps worse than flat timing at FF: behind the slice's root clock gate the model's constraints stand up to 7.9 ps above the timer's path, and hold takes a 40 ps clock slew at the clock pin (record 049 c, d). Safe, at the cost of the top's port-pass buffers (64 on the release run's 6_final, record 049 l).
 
 ## 6. Commit of the figures
