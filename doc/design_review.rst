@@ -8,7 +8,7 @@ One table for every finding against the plan and the design:
   three passes: ordinary operation, limits and mode changes, budgets;
 - C1 to C5: the second review of the plan, cases that held for the plan as
   written, found by reading it against the requirements;
-- M1 to M11: the survivors of sign-off's mutants check, each read against
+- M1 to M12: the survivors of sign-off's mutants check, each read against
   the specification;
 - I1 to I6: cases found while reading the RTL and the model against the
   specification for the interface;
@@ -249,6 +249,19 @@ Runs of pass A are as the results name them.
        the slices and the slice rules do not run there (10.3), with the gate
        checks bound or not (commits 7165c2a and 89f2356, M11); the top's
        check passes by its own bench, 26 of 30
+   * - M12
+     - Slice mutant 30 (release run of c2b74cf, record 051 d):
+       ``u_mbist.bist_clr`` stuck at 0 as the condition of the clear of
+       ``q_stg_done`` and ``q_ag_done`` in ``slice_ctl``
+     - 3
+     - none, by reading only (no proof, no test): ``bist_clr`` pulses at the
+       end of a BIST run (``mbist``, ``fin_q``); BIST_START waits until no
+       store is open (11.1), so every descriptor was freed before the run
+       and its ``rd_free`` had cleared both words already; no store runs
+       during BIST, so the clear finds them at 0
+     - sign-off mutants (slice, release bars)
+     - open: a survivor of the slice's release bars; the reading is not
+       checked by a proof or a test
    * - M3
      - Slice mutant 8: ``ctl_busy || lane_busy`` inverted in the slice's
        busy term
