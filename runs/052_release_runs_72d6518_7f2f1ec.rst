@@ -50,8 +50,13 @@
       84.3 ps (SS). Excerpt: ``reports/timing/flat_timing_052b.txt``.
    c. Run of 7f2f1ec, begun 03:11:32: top-synth 88 s; slice-final to 04:00
       (49 min); slice-views 142 s, the three corners side by side, each
-      with its own SPEF; top-final from 04:02:39; the slice's whole
-      sign-off from 04:00:17 (to be continued as the run goes on).
+      with its own SPEF; top-final from 04:02:39. The slice's whole
+      sign-off (``--record``): SIGNOFF PASS, 28 checks, 896 s. Its release
+      bars (``--release``): SIGNOFF FAIL, mutants 23 of 30 (76.7%), 833 s,
+      as in record 051 d. The top: 3_place setup -8.9 ps (release 1.0:
+      -8.9 ps), 4_cts setup +15.7 ps and hold +36.0 / +24.2 ps at SS / FF
+      on the derated views (release 1.0: +16.4 ps setup) by 04:35 (to be
+      continued as the run goes on).
       From empty, the build's stages take more than six hours on this
       machine (record 051 a), so the run cannot end within the working
       period it began in; make resumes it in the same clone at the same
