@@ -55,8 +55,13 @@
       bars (``--release``): SIGNOFF FAIL, mutants 23 of 30 (76.7%), 833 s,
       as in record 051 d. The top: 3_place setup -8.9 ps (release 1.0:
       -8.9 ps), 4_cts setup +15.7 ps and hold +36.0 / +24.2 ps at SS / FF
-      on the derated views (release 1.0: +16.4 ps setup) by 04:35 (to be
-      continued as the run goes on).
+      on the derated views (release 1.0: +16.4 ps setup) by 04:35; global
+      route without overflow, setup -100.4 ps before its repair and -11.1
+      ps after (release 1.0: -109.7 and -29.7 ps, record 047 d), hold
+      +56.9 / +11.5 ps at SS / FF; detailed route running at 05:05. The
+      run is to be resumed in its clone at the same commit (``make
+      signoff``), where the content stamps keep every finished stage; the
+      top's 7_eco, its sign-off, the own checks and the hand-off remain.
       From empty, the build's stages take more than six hours on this
       machine (record 051 a), so the run cannot end within the working
       period it began in; make resumes it in the same clone at the same
