@@ -38,6 +38,12 @@ export TMPDIR := /tmp
 export BUILD_DIR := $(B)
 export KIT_LIB_DIR := $(B)/kit/lib
 export SRAM_VIEW := $(B)/views/fakeregfile_64x64.lib
+# The SRAM's slow and fast views, scaled from the typical one by the kit's own ratios
+# (specification 5.7), and the factors they were scaled by.
+export SRAM_VIEW_SS := $(B)/views/fakeregfile_64x64_SS.lib
+export SRAM_VIEW_FF := $(B)/views/fakeregfile_64x64_FF.lib
+SRAM_FACTORS := $(B)/views/sram_corner_factors.txt
+SRAM_VIEWS := $(SRAM_VIEW) $(SRAM_VIEW_SS) $(SRAM_VIEW_FF)
 # OpenROAD's renderer for pictures, without a display.
 export QT_QPA_PLATFORM := offscreen
 export XDG_RUNTIME_DIR := /tmp/runtime-ssu
@@ -63,6 +69,8 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
   $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/setRC.tcl
 SRAM_KIT_LIB := $(NLDM)/fakeregfile_64x64.lib
+# The kit's flip-flop libraries that set the SRAM's corner factors (specification 5.7).
+SEQ_KIT_LIBS := $(foreach c,TT SS FF,$(foreach v,RVT LVT SLVT SRAM,$(wildcard $(NLDM)/asap7sc7p5t_SEQ_$(v)_$(c)_nldm_*.lib)))
 
 $(KIT_LIB_DIR)/%.lib:
 	@mkdir -p $(@D)
@@ -78,19 +86,25 @@ TOOL_VERSIONS := yosys=$(shell $(YOSYS) -V | cut -d' ' -f2) openroad=$(shell $(O
 STAMP = $(PY) flow/tools/stamp.py
 
 # ---- The SRAM's power view (design review DR-13) ----
-views: $(SRAM_VIEW)
+views: $(SRAM_VIEWS)
 
 $(B)/views/stamp: FORCE
-	@$(STAMP) $@ --files views/make_sram_power_view.py views/check_sram_view.py views/liberty_groups.py $(SRAM_KIT_LIB)
+	@$(STAMP) $@ --files views/make_sram_power_view.py views/check_sram_view.py views/liberty_groups.py $(SRAM_KIT_LIB) \
+	  views/make_sram_corner_view.py views/check_sram_corner_view.py $(SEQ_KIT_LIBS)
 
 $(SRAM_VIEW): $(B)/views/stamp
 	$(PY) views/make_sram_power_view.py $(SRAM_KIT_LIB) $@.tmp
 	$(PY) views/check_sram_view.py $(SRAM_KIT_LIB) $@.tmp
 	@mv $@.tmp $@
 
+$(SRAM_VIEW_SS) $(SRAM_VIEW_FF) $(SRAM_FACTORS) &: $(SRAM_VIEW) $(B)/views/stamp
+	$(PY) views/make_sram_corner_view.py $(SRAM_VIEW) $(NLDM) $(SRAM_VIEW_SS).tmp $(SRAM_VIEW_FF).tmp $(SRAM_FACTORS).tmp
+	$(PY) views/check_sram_corner_view.py $(SRAM_VIEW) $(NLDM) $(SRAM_VIEW_SS).tmp $(SRAM_VIEW_FF).tmp $(SRAM_FACTORS).tmp
+	@mv $(SRAM_VIEW_SS).tmp $(SRAM_VIEW_SS); mv $(SRAM_VIEW_FF).tmp $(SRAM_VIEW_FF); mv $(SRAM_FACTORS).tmp $(SRAM_FACTORS)
+
 # The check passes on the view and must fail on a copy with one arc changed (rdata_out's delay), and
 # on a copy with the kit's placeholder leakage put back (design review DR-13).
-check-views: $(SRAM_VIEW)
+check-views: $(SRAM_VIEWS)
 	$(PY) views/check_sram_view.py $(SRAM_KIT_LIB) $(SRAM_VIEW)
 	@t=$$(mktemp -d); trap 'rm -rf $$t' EXIT; \
 	 sed '0,/"0.218, 0.218"/s//"0.218, 0.250"/' $(SRAM_VIEW) > $$t/broken.lib; \
@@ -102,7 +116,13 @@ check-views: $(SRAM_VIEW)
 	 if cmp -s $(SRAM_VIEW) $$t/leaky.lib; then echo "check-views: the leaky copy is unchanged"; exit 1; fi; \
 	 if $(PY) views/check_sram_view.py $(SRAM_KIT_LIB) $$t/leaky.lib; then \
 	   echo "check-views: FAIL: the check passed a view with the kit's leakage"; exit 1; \
-	 else echo "check-views: PASS: the check failed the copy with the kit's leakage, as it must"; fi
+	 else echo "check-views: PASS: the check failed the copy with the kit's leakage, as it must"; fi; \
+	 $(PY) views/check_sram_corner_view.py $(SRAM_VIEW) $(NLDM) $(SRAM_VIEW_SS) $(SRAM_VIEW_FF) $(SRAM_FACTORS); \
+	 sed '0,/^\( *"\)[0-9.]*,/s//\10.2180,/' $(SRAM_VIEW_SS) > $$t/slow.lib; \
+	 if cmp -s $(SRAM_VIEW_SS) $$t/slow.lib; then echo "check-views: the unscaled SS copy is unchanged"; exit 1; fi; \
+	 if $(PY) views/check_sram_corner_view.py $(SRAM_VIEW) $(NLDM) $$t/slow.lib $(SRAM_VIEW_FF) $(SRAM_FACTORS); then \
+	   echo "check-views: FAIL: the corner check passed an SS view with an unscaled value"; exit 1; \
+	 else echo "check-views: PASS: the corner check failed the SS copy with an unscaled value, as it must"; fi
 
 # ---- One level: synthesis, floorplan, placement (template) ----
 # $(1): block. $(2): extra inputs of its floorplan (the slice's views, for the top).
@@ -111,9 +131,9 @@ $(1)_JSON ?= designs/$(1).json
 $(1)_RTL := $$(shell $(PY) flow/tools/design_files.py $$($(1)_JSON))
 $(1)_LOG := $(B)/$(1)/logs
 
-$(B)/$(1)/stamps/1_synth: FORCE $(SRAM_VIEW)
+$(B)/$(1)/stamps/1_synth: FORCE $(SRAM_VIEWS)
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" --files $$($(1)_RTL) $$($(1)_JSON) \
-	  flow/lib/synth.tcl flow/lib/abc_speed.script flow/lib/kit.tcl flow/$(1)/setup.tcl $(SRAM_VIEW) $(kit_src)
+	  flow/lib/synth.tcl flow/lib/abc_speed.script flow/lib/kit.tcl flow/$(1)/setup.tcl $(SRAM_VIEWS) $(kit_src)
 
 $(B)/$(1)/1_synth.v: $(B)/$(1)/stamps/1_synth | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG) $(B)/$(1)/reports; rm -f $$@
@@ -125,7 +145,7 @@ $(B)/$(1)/1_synth.v: $(B)/$(1)/stamps/1_synth | $(KIT_LIBS)
 $(B)/$(1)/stamps/2_floorplan: FORCE $(B)/$(1)/1_synth.v $(2)
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/1_synth.v $(FLOW_LIB_PRE) flow/stages/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-	  constraints/$(1).sdc $(SRAM_VIEW) $(KIT_LEFS) $(kit_src) $(2)
+	  constraints/$(1).sdc $(SRAM_VIEWS) $(KIT_LEFS) $(kit_src) $(2)
 
 $(B)/$(1)/2_floorplan.odb: $(B)/$(1)/stamps/2_floorplan | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@
@@ -138,7 +158,7 @@ $(B)/$(1)/stamps/3_place: FORCE $(B)/$(1)/2_floorplan.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/2_floorplan.odb $(FLOW_LIB_PRE) flow/stages/place.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	  flow/$(1)/floorplan.tcl \
-	  constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+	  constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/3_place.odb: $(B)/$(1)/stamps/3_place | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@
@@ -151,7 +171,7 @@ $(B)/$(1)/3_place.odb: $(B)/$(1)/stamps/3_place | $(KIT_LIBS)
 $(B)/$(1)/stamps/4_cts: FORCE $(B)/$(1)/3_place.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/3_place.odb $(FLOW_LIB_PRE) flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
-	  flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+	  flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/4_cts.odb: $(B)/$(1)/stamps/4_cts | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@
@@ -164,7 +184,7 @@ $(B)/$(1)/4_cts.odb: $(B)/$(1)/stamps/4_cts | $(KIT_LIBS)
 $(B)/$(1)/stamps/5_route: FORCE $(B)/$(1)/4_cts.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/4_cts.odb $(FLOW_LIB) flow/stages/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
-	  flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+	  flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/5_route.odb: $(B)/$(1)/stamps/5_route | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@
@@ -178,7 +198,7 @@ $(B)/$(1)/5_route.odb: $(B)/$(1)/stamps/5_route | $(KIT_LIBS)
 $(B)/$(1)/stamps/6_final: FORCE $(B)/$(1)/5_route.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/5_route.odb $(FLOW_LIB) flow/stages/final.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-	  constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+	  constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/6_final.odb: $(B)/$(1)/stamps/6_final | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@ $(B)/$(1)/6_final.def
@@ -213,7 +233,7 @@ $(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/stages/eco_lib.tcl \
 	  flow/stages/eco_route.tcl flow/stages/eco_retime.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEW) $(kit_src) $(2)
+	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@ $(B)/$(1)/7_eco.def
@@ -263,7 +283,7 @@ SLICE_VIEWS := $(B)/ssu_slice/abstract/ssu_slice.lef $(foreach c,SS TT FF,$(B)/s
 $(B)/ssu_slice/stamps/views: FORCE $(B)/ssu_slice/$(SLICE_VIEW_STAGE).odb
 	@$(STAMP) $@ --var "$(TOOL_VERSIONS)" SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) --files \
 	  $(B)/ssu_slice/$(SLICE_VIEW_STAGE).odb $(FLOW_LIB) flow/stages/views.tcl flow/ssu_slice/setup.tcl \
-	  constraints/ssu_slice.sdc $(SRAM_VIEW) $(kit_src)
+	  constraints/ssu_slice.sdc $(SRAM_VIEWS) $(kit_src)
 
 $(SLICE_VIEWS) &: $(B)/ssu_slice/stamps/views | $(KIT_LIBS)
 	@mkdir -p $(B)/ssu_slice/logs
@@ -309,7 +329,7 @@ flow/ssu_top/power_sources.toml: $(B)/ssu_top/2_floorplan.odb
 	cp $(B)/ssu_top/power_sources.toml $@
 
 # ---- RTL read as synthesis reads it (kit cells and the SRAM as black boxes) ----
-lint-slice lint-top: lint-%: $(SRAM_VIEW) | $(KIT_LIBS)
+lint-slice lint-top: lint-%: $(SRAM_VIEWS) | $(KIT_LIBS)
 	@mkdir -p $(B)/ssu_$*/logs
 	@BLOCK=ssu_$* RTL="$(ssu_$*_RTL)" $(YOSYS) -c flow/lib/lint.tcl > $(B)/ssu_$*/logs/lint.log 2>&1 \
 	  || (grep -i -A4 "error" $(B)/ssu_$*/logs/lint.log; exit 1)

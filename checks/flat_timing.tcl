@@ -91,10 +91,8 @@ set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [chk_need $sdc "SDC"]
-# The slice's SDC derates the staging SRAM 10% (one corner only in its Liberty; DR-13). The top's SDC
-# leaves it to the slice's views, which the flat run does not read: apply it here as the slice does.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The staging SRAM is timed by its view of the corner (chk_corner_libs; specification 5.7) with the
+# SDC's 5% OCV, as in the slice's own SDC.
 if {$mode eq "shift"} {
   # OpenSTA passes no rising edge through a kit clock gate whose SE is held at 1 (closing notes,
   # asap7), so the SDC's scan_en = 1 would leave every gated register unclocked and untimed in

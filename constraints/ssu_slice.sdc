@@ -48,13 +48,12 @@ if {!$ssu_no_driver} {
 set_load 10 [all_outputs]
 set_load 10 $ssu_inputs
 
-# ---- Derates: 5% OCV on cells and nets (Exit); 10% on the staging SRAMs, whose Liberty has one corner ----
+# ---- Derates: 5% OCV on cells and nets (Exit). The staging SRAM's corners are in its slow and fast
+# views (specification 5.7), so it takes the same 5% as every cell. ----
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # ---- Port budgets, outside the slice, from the mean clock arrival (constraints/README.md, section 3) ----
 source /opt/signoff/sdc.tcl

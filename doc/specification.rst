@@ -409,6 +409,32 @@ read. So stores overlap only when both fit (C4); the peak workload
 5.6 Slot j of a store is staged when every field word and index word that
 holds it has been written.
 
+5.7 SRAM corner model. The kit's staging SRAM ``fakeregfile_64x64`` has a
+Liberty view at TT only (0.70 V, 25 C); setup is judged at SS and hold at SS
+and FF (Exit). Its SS and FF views are the TT view (the project's power
+view, DR-13) scaled by the kit's own TT-to-corner ratio for its cells,
+derived here and applied by the views' generator at build time:
+
+- reference arcs: clock-to-output (``rising_edge`` and ``falling_edge``,
+  ``cell_rise`` and ``cell_fall``, first table entry) of every flip-flop
+  (``DFF*``, ``SDF*``) in the kit's SEQ libraries of all four Vt flavours
+  (RVT, LVT, SLVT, SRAM): 136 arcs;
+- SS: the largest SS/TT ratio, 1.659 (SDFLx2, SRAM flavour, CLK to QN
+  falling); FF: the smallest FF/TT ratio, 0.650 (the same arc); for
+  comparison, BUFx2 (RVT) moves +42% / -25% and SDFHx1 (RVT) CLK to QN
+  +47% / -28%;
+- scaled at SS: delays, output transitions and ``min_period`` x 1.659, setup
+  and hold constraints x 1.659 (read 361.7 ps against 218 ps at TT; setup
+  and hold 83.0 ps against 50 ps);
+- scaled at FF: delays, output transitions and ``min_period`` x 0.650 (read
+  141.7 ps); setup and hold constraints kept at their TT values (x 1, above
+  the 0.650 that the cells' delays move by: the pessimistic side for hold).
+
+Both SDCs give the SRAM the 5% OCV of every cell, and nothing more. Every
+figure that rests on this model (timing through the SRAMs at SS and FF) is
+an estimate: the model scales the typical view and is not a characterised
+corner.
+
 6. Slice ports (``ssu_slice``)
 ==============================
 

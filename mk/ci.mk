@@ -15,7 +15,7 @@ CI_OUT ?= $(B)/ci
 
 .PHONY: check-placed check-placed-selftest fourstate fourstate-selftest
 
-CI_PLACED_INPUTS := $(B)/ssu_slice/2_floorplan.odb $(B)/ssu_slice/3_place.odb $(SRAM_VIEW)
+CI_PLACED_INPUTS := $(B)/ssu_slice/2_floorplan.odb $(B)/ssu_slice/3_place.odb $(SRAM_VIEWS)
 CI_PLACED_ENV = B=$(B) FLOORPLAN_DB=$(B)/ssu_slice/2_floorplan.odb PLACED_DB=$(B)/ssu_slice/3_place.odb \
   OPENROAD=$(OPENROAD)
 

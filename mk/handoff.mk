@@ -48,7 +48,7 @@ handoff_stage_guard = test "$(SLICE_VIEW_STAGE)" = 7_eco || { echo "handoff: the
 $(HO)/stamps/%: FORCE $(B)/%/7_eco.odb $(B)/%/7_eco.gds $(SLICE_VIEWS)
 	@$(STAMP) $@ --var "$(TOOL_VERSIONS)" THREADS=$(HANDOFF_THREADS) SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) --files \
 	  $(addprefix $(B)/$*/7_eco.,odb gds v spef) $(SLICE_VIEWS) $(FLOW_LIB) flow/stages/handoff.tcl \
-	  flow/$*/setup.tcl constraints/$*.sdc $(SRAM_VIEW) $(kit_src)
+	  flow/$*/setup.tcl constraints/$*.sdc $(SRAM_VIEWS) $(kit_src)
 
 # ---- The slice: its views copied from make slice-views, SDC of each mode written ----
 $(call handoff_files,ssu_slice,$(HO)) &: $(HO)/stamps/ssu_slice | $(KIT_LIBS)

@@ -29,7 +29,7 @@ signoff_dry := $(findstring n,$(firstword -$(MAKEFLAGS)))
 .PHONY: signoff signoff-inputs signoff-run-slice signoff-release-slice signoff-run-top
 
 # What every later step reads, made once before the first phase's steps run side by side.
-signoff-inputs: $(SRAM_VIEW) $(KIT_LIBS)
+signoff-inputs: $(SRAM_VIEWS) $(KIT_LIBS)
 
 signoff-run-slice:
 	$(SIGNOFF) run signoff/ssu_slice.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_slice

@@ -23,9 +23,10 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/ssu_fault_pkg.sv", "tb/fakeregfile_64x64.sv"]
-# The project's power view (design review DR-13): the kit's arcs, without its placeholder
-# internal and leakage power; the 2 mW a SRAM comes from the limits (make views builds it).
-lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+# The project's power view (design review DR-13): the kit's arcs at TT, scaled at SS and FF by
+# the kit's own ratios (specification 5.7), without its placeholder internal and leakage power;
+# the 2 mW a SRAM comes from the limits (make views builds the three).
+lib = { slow = "build/views/fakeregfile_64x64_SS.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64_FF.lib" }
 
 # Scan lockup latches (DLLx1) where a chain crosses from the root-gated flops to the ungated
 # ones (the specification, section 12.1).

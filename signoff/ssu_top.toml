@@ -24,9 +24,10 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/ssu_fault_pkg.sv", "tb/fakeregfile_64x64.sv"]
-# The project's power view (design review DR-13): the kit's arcs, without its placeholder
-# internal and leakage power; the 2 mW a SRAM comes from the limits (make views builds it).
-lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+# The project's power view (design review DR-13): the kit's arcs at TT, scaled at SS and FF by
+# the kit's own ratios (specification 5.7), without its placeholder internal and leakage power;
+# the 2 mW a SRAM comes from the limits (make views builds the three).
+lib = { slow = "build/views/fakeregfile_64x64_SS.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64_FF.lib" }
 
 # The hardened slice: abstract LEF and Liberty written from its database, one corner a session;
 # its final GDS, which the top's GDS holds, so that the levels check ties the top's run to the

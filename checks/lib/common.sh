@@ -1,6 +1,6 @@
 # Astilbe-SSU checks: shell procedures shared by the run scripts (sourced, bash).
 # Environment from mk/checks.mk: B (build folder), CHECKS_DB (where build/BLOCK/STAGE.odb lie),
-# RUN (this run's output folder), SLICE_STAGE, TOP_STAGE, THREADS, KIT_LIB_DIR, SRAM_VIEW.
+# RUN (this run's output folder), SLICE_STAGE, TOP_STAGE, THREADS, KIT_LIB_DIR, SRAM_VIEW (and _SS, _FF).
 set -euo pipefail
 
 : "${B:?}" "${CHECKS_DB:?}" "${RUN:?}" "${SLICE_STAGE:?}" "${TOP_STAGE:?}"
@@ -9,6 +9,8 @@ OPENROAD=${OPENROAD:-openroad}
 STA=${STA:-sta}
 export KIT_LIB_DIR=${KIT_LIB_DIR:-$B/kit/lib}
 export SRAM_VIEW=${SRAM_VIEW:-$B/views/fakeregfile_64x64.lib}
+export SRAM_VIEW_SS=${SRAM_VIEW_SS:-$B/views/fakeregfile_64x64_SS.lib}
+export SRAM_VIEW_FF=${SRAM_VIEW_FF:-$B/views/fakeregfile_64x64_FF.lib}
 export BUILD_DIR=$CHECKS_DB
 export QT_QPA_PLATFORM=offscreen
 export XDG_RUNTIME_DIR=${XDG_RUNTIME_DIR:-/tmp/runtime-ssu}

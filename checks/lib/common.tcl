@@ -31,10 +31,11 @@ proc chk_figure {file name value} {
   puts "chk: figure $name $value"
 }
 
-# Kit Liberty of one corner (every Vt) and the project's SRAM view (design review DR-13).
+# Kit Liberty of one corner (every Vt) and the project's SRAM view of that corner (design review
+# DR-13; specification 5.7: the slow and fast views scaled from the typical one).
 proc chk_corner_libs {corner} {
   set libs [ssu_kit_libs [chk_env KIT_LIB_DIR] $corner {RVT LVT SLVT}]
-  lappend libs [chk_env SRAM_VIEW]
+  lappend libs [chk_env [expr {$corner eq "TT" ? "SRAM_VIEW" : "SRAM_VIEW_$corner"}]]
   foreach lib $libs { if {![file exists $lib]} { chk_fail "missing Liberty $lib (make views and the kit's Liberty first)" } }
   return $libs
 }

@@ -3,7 +3,7 @@
 # checks/placed/run.sh, one part a session.
 #   PART=floorplan  FLOORPLAN_DB: die area, utilisation and rows at floorplan
 #   PART=layout  PLACED_DB: SRAMs, halos, pins, layers, chains, supplies, legal cells
-#   PART=sdc     PLACED_DB, MODE (func or shift), SDC, KIT_LIB_DIR, SRAM_VIEW: the SDC on the placed
+#   PART=sdc     PLACED_DB, MODE (func or shift), SDC, KIT_LIB_DIR, SRAM_VIEW_SS: the SDC on the placed
 #                netlist: objects it names that match nothing; in func, unconstrained endpoints and
 #                registers no clock reaches
 # Each check prints "placed: NAME: PASS|FAIL: detail". Exit 0 all pass, 1 one fails, 2 the part
@@ -430,7 +430,7 @@ proc part_sdc {} {
   set sdc [need_file [env_of SDC]]
   source $::ssu_platform/liberty_suppressions.tcl
   foreach lib [ssu_kit_libs [env_of KIT_LIB_DIR] SS {RVT LVT SLVT}] { read_liberty [need_file $lib] }
-  read_liberty [need_file [env_of SRAM_VIEW]]
+  read_liberty [need_file [env_of SRAM_VIEW_SS]]
   read_db [need_file [env_of PLACED_DB]]
   set ::SIGNOFF_MODE $mode
   sta::redirect_string_begin

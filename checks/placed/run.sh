@@ -4,7 +4,7 @@
 # sessions (floorplan figures; the placed database; the SDC in func and in shift).
 # Environment: OUT (run folder, emptied first); FLOORPLAN_DB, PLACED_DB (default
 # $B/ssu_slice/2_floorplan.odb and 3_place.odb), SDC (default constraints/ssu_slice.sdc),
-# KIT_LIB_DIR, SRAM_VIEW; OPENROAD (default openroad). PARTS (default "floorplan layout func shift")
+# KIT_LIB_DIR, SRAM_VIEW_SS; OPENROAD (default openroad). PARTS (default "floorplan layout func shift")
 # runs some parts only.
 # Exit status: 0 every check passes; 1 a check fails; 2 a part could not run (status 2 before 1).
 set -uo pipefail

@@ -2,7 +2,7 @@
 # Astilbe-SSU: checks/placed/ fed bad inputs; each case must fail its own check (status 1 and that
 # check's FAIL line), or the self-test fails. Spoiled databases by checks/placed/spoil.tcl, spoiled
 # SDC copies by sed; the good inputs are read, never changed.
-# Environment: as checks/placed/run.sh (OUT, B or FLOORPLAN_DB and PLACED_DB, KIT_LIB_DIR, SRAM_VIEW).
+# Environment: as checks/placed/run.sh (OUT, B or FLOORPLAN_DB and PLACED_DB, KIT_LIB_DIR, SRAM_VIEW_SS).
 # Exit status: 0 every case failed as it must; 1 a case passed or failed another check; 2 a spoiled
 # input could not be made.
 set -uo pipefail

@@ -44,3 +44,12 @@ set ::ssu_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 proc ssu_same_view_all_corners {files} {
   return [dict create SS $files TT $files FF $files]
 }
+
+# The staging SRAM's view at one corner (SS, TT or FF): the typical view and the slow and fast views
+# scaled from it by the kit's own ratios (specification 5.7; Makefile: SRAM_VIEW, SRAM_VIEW_SS,
+# SRAM_VIEW_FF).
+proc ssu_sram_view {corner} {
+  set var [expr {$corner eq "TT" ? "SRAM_VIEW" : "SRAM_VIEW_$corner"}]
+  if {![info exists ::env($var)]} { error "ssu_sram_view: $var is not set (make views)" }
+  return $::env($var)
+}

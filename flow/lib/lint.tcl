@@ -3,7 +3,7 @@
 set block $::env(BLOCK)
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
-foreach lib [concat [ssu_kit_libs $::env(KIT_LIB_DIR) SS {RVT LVT SLVT}] [list $::env(SRAM_VIEW)]] {
+foreach lib [concat [ssu_kit_libs $::env(KIT_LIB_DIR) SS {RVT LVT SLVT}] [list [ssu_sram_view SS]]] {
   yosys read_liberty -lib -overwrite $lib
 }
 # Assertions are for simulation: synthesis reads past them (unguarded SVA stops read_slang).

@@ -14,7 +14,7 @@ set map_libs [ssu_kit_libs $::env(KIT_LIB_DIR) SS $::ssu_synth_vts]
 set dff_lib [ssu_kit_seq_lib $::env(KIT_LIB_DIR) SS [lindex $::ssu_synth_vts 0]]
 
 # Every kit cell and the SRAM view as black boxes, so that read_slang finds the kit ICG and the SRAM.
-foreach lib [concat [ssu_kit_libs $::env(KIT_LIB_DIR) SS {RVT LVT SLVT}] [list $::env(SRAM_VIEW)]] {
+foreach lib [concat [ssu_kit_libs $::env(KIT_LIB_DIR) SS {RVT LVT SLVT}] [list [ssu_sram_view SS]]] {
   yosys read_liberty -lib -overwrite $lib
 }
 
@@ -60,6 +60,6 @@ yosys opt_clean -purge
 yosys check -assert
 
 set stat_args {}
-foreach lib [concat $map_libs [list $dff_lib $::env(SRAM_VIEW)]] { lappend stat_args -liberty $lib }
+foreach lib [concat $map_libs [list $dff_lib [ssu_sram_view SS]]] { lappend stat_args -liberty $lib }
 yosys tee -q -o $::env(REPORT) stat {*}$stat_args
 yosys write_verilog -noattr -noexpr -nohex -nodec $::env(OUT)

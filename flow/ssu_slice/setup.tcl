@@ -11,10 +11,10 @@ set ::ssu_abc_delay_ps 875
 # flavour gives the flops.
 set ::ssu_synth_vts {RVT LVT}
 set ::ssu_synth_blackboxes {}
-# The staging SRAM: kit LEF, and the project's power view (design review DR-13) at every corner,
-# since the kit ships one corner only (the SDC derates it 10%).
+# The staging SRAM: kit LEF, and the project's power view (design review DR-13) at TT with its
+# slow and fast views scaled by the kit's ratios (specification 5.7), since the kit ships TT only.
 set ::ssu_macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef]
-set ::ssu_macro_libs [ssu_same_view_all_corners [list $::env(SRAM_VIEW)]]
+set ::ssu_macro_libs [dict create SS [list [ssu_sram_view SS]] TT [list [ssu_sram_view TT]] FF [list [ssu_sram_view FF]]]
 # Ports held by case analysis in the functional mode (buffered by insert_buffer).
 set ::ssu_case_inputs {scan_en}
 # Highest signal layer (requirements 7).

@@ -11,7 +11,7 @@ Two files, one a level, each for both modes: `ssu_top.sdc` and `ssu_slice.sdc`. 
 
 `SIGNOFF_MODE` is read as a Tcl variable, else from the environment. Each mode defines one clock, so no clock groups are needed.
 
-Both modes: uncertainty 35 ps setup and 8 ps hold (Exit); derates of 5% early and late on cell and net delays (Exit); `set_driving_cell BUFx2_ASAP7_75t_R` and `set_load 10` on every port (the top's locked limits); at the slice, a further 10% early and late on the staging SRAM `fakeregfile_64x64`, whose Liberty has one corner only (design review DR-13 keeps its arcs). Port delays count from the mean clock arrival at the registers: the SDC sources `/opt/signoff/sdc.tcl` after clocks, case analysis and loads, and gives every delay `[at_mean_arrival CLOCK]` (before the tree `-clock CLOCK`, after it a reference pin). The flow reads the SDC again after the tree is built, with `::clock_tree_built` set.
+Both modes: uncertainty 35 ps setup and 8 ps hold (Exit); derates of 5% early and late on cell and net delays (Exit); `set_driving_cell BUFx2_ASAP7_75t_R` and `set_load 10` on every port (the top's locked limits); at the slice, the staging SRAM `fakeregfile_64x64` timed by its SS and FF views, scaled from its TT view by the kit's own ratios (specification 5.7; design review DR-13 keeps its TT arcs). Port delays count from the mean clock arrival at the registers: the SDC sources `/opt/signoff/sdc.tcl` after clocks, case analysis and loads, and gives every delay `[at_mean_arrival CLOCK]` (before the tree `-clock CLOCK`, after it a reference pin). The flow reads the SDC again after the tree is built, with `::clock_tree_built` set.
 
 `SDC_NO_DRIVER` = 1 leaves out `set_driving_cell`: the slice's timing views are written from that form, since `write_timing_model` would count the clock port's driver into every arc (about 25 ps on ASAP7).
 
@@ -58,4 +58,4 @@ Case analysis, each with its comment right above it: `scan_mode` (top) and `scan
 
 - The slice's Liberty views are written in `func` mode (with `scan_en` held at 0). The top's shift-mode timing through a slice's scan ports is judged from them only once the chains are stitched; flat timing in shift mode (checks/README.md 2.1) times those paths through the slice netlists.
 - The exception of 4.1 holds for the netlists the proof ran on. `make checks-scanfunc` runs on the final netlists and is not part of `make checks`; run it on every new 7_eco.
-- The slice SDC derates the SRAM by lib cell (`*/fakeregfile_64x64`); at the top the SRAMs are inside the slices' views, whose arcs carry that derate already, and the top's 5% comes on top.
+- The staging SRAM's Liberty has TT only. Its SS and FF views are the TT view scaled by the kit's own TT-to-corner ratio (specification 5.7: delays x 1.659 at SS and x 0.650 at FF, setup and hold x 1.659 at SS and x 1 at FF); the SDCs give it the 5% OCV of every cell. At the top the SRAMs are inside the slices' views, whose arcs carry their corner's view.
