@@ -6,7 +6,8 @@
 #                  signoff run at both levels: the slice's whole run with --record (signoff-run-slice,
 #                  -j 6), then its release bars (signoff-release-slice, --release), the top with
 #                  --release --record (signoff-run-top, -j 8), the project's own checks (checks), the four-state
-#                  simulation (fourstate) and the hand-off with its check (handoff); each step a make
+#                  simulation (fourstate), the scan_in proof on both levels' final netlists
+#                  (checks-scanfunc) and the hand-off with its check (handoff); each step a make
 #                  of its own, in three phases whose steps run side by side (mk/signoff.sh). Every
 #                  step runs whatever the status of those before it. The run ends with a table of
 #                  each step's status and time (also in SIGNOFF_LOG/summary.txt, each step's log

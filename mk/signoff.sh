@@ -4,10 +4,10 @@
 #   1  signoff-inputs (the kit's Liberty and the SRAM's view, which every later step reads), then
 #      slice-final   beside   top-synth
 #   2  slice-views then top-final   beside   signoff-run-slice then signoff-release-slice
-#   3  signoff-run-top   beside   checks, fourstate, handoff
+#   3  signoff-run-top   beside   checks   beside   fourstate, checks-scanfunc, handoff
 # The top's synthesis reads no view of the slice; its floorplan does. The top's sign-off reads the
-# slice's run (signoff help levels), so it waits for phase 2; checks and the hand-off read only the
-# final databases. Threads: phase 2 top-final THREADS (8) and the
+# slice's run (signoff help levels), so it waits for phase 2; checks, the scan_in proof on the final
+# netlists (constraints/README.md, section 4) and the hand-off read only the final databases. Threads: phase 2 top-final THREADS (8) and the
 # slice's sign-off -j 6; phase 3 the top's sign-off -j 8, checks 4, hand-off 2 (15 cores).
 # Run in series, the steps took 5 h 8 min in the release run of commit df85e2a (record 042); the
 # closure build's stages and runs (records 044-045) add up to about 10 h in series.
@@ -23,7 +23,7 @@ log=$1
 rec=$2
 dry=${3:-}
 make_cmd=${MAKE:-make}
-steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-release-slice signoff-run-top checks fourstate handoff"
+steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-release-slice signoff-run-top checks fourstate checks-scanfunc handoff"
 
 if [ -n "$dry" ]; then
   # make -n signoff: each step's own dry run, in series, no log.
@@ -89,7 +89,7 @@ for s in signoff-inputs slice-final top-synth slice-views top-final; do passed $
 # Phase 3
 ( step signoff-run-top "$top_rec" ) &
 ( step checks "" ) &
-( step fourstate ""; step handoff "" ) &
+( step fourstate ""; step checks-scanfunc ""; step handoff "" ) &
 wait
 
 failed=0

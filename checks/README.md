@@ -173,7 +173,7 @@ inputs that must fail it, or the check ends with status 2: a copy of the slice's
 `scan_in[0]` on input A of its first two-input gate (`spoil.py`), and, on stitched netlists, the
 slice with `scan_en` left free. Targets (mk/checks.mk): `make checks-scanfunc` on the final
 netlists `build/BLOCK/7_eco.v` (`CHECKS_SLICE_STAGE`, `CHECKS_TOP_STAGE`), not part of `make
-checks`; `make checks-scanfunc-synth` on both levels' `1_synth.v` (not stitched: the scan_en-free
+checks` but a step of `make signoff`, which fails when it fails; `make checks-scanfunc-synth` on both levels' `1_synth.v` (not stitched: the scan_en-free
 case does not apply, and no scan path is asked for) and `make checks-scanfunc-example` on the
 example of scan/make_example.py, both in `make checks-ci`, in `build/checks/ci_scanfunc/` (so
 checks-ci now needs both levels' 1_synth.v, which make builds, and takes about 3 minutes more).

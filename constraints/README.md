@@ -57,5 +57,5 @@ Case analysis, each with its comment right above it: `scan_mode` (top) and `scan
 ## 5. Known limits
 
 - The slice's Liberty views are written in `func` mode (with `scan_en` held at 0). The top's shift-mode timing through a slice's scan ports is judged from them only once the chains are stitched; flat timing in shift mode (checks/README.md 2.1) times those paths through the slice netlists.
-- The exception of 4.1 holds for the netlists the proof ran on. `make checks-scanfunc` runs on the final netlists and is not part of `make checks`; run it on every new 7_eco.
+- The exception of 4.1 holds for the netlists the proof ran on. `make checks-scanfunc` runs it on both levels' final netlists (7_eco) and is a step of `make signoff`, whose run fails when the proof fails or cannot run; CI runs it on the synthesised netlists, which are not stitched, so there it cannot fail on a stitching fault.
 - The staging SRAM's Liberty has TT only. Its SS and FF views are the TT view scaled by the kit's own TT-to-corner ratio (specification 5.7: delays x 1.659 at SS and x 0.650 at FF, setup and hold x 1.659 at SS and x 1 at FF); the SDCs give it the 5% OCV of every cell. At the top the SRAMs are inside the slices' views, whose arcs carry their corner's view.
