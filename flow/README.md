@@ -36,7 +36,7 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 - build/ssu_slice/abstract/: the slice's abstract LEF and Liberty views (SS, TT, FF) for the top, written from the routed slice with extracted parasitics and an SDC without set_driving_cell (constraints SDC_NO_DRIVER), one corner a session, the three corners side by side. write_timing_model leaves the SDC's derates out of its setup and hold constraints, so `lib/abstract.tcl` measures each constraint again (each input at 0 ps against the clock, no uncertainty), with the derates and without, hold with a 40 ps clock slew at the clock pin, and writes the larger of the derated measurement and the model moved by the derates; a plain measurement over 15 ps from the model stops the stage (record 049). The top's hand-off views are written the same way.
 - build/BLOCK/reports/scan_chains.txt: every chain traced from the final database, 7_eco.odb (chain, ports, each element in shift order with its scan-in and scan-out pins, clock domain and polarity), for the project's chain flush test.
 - build/ssu_top/power_sources.toml: `[power] sources.VDD/VSS`, written by the grid script; `make power-sources` copies it to flow/ssu_top/power_sources.toml.
-- build/views/fakeregfile_64x64.lib: the SRAM power view (views/, design review DR-13): the kit's timing arcs, no internal power and no leakage (requirements 8 count 2 mW a SRAM in all); `make check-views` proves the arcs and fails a copy with a changed arc or with the kit's leakage.
+- build/views/fakeregfile_64x64.lib: the SRAM power view (views/, design review DR-13): the kit's timing arcs, no internal power and no leakage (requirements 8 count 2 mW a SRAM in all); `make check-views` proves the arcs and fails a copy with a changed arc or with the kit's leakage. build/views/fakeregfile_64x64_SS.lib and _FF.lib: the slow and fast views, the typical one scaled by the kit's own flip-flop ratios (views/make_sram_corner_view.py; specification 5.7), with the factors in build/views/sram_corner_factors.txt; `make check-views` derives the factors again and fails a copy with an unscaled value. Flow, checks and sign-off read the view of the corner they time.
 
 ## 4. Methods
 
