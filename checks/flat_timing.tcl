@@ -151,6 +151,29 @@ if {$mode eq "shift"} {
   report_checks -path_delay min -to $chain_pins -format full_clock_expanded -digits 1 > $out/hold_chain_paths.rpt
 }
 
+# ---- Staging SRAM paths: reads (from rdata_out) and writes and read addresses (to the SRAM's
+# inputs), worst setup and hold slack in func mode. Their SS and FF figures rest on the SRAM's
+# scaled corner model (specification 5.7), so they are estimates; judged with every path above. ----
+if {$mode eq "func"} {
+  set sram_out {}
+  set sram_in {}
+  foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
+    foreach p [get_pins -of_objects $inst] {
+      set dir [get_property $p direction]
+      if {$dir eq "output"} { lappend sram_out $p } elseif {![get_property $p is_clock]} { lappend sram_in $p }
+    }
+  }
+  if {![llength $sram_out] || ![llength $sram_in]} { chk_fail "no staging SRAM pins found" }
+  foreach {tag side args} [list sram_read_setup max [list -through $sram_out] sram_read_hold min [list -through $sram_out] \
+                               sram_in_setup max [list -to $sram_in] sram_in_hold min [list -to $sram_in]] {
+    set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { chk_fail "no $tag path (SRAM pins: [llength $sram_out] out, [llength $sram_in] in)" }
+    chk_figure $figs ${tag}_ps [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  report_checks -path_delay max -through $sram_out -format full_clock_expanded -digits 1 > $out/sram_read_setup.rpt
+  report_checks -path_delay min -to $sram_in -format full_clock_expanded -digits 1 > $out/sram_in_hold.rpt
+}
+
 # ---- Clock arrival at every register over the hierarchy ----
 # Each register's latency of its clock's rising edge, midway between the early and the late arrival
 # (the derates are symmetric, so this is the underated latency). Registers: flip-flops (all

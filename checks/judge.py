@@ -108,6 +108,14 @@ def timing(j):
             if mode == "shift":
                 j.row(f"  hold WNS of the chains' pins, shift {corner}", f"{num(d, 'hold_wns_chain_ps', p):.1f}", "ps",
                       "", None, "SI pins and lockup latches; part of the row above")
+    # Staging SRAM paths at SS and FF rest on the SRAM's scaled corner model (specification 5.7):
+    # estimates, each part of the judged rows above; a missing figure fails like any other.
+    for corner in ("SS", "FF"):
+        d, p = f["func", corner]
+        for tag, what in (("sram_read_setup", "setup, reads"), ("sram_in_setup", "setup, SRAM inputs"),
+                          ("sram_read_hold", "hold, reads"), ("sram_in_hold", "hold, SRAM inputs")):
+            j.row(f"  SRAM {what}, func {corner}", f"{num(d, tag + '_ps', p):.1f}", "ps", "", None,
+                  "estimate: SRAM corner model (specification 5.7); part of the rows above")
     for corner in ("SS", "FF"):
         d, p = f["func", corner]
         sk = num(d, "hier_flops_skew_ps", p)

@@ -36,6 +36,9 @@ def good_run():
                  "hier_flops_latency_min_ps": "400.0 a_reg/CLK", "hier_flops_latency_max_ps": "480.0 b_reg/CLK",
                  "top_flops_skew_ps": "60.0", "slice_all_flops_skew_ps": "70.0"}
             f.update({f"{s}_flops_skew_ps": "50.0" for s in SLICES})
+            if mode == "func":
+                f.update({"sram_read_setup_ps": "300.0", "sram_in_setup_ps": "400.0", "sram_read_hold_ps": "100.0",
+                          "sram_in_hold_ps": "20.0"})
             if mode == "shift":
                 f.update({"hold_wns_chain_ps": "5.0", "setup_wns_chain_ps": "4000.0"})
             runs[f"timing/{mode}_{corner}/figures.txt"] = f
@@ -98,6 +101,7 @@ CASES = [
     ("timing", "an unclocked register", "timing/func_SS/figures.txt", setv("unclocked_registers", "1"), 1),
     ("timing", "a tool run that did not finish", "timing/shift_SS/figures.txt", drop("complete"), 2),
     ("timing", "a missing figure", "timing/func_SS/figures.txt", drop("hold_wns_ps"), 2),
+    ("timing", "an SRAM path figure missing", "timing/func_FF/figures.txt", drop("sram_in_hold_ps"), 2),
     ("timing", "a figure that is not a number", "timing/func_FF/figures.txt", setv("hold_wns_ps", "nan"), 2),
     ("timing", "a figure with trailing text", "timing/func_FF/figures.txt", setv("hold_wns_ps", "3.0ps"), 2),
     ("timing", "a line not understood", "timing/func_SS/figures.txt", lambda l: l[:3] + ["garbage"] + l[3:], 2),
