@@ -485,11 +485,11 @@ Runs of pass A are as the results name them.
      - sign-off constrained
      - closed: passes
    * - CK-14
-     - A 1-cycle rst_n leaves the top's gated flops unreset, since the gate enable is a flop
+     - A 1-cycle rst_n leaves the top's gated flops unreset, since the gate enable is a flop; with rst_n low for fewer than 5 cycles the slices' flops are reset at reset edge 5 after rst_n has risen, and the ports act on pre-reset state after the release (lane_ready high in cycle c; with fewer than 4 cycles also uop_ready high, line writes or status words leaving)
      - 1
-     - 10.2 and the integration guide (6.2): rst_n at least 2 cycles low
-     - four-state simulation at both levels (fails on a 1-edge reset, as it must)
-     - closed
+     - 10.2, interface 2 and the integration guide (6.2): rst_n at least 5 cycles low, so that reset edge 5, which resets the slices' lane_ready flops, samples it low
+     - bench +test=reset (resets of 6 and 8 cycles; outputs checked against 10.2 in every cycle while rst_n is low, and uop_ready against the bench's model of the buffer after it); four-state simulation at both levels (rst_n low for 4 edges, control outputs known from reset edge 5 on; fails on a 1-edge reset, as it must)
+     - closed: +test=reset passes (release run of fa9a4d9, the top's sign-off bench, record 048 f)
    * - CK-15
      - The internal reset net reaches 6,142 top flops and eight slices in one cycle, with no budget
      - 2

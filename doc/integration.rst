@@ -201,11 +201,12 @@ each slice through one more (specification 10.2, 10.11). ``clk`` must run
 while it is low: the block has no asynchronous reset, and its clock gates
 are forced open during the reset.
 
-6.2 Length: at least 2 cycles low (specification 10.2). Outputs: counting as
-edge 1 the first rising edge that samples ``rst_n`` low, a line write or
-status word may still leave after edges 1-3; ``lw_valid``, ``st_valid`` and
-``uop_ready`` are 0 after edge 4 and ``lane_ready`` after edge 5, while
-``rst_n`` stays low.
+6.2 Length: ``rst_n`` is held low for at least 5 cycles, so that reset edge
+5, which resets the slices' ``lane_ready`` flops, samples it low
+(specification 10.2, which counts the reset edges). Outputs: a line write or
+status word may still leave after reset edges 1-3; ``lw_valid``,
+``st_valid`` and ``uop_ready`` are 0 from reset edge 4 and ``lane_ready``
+from reset edge 5, while ``rst_n`` stays low.
 
 6.3 Release: with ``rst_n`` high from cycle c, ``uop_ready`` is high from
 cycle c + 4, the micro-op buffer empty (interface, 4.1 and 10.7); the slices leave

@@ -24,9 +24,8 @@ A sender may drop valid without a handshake: no unit keeps state on valid
 alone, except the slice's registered ``lane_valid`` wake term (10.3 of the
 specification), which only opens a clock gate.
 
-1.2 "Reset edge n" counts the rising edges that sample ``rst_n`` low, the
-first being edge 1; "release edge n" counts those that sample it high after
-a reset (specification 10.2, 10.11).
+1.2 "Reset edge n", "release edge n" and cycle c (``rst_n`` high from cycle
+c after a reset) are as specification 10.2 and 10.11 count them.
 
 1.3 Element, slot, lane, line and offset are as in specification 1.
 
@@ -62,8 +61,9 @@ with at most the port buffer between.
      - in
      - 1
      - west, 680 ps
-     - lands on a flop; low for at least 2 cycles; outputs as in 10.6 and
-       10.7
+     - lands on a flop; held low for at least 5 cycles, so that reset
+       edge 5, which resets the slices' ``lane_ready`` flops, samples it
+       low (specification 10.2); outputs as in 10.6 and 10.7
    * - ``lane_valid[l]``
      - in
      - 8
@@ -637,7 +637,7 @@ reset (reset it with the block; the integration guide, 6). Shown by
 
 10.7 A micro-op in the first cycle after reset. ``uop_ready`` is 0 after
 reset edge 4 and high from cycle c + 4 (``rst_n`` high from cycle c), the
-buffer empty then (4.1): a micro-op offered in cycles c + 1 to c + 3, or
+buffer empty then (4.1): a micro-op offered in cycles c to c + 3, or
 held on ``uop_*`` through the reset, waits and is taken in cycle c + 4.
 Micro-ops in the buffer at the reset are dropped. A store taken in cycle
 c + 4 reaches the slices after their own reset has ended (specification

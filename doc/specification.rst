@@ -713,14 +713,19 @@ one 256 plus latency.
 
 10.2 Reset: ``rst_n`` lands on a flop; a 2-flop pipeline gives the internal
 reset to top units and to each slice's ``rst_n``, which the slice registers
-again. All resets are synchronous. ``rst_n`` is held low for at least 2
-cycles: the top's datapath gate enable is a flop (10.3), so the reset force
-(10.4) opens that gate from the second cycle of the internal reset. Timing at
-the ports, counting as edge 1 the first rising edge of ``clk`` that samples
-``rst_n`` low: the top's flops are reset at edge 4 and the slices' at edge
-5, so ``lw_valid``, ``st_valid`` and ``uop_ready`` are 0 after edge 4 and
-``lane_ready`` after edge 5, and they stay 0 while ``rst_n`` is low. A line
-write or status word after edges 1-3 may still leave. Release: 10.11.
+again. All resets are synchronous. Reset edge n is the n-th rising edge of
+``clk`` counted from the first one that samples ``rst_n`` low (reset edge
+1); every count of reset edges in the project's documents is this one. The top's flops are reset at reset edge 4,
+those behind a closed datapath gate at reset edge 5 (the gate's enable is a
+flop, 10.3, that the reset force, 10.4, sets at reset edge 4; the gate
+closes only with ``lw_valid`` at 0, 10.6). The slices' flops are reset at
+reset edge 5. ``rst_n`` is held low for at least 5 cycles, so that reset
+edge 5, which resets the slices' ``lane_ready`` flops, samples it low; reset
+edges 1 to 5 then all sample ``rst_n`` low. Timing at the ports:
+``lw_valid``, ``st_valid`` and ``uop_ready`` are 0 from reset edge 4 and
+``lane_ready`` from reset edge 5, and they stay 0 while ``rst_n`` is low. A
+line write or status word after reset edges 1-3 may still leave. Release:
+10.11.
 
 10.3 Root gates (R9, plan 4). Slice: one kit ICG at the slice's clock entry;
 enable = ``ctl_wake`` (registered) or registered ``lane_valid`` or
@@ -953,20 +958,20 @@ counts 295 at the first node (x 77 um, the west end), then 35, 57, 38, 119
 and 2 at the next five, and 63 at E, among them the credit counter and its
 input flop.
 
-10.11 Reset release. Counting as edge 1 the first rising edge of ``clk``
-that samples ``rst_n`` high (``rst_n`` high in cycle c, the cycle that edge
-ends): the internal reset (active low) is released after edge 3; the top's
-flops work from edge 4, and ``uop_ready`` is high from cycle c + 4, the
+10.11 Reset release. Release edge n is the n-th rising edge of ``clk``
+counted from the first one that samples ``rst_n`` high (release edge 1;
+``rst_n`` is high from cycle c, the cycle that edge ends). The internal
+reset (active low) is released after release edge 3; the top's flops work
+from release edge 4, and ``uop_ready`` is high from cycle c + 4, the
 micro-op buffer empty then (3.2), so a micro-op offered earlier waits
-(interface, 10.7). Each slice registers the internal reset at edge 4 and
-holds its gated flops in reset for 2 cycles more (10.4): they work from
-edge 7. The top's datapath gate passes every edge up
-to edge 6 (reset force) and follows its registered busy term after it. A
-store taken on ``uop_*`` in cycle c + 4 (at the head in c + 5, accepted by
-``seq`` in c + 7) sends its descriptor after 2 cycles of ``ctl_wake``
-(7.1), in
-the cycle after edge 8, which each slice captures at edge 9, after its own
-reset.
+(interface, 10.7). Each slice registers the internal reset at release edge
+4 and holds its gated flops in reset for 2 cycles more (10.4): they work
+from release edge 7. The top's datapath gate passes every edge up to
+release edge 6 (reset force) and follows its registered busy term after
+it. A store taken on ``uop_*`` in cycle c + 4 (at the head in c + 5,
+accepted by ``seq`` in c + 7) sends its descriptor after 2 cycles of
+``ctl_wake`` (7.1), in the cycle after release edge 8, which each slice
+captures at release edge 9, after its own reset.
 
 11. Memory BIST (R5, DR-8)
 ==========================
