@@ -221,12 +221,12 @@ slice's share is 6.3.
      - \-
    * - [19:11]
      - VL (1-256; 0 is treated as 1, 257-511 as 256)
-     - register address [11:4]
-     - register address [11:4]
+     - \-
+     - \-
      - \-
    * - [67:20]
      - base
-     - data [43:12]
+     - \-
      - \-
      - \-
    * - [115:68]
@@ -240,9 +240,10 @@ slice's share is 6.3.
      - reserved
      - reserved
 
-The register address of CFG_WRITE and CFG_READ is bits [11:4], so it
-overlaps the store fields; CFG_WRITE data is bits [43:12]. Reserved bits and
-the fields marked "-" are not read.
+The CFG_WRITE and CFG_READ columns show only the op: the register address of
+both is bits [11:4], so it overlaps the store fields, and CFG_WRITE data is
+bits [43:12]; no other bit of these packets is read. Reserved bits and the
+fields marked "-" in the store and BIST_START columns are not read.
 
 3.1 Other op codes are accepted and ignored, and set STATUS.bad_op.
 
