@@ -399,7 +399,9 @@ ignore writes.
      - ro
      - 0
      - lane_error: OR of the slices' sticky lane errors, one cycle late;
-       sticky until reset
+       1 in a read that executes 3 or more cycles after the handshake of a
+       bad beat (the slice's beat register, its error flop on ``sub_err``,
+       then ``uop_dec``'s landing flop); sticky until reset
    * -
      -
      - [6]
