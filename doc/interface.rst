@@ -507,8 +507,9 @@ checks that no ``lane_ready`` is high before the store is accepted.
 
 6.3 Order: beats of one store before the next on each lane; tags of one
 store in any order (the k-th beat of a tag is word k); lanes are
-independent. Beats beyond a tag's count, with a tag outside the store's set
-or reserved, are taken, dropped, and set the lane error; the following beats
+independent. Beats beyond a tag's count (while the store still has beats
+due on the lane, specification 5.2), with a tag outside the store's set or
+reserved, are taken, dropped, and set the lane error; the following beats
 are read in order as if the bad beat were absent (the model does the same).
 
 6.4 During BIST, and from reset edge 5 until a store is held, ``lane_ready``

@@ -379,7 +379,9 @@ f is word k of field f.
 5.2 Beats expected per store and lane: ceil(n_slots x EEW / 64) per field
 f < NF, and for indexed stores ceil(n_slots x IEW / 64) index beats. A lane
 with n_slots = 0 expects no beats. A beat with a tag outside these, or beyond
-its count, is accepted, dropped and sets the slice's sticky lane error.
+its count, is accepted, dropped and sets the slice's sticky lane error. A
+beat beyond its count is seen as one only while the store still has beats
+due on the lane; after its last due beat, the next beat is the next store's.
 
 5.3 A beat is accepted only for a store whose descriptor the slice holds,
 and whose staging regions (5.5) are free (DR-4, C4). ``lane_ready`` is a
@@ -603,7 +605,9 @@ line and opens L+1 with its high part. The open line is issued, without
 waiting, in a cycle in which nothing taken merges into it (the next in-order
 element absent, on another line or of another store), and at the latest in
 the cycle in which its oldest segment has waited 3 plan cycles (the age
-limit, DR-9); the age flag is registered a cycle ahead. It sends
+limit, DR-9): elements taken in that cycle on the open line merge into it
+before it is issued, and an aged open line counts as an issue, so without a
+credit nothing is taken. The age flag is registered a cycle ahead. It sends
 ``ctl_grant`` to each taken element's slice (a registered output) and a plan
 record down a fixed pipeline to the column selects and the data stage.
 
