@@ -11,21 +11,16 @@ specification.
 1. Figures in this guide
 ========================
 
-Every figure marked "pass A" comes from one pass of the flow and sign-off:
-flow of commit 0e8aa8e (stages before 7_eco unchanged since b1be2b2 for the
-top and 7170fc2 for the slice), THREADS=8, RTL of commit 10564a1, signoff
-1.6d. The runs are named as the results name them: "flow" is the flow's own
-report of the final stage 7_eco (own extraction); "sign-off" is
-``signoff run signoff/ssu_top.toml -j 8 --out build/signoff/ssu_top_rerun``
-(commit 4994982, not recorded) for the top and
-``signoff run signoff/ssu_slice.toml -j 6 --record`` for the slice; "own
-checks" is ``make checks`` on both 7_eco databases (checks code of commit
-4d590a8, run folder build/checks/run_7_eco_7_eco). The closing build replaces
-every pass A figure. Neither level is signed off in pass A (README, open
-items). Figures marked "pass C" come from the first top built with the
-micro-op buffer: flow of commit 0d26a30, THREADS 8, RTL of commit 6529632,
-with the stage named at each; the slice is that of pass B (flow of commit
-7f21fba, RTL of commit 10564a1), which pass C's top reads.
+The block handed over is release 1.0: commit fa9a4d9 and its release run,
+``make signoff`` in a clean clone with an empty build folder, begun at
+commit 3929f3e and continued at fa9a4d9 (THREADS 8, RTL of commit 6529632,
+signoff 1.6d; record 048). Every measured figure in this guide is that
+run's unless it names another. Its parts are named as the results name
+them: "flow" is a stage's own report (7_eco, own extraction; record 048 d);
+"sign-off" is ``signoff run --record`` of each level (slice record 048 d,
+top record 048 f); "own checks" is ``make checks`` on both 7_eco databases
+(record 048 e). Both levels are SIGNOFF PASS (slice 28 checks, top 29); the
+own checks miss one limit (7.3, 11).
 
 2. Views and where make puts them
 =================================
@@ -86,8 +81,7 @@ four times.
      - traced from 7_eco by the flow (7)
 
 The hand-off stops unless the slice's views are of its final stage 7_eco,
-the views the top is built on for the closing build (pass A's top read
-views of 6_final; README, open items 6). The SRAM's own views are the
+the views the top is built on. The SRAM's own views are the
 kit's: ``fakeregfile_64x64.lef`` and its one Liberty (typical only, 10.1);
 the project's power view of it (``build/views/fakeregfile_64x64.lib``: the
 kit's arcs, no internal power or leakage) serves power analysis only.
@@ -95,16 +89,21 @@ kit's arcs, no internal power or leakage) serves power analysis only.
 3. Placement
 ============
 
-3.1 Outline (pass A): 500.688 x 267.840 um, origin at the lower left, core
-inset 1.08 um. The closing build's outline is smaller (specification 13.4,
-13.11). Place the block R0 on the chip's bump grid (4): the outline is not a
-multiple of 50 um, so a mirrored or rotated block moves its M9 bundles off
-the bump columns and swaps VDD and VSS columns.
+3.1 Outline: 494.208 x 265.680 um (131,301 um2, aspect 1.860; flow, 7_eco,
+record 048 d), origin at the lower left, core inset 1.08 um. Place the
+block R0 on the chip's bump grid (4): the outline is not a multiple of
+50 um, so a mirrored or rotated block moves its M9 bundles off the bump
+columns and swaps VDD and VSS columns.
 
 3.2 Layers: the block uses M1-M7 for signals and M8-M9 for its grid; nothing
 of the chip routes over it. The chip's bump pads sit above the block's M9.
 
-3.3 Pins (specification 13.9):
+3.3 Pins (specification 13.9). No committed report gives release 1.0's
+position of each pin: the pin placer spreads them within the windows below,
+and the abstract LEF of the hand-off (2) holds them. The windows are derived
+from specification 13.4, 13.5 and 13.9 with release 1.0's slice, 99.036 x
+76.680 um (the results, 12.2): slice l (l = 0-3) at x = 6 + l x 107.036 um,
+the spine from y = 6 + 76.680 = 82.680 um to 182.680 um.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +117,8 @@ of the chip routes over it. The chip's bump pads sit above the block's M9.
        4 tag), l = 0-3
      - south
      - M5
-     - under slice l, over the middle 60% of its width (x from
-       6 + l x (w_s + 8) um, w_s the slice width)
+     - under slice l, over the middle 60% of its width: x 25.8-85.2,
+       132.8-192.3, 239.9-299.3 and 346.9-406.3 um for l = 0-3
    * - lane l, l = 4-7
      - north
      - M5
@@ -127,13 +126,12 @@ of the chip routes over it. The chip's bump pads sit above the block's M9.
    * - ``lw_*``, ``lw_credit`` (626 pins)
      - east
      - M4
-     - the full height between the 6 um edge rows
+     - the full height between the 6 um edge rows: y 6.0-259.7 um
    * - ``uop_*``, ``st_*``, ``scan_*``, ``clk``, ``scan_clk``, ``rst_n``
        (248 pins)
      - west
      - M4
-     - within the spine's height (y 83.8-183.8 um, pass A); ``clk`` and
-       ``uop_valid`` near y 139-142 um
+     - within the spine's height: y 82.7-182.7 um
    * - VDD, VSS
      - top face
      - M9
@@ -150,9 +148,11 @@ the store queue on the east (560 ps).
 is fed only through its M9 straps from the package bumps (requirements 8):
 bumps at 50 um pitch from the block's origin, the first at (25, 25) um;
 columns at x = 25 + 50i um alternate VDD (even i) and VSS (odd i); rows at
-y = 25 + 50j um. Pass A's outline holds 10 columns and 5 rows: 25 VDD and
-25 VSS bumps. Under each column is a bundle of five 2.0 um M9 straps at
-2.2 um spacing (18.8 um wide) for a 16 um pad (specification 15.1, 15.2).
+y = 25 + 50j um. Release 1.0's outline (3.1) holds 10 columns and 5 rows:
+25 VDD and 25 VSS bumps (derived by this rule; the sign-off grid check
+passes on them, record 048 f). Under each column is a bundle of five 2.0 um
+M9 straps at 2.2 um spacing (18.8 um wide) for a 16 um pad (specification
+15.1, 15.2).
 
 4.2 Voltages: 0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C),
 the kit's corners.
@@ -402,7 +402,11 @@ the per-bump current (4.3) is a mean.
 11. Open at hand-off
 ====================
 
-Pass A is not signed off at either level: the top misses setup at SS, hold
-at FF, clock skew and slews and electrical limits; the slice's mutants check
-is open (README, open items). The micro-op handshake and the top's clock
-tree change for the closing build (interface, 4.1; specification 10.9).
+Release 1.0 is signed off at both levels (SIGNOFF PASS: slice 28 checks,
+top 29; record 048 d, f), not in full: the own checks miss flat hold in
+``shift`` mode at FF by 4.9 ps on paths from input ports into slice 6 (7.3; README,
+open items 19). Its slice views come from the flow of commit fa9a4d9, whose
+setup and hold constraints at the slice's input pins leave the SDC's
+derates out (up to 42.3 ps at SS, 24.7 ps at FF; record 049 a, c); the
+derated views that section 2 describes come from the flow since commit
+c2b74cf, not yet through a release run (README, open items 19).
