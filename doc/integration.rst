@@ -157,17 +157,18 @@ M9 straps at 2.2 um spacing (18.8 um wide) for a 16 um pad (specification
 4.2 Voltages: 0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C),
 the kit's corners.
 
-4.3 Load (pass A, own checks, peak window at TT): standard cells 76.76 mW,
-SRAMs 64 mW (2 mW each, requirements 8), 140.76 mW in all, about 200 mA at
-0.70 V, about 8 mA a VDD bump on average (estimate: mean over bumps, the
-east end draws most). Idle (clock running, no micro-ops): standard cells
-2.445 mW, 3.19% of peak.
+4.3 Load (own checks, peak window at TT, record 048 e): standard cells
+71.676 mW, SRAMs 64 mW (2 mW each, requirements 8), 135.676 mW in all,
+about 194 mA at 0.70 V, about 7.8 mA a VDD bump on average (derived: the
+total over 0.70 V and the 25 VDD bumps; the east end draws most). Idle
+(clock running, no micro-ops): standard cells 3.779 mW, 5.27% of peak.
 
-4.4 Static IR drop (pass A, own checks, sources spread over each pad as
-sign-off takes them): at peak VDD 1.585% (top at the slice pins 1.233% +
-slice 0.352%), VSS 1.192%; at 1.25 x peak VDD 1.981%, VSS 1.489%, against
-3% (Exit). The worst VDD drop is at the east end (485.0, 122.9 um). The
-figures assume ideal bumps: package and bump resistance are the chip's.
+4.4 Static IR drop (own checks, sources spread over each pad as sign-off
+takes them, record 048 e): the top's drop at the slice pins plus the
+slice's own, at peak VDD 2.087% and VSS 1.590%, at 1.25 x peak VDD 2.608%
+and VSS 1.987%, against 3% (Exit). The top's own cells drop most at the
+east end: VDD 1.379% at 1.25 x peak at (480.0, 139.1) um. The figures
+assume ideal bumps: package and bump resistance are the chip's.
 
 5. Clock
 ========
@@ -177,16 +178,17 @@ uncertainty 35 ps setup and 8 ps hold (Exit), 5% OCV. The block's SDC
 expects a ``BUFx2_ASAP7_75t_R`` driving ``clk`` and every other input, and
 10 fF on every output.
 
-5.2 Latency seen at ``clk`` (pass A, flow, 7_eco): mean arrival at the top's
-flops 959 ps at SS and 530 ps at FF; the slices' flops 788-906 ps at SS
-(own checks, flat). The I/O budgets (specification 2.3) count from the mean
-arrival at the block's registers, not from the edge at ``clk``: the chip's
-registers that drive or capture the block's ports should be clocked at
-about the time the block's registers are, so the chip's tree takes ``clk``
-as a sink with this insertion delay. Skew over the
-block's flops is 358.8 ps at SS in pass A against 100 ps (Exit): the top's
-tree is rebuilt for the closing build (specification 10.9, 10.10), which
-changes these figures.
+5.2 Latency seen at ``clk``: the mean clock arrival at the block's
+registers is 802.9 ps at SS and 458.9 ps at FF (flow, 7_eco, record 048 d;
+sign-off's clocks check reads the same mean, and 585.6 ps at TT, record
+048 f). The I/O budgets (specification 2.3) count from this mean arrival,
+not from the edge at ``clk``: the chip's registers that drive or capture
+the block's ports should be clocked at about the time the block's
+registers are, so the chip's tree takes ``clk`` as a sink with this
+insertion delay. Core-clock skew over every flop of the top and the eight
+slices is 80.8 ps at SS and 78.4 ps at FF, against 100 ps (Exit; own
+checks, flat, record 048 e); port-register skew 30.2, 36.2 and 42.2 ps at
+SS, TT and FF, against 62.5 ps (sign-off clocks, record 048 f).
 
 5.3 ``scan_clk`` (west edge): 100 MHz, used only in ``shift`` mode through the
 root mux; in ``func`` mode it may run or be held. The block has no other
