@@ -222,8 +222,8 @@ or lets the block overdraw the queue (interface, 10.6).
 7. Scan chains
 ==============
 
-7.1 40 chains (release run of 3929f3e: the top's chain headers at 6_final,
-the slice's at 7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]``.
+7.1 40 chains, ``scan_in[k]`` to ``scan_out[k]``, as the flow traces them on
+both levels' 7_eco (the top's lengths: record 048 d).
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +265,8 @@ the slice's at 7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]`
      - 0
      - inverted
 
-29,876 flops in all (8 x 2,952 + 6,260), 8 lockup latches; pass A's chain
-39 held 491 flops (29,758 in all), the micro-op buffer adds 118
-(specification 10.8, 12.3). SDFH scan flops have QN only, so each
+29,876 flops in all (8 x 2,952 + 6,260), 8 lockup latches (specification
+10.8, 12.3). SDFH scan flops have QN only, so each
 flop inverts the shifted bit; a lockup latch (transparent while its clock
 is low, on the launching flop's clock) does not. No chain crosses between a
 slice and the top. Each element's position, pins, clock domain and
@@ -280,15 +279,19 @@ while ``scan_mode`` changes, keep ``scan_clk`` low while unused, and reset
 the block after the return to ``func`` (review CK-9); ``clk`` is not used (the
 root mux selects ``scan_clk``). Every clock gate passes the clock by its
 test enable. Budgets in ``shift``: 40% of the period outside, each way, at
-every port. 809 shift cycles fill the longest chain. Pass A's final
-netlists flushed every chain with no error: 908 cycles of ``scan_clk``,
-6,602 bits checked, and the check fails on a copy with one SI pin tied off
-(own checks).
+every port. 809 shift cycles fill the longest chain. The final netlists
+flush every chain with no error: 909 cycles of ``scan_clk``, 6,524 bits
+checked; the flush of a copy with one SI pin tied off fails (47 errors), as
+it must (own checks, record 048 e).
 
 7.3 Capture: the requirements name two modes, ``func`` and ``shift``; a
 capture with ``scan_en`` = 0 is not a timed mode of this block. Timing of
-``shift`` is signed off at SS with hold at SS and FF; pass A misses hold by
-5.1 ps at FF on one SI pin (README, open items 3).
+``shift`` is signed off at SS with hold at SS and FF, and sign-off meets it
+at both levels (record 048 d, f). The own flat check reads ``shift``-mode
+hold at FF -4.9 ps from the input ports ``lane_valid[6]`` and ``lane_data``
+of lane 6 into slice 6's input flops, and -3.3 ps on the chains' pins
+(``scan_in[2]`` into slice 0), against 0 ps of hold outside the block
+(specification 2.3; record 048 e; README, open items 19).
 
 8. Memory BIST
 ==============
@@ -318,10 +321,11 @@ specification 11). Sequence:
 after it run as usual. BIST_RESULT and STATUS keep the result until the next
 BIST or reset.
 
-8.3 Pass A: BIST passes on the final netlists of both levels and detects an
-injected stuck-at bit (sign-off ``gatesim``, 12 bench runs on the
-synthesised and final netlists from random and all-ones starts). The fault
-is injected through the bench's SRAM model, not on silicon.
+8.3 BIST passes on the final netlists of both levels and detects an
+injected stuck-at bit (sign-off ``gatesim`` at both levels, records 048 d
+and f: 12 bench runs on the synthesised and final netlists from random and
+all-ones starts). The fault is injected through the bench's SRAM model, not
+on silicon.
 
 9. Constant outputs and reserved inputs
 =======================================
