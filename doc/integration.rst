@@ -368,42 +368,52 @@ activity at TT (no glitches); static IR drop only (no dynamic drop; ASAP7
 gives no current-density limits); the IR figures assume ideal bumps (4.4);
 the per-bump current (4.3) is a mean.
 
-10.3 Measured, pass A (flow, sign-off and own checks; the results):
+10.3 Measured, release 1.0 (release run of fa9a4d9, record 048; the
+results, 11 and 12.2):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 34 26
 
    * - figure
-     - pass A
+     - release 1.0
      - run
    * - top setup WNS, func, SS
-     - -171.4 ps (miss)
-     - sign-off
-   * - top hold WNS, func, FF
-     - -5.1 ps (miss)
-     - sign-off
-   * - slice setup / hold WNS, func, SS / FF
-     - +3.1 ps / +10.1 ps
-     - sign-off
-   * - flat setup / hold WNS over the hierarchy
-     - -135.0 ps / -26.5 ps (miss)
-     - own checks
-   * - core-clock skew over the hierarchy, SS
-     - 358.8 ps (miss, 100 ps)
-     - own checks
+     - +11.0 ps
+     - sign-off (record 048 f)
+   * - top hold WNS, FF
+     - +17.3 ps
+     - sign-off (record 048 f)
+   * - slice setup WNS (SS) / hold WNS (FF)
+     - +4.36 ps / +6.20 ps
+     - sign-off (record 048 d)
+   * - flat setup WNS, func, SS
+     - +7.7 ps
+     - own checks (record 048 e)
+   * - flat hold WNS at FF, func / shift
+     - +6.2 ps / -4.9 ps (miss, 7.3)
+     - own checks (record 048 e)
+   * - core-clock skew over the hierarchy, SS / FF
+     - 80.8 / 78.4 ps (limit 100 ps)
+     - own checks (record 048 e)
+   * - mean clock arrival at the block's registers, SS / FF
+     - 802.9 / 458.9 ps
+     - flow, 7_eco (record 048 d)
+   * - static IR drop at 1.25 x peak, VDD / VSS
+     - 2.608% / 1.987% (limit 3%)
+     - own checks (record 048 e)
    * - standard-cell power, peak / idle, TT
-     - 76.76 mW / 2.445 mW
-     - own checks
+     - 71.676 mW / 3.779 mW (5.27%)
+     - own checks (record 048 e)
    * - SLVT share, slice / top
-     - 1.74% / 10.11%
-     - own checks
-   * - placed cells, top (logic cells)
-     - 54,956 (32,099)
-     - flow, sign-off
+     - 2.07% / 12.98%
+     - own checks (record 048 e)
+   * - placed cells, top (without buffers)
+     - 59,916 (33,225)
+     - flow, 7_eco (record 048 d)
    * - latency, contiguous, scattered
      - 9, 70, 261 cycles
-     - sign-off bench (commit 10564a1)
+     - sign-off bench (records 048 d, f)
 
 11. Open at hand-off
 ====================
