@@ -792,10 +792,9 @@ Figures the bench checks (``tb/ssu_gate_pkg.sv``, as in 10.3):
 - S-F: a slice's root and both banks are open at every edge after one that
   samples the slice's ``rst_n`` low, and at the 2 edges after the first
   edge that samples it high;
-- T-F: the top's datapath gate is open at every edge from the 5th that
-  samples ``rst_n`` low up to the 5th edge after the first edge that
-  samples it high (the landing flop and the 2-flop pipeline, 10.2, the 2
-  cycles of force and the enable flop).
+- T-F: the top's datapath gate is open at every edge from reset edge 5
+  (10.2) up to release edge 6 (10.11): the landing flop and the 2-flop
+  pipeline, the 2 cycles of force and the enable flop.
 
 10.5 Every ICG's test enable is ``scan_en`` (plan 4).
 
