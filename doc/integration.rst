@@ -288,9 +288,9 @@ it must (own checks, record 048 e).
 capture with ``scan_en`` = 0 is not a timed mode of this block. Timing of
 ``shift`` is signed off at SS with hold at SS and FF, and sign-off meets it
 at both levels (record 048 d, f). The own flat check reads ``shift``-mode
-hold at FF -4.9 ps from the input ports ``lane_valid[6]`` and ``lane_data``
-of lane 6 into slice 6's input flops, and -3.3 ps on the chains' pins
-(``scan_in[2]`` into slice 0), against 0 ps of hold outside the block
+hold at FF -4.9 ps from the input port ``lane_valid[6]`` into slice 6's
+input flop (``lane_data`` of lane 6 to -3.5 ps), and -3.3 ps on the chains'
+pins (``scan_in[2]`` into slice 0), against 0 ps of hold outside the block
 (specification 2.3; record 048 e; README, open items 19).
 
 8. Memory BIST
