@@ -11,21 +11,16 @@ specification.
 1. Figures in this guide
 ========================
 
-Every figure marked "pass A" comes from one pass of the flow and sign-off:
-flow of commit 0e8aa8e (stages before 7_eco unchanged since b1be2b2 for the
-top and 7170fc2 for the slice), THREADS=8, RTL of commit 10564a1, signoff
-1.6d. The runs are named as the results name them: "flow" is the flow's own
-report of the final stage 7_eco (own extraction); "sign-off" is
-``signoff run signoff/ssu_top.toml -j 8 --out build/signoff/ssu_top_rerun``
-(commit 4994982, not recorded) for the top and
-``signoff run signoff/ssu_slice.toml -j 6 --record`` for the slice; "own
-checks" is ``make checks`` on both 7_eco databases (checks code of commit
-4d590a8, run folder build/checks/run_7_eco_7_eco). The closing build replaces
-every pass A figure. Neither level is signed off in pass A (README, open
-items). Figures marked "pass C" come from the first top built with the
-micro-op buffer: flow of commit 0d26a30, THREADS 8, RTL of commit 6529632,
-with the stage named at each; the slice is that of pass B (flow of commit
-7f21fba, RTL of commit 10564a1), which pass C's top reads.
+The block handed over is release 1.0: commit fa9a4d9 and its release run,
+``make signoff`` in a clean clone with an empty build folder, begun at
+commit 3929f3e and continued at fa9a4d9 (THREADS 8, RTL of commit 6529632,
+signoff 1.6d; record 048). Every measured figure in this guide is that
+run's unless it names another. Its parts are named as the results name
+them: "flow" is a stage's own report (7_eco, own extraction; record 048 d);
+"sign-off" is ``signoff run --record`` of each level (slice record 048 d,
+top record 048 f); "own checks" is ``make checks`` on both 7_eco databases
+(record 048 e). Both levels are SIGNOFF PASS (slice 28 checks, top 29); the
+own checks miss one limit (7.3, 11).
 
 2. Views and where make puts them
 =================================
@@ -86,8 +81,7 @@ four times.
      - traced from 7_eco by the flow (7)
 
 The hand-off stops unless the slice's views are of its final stage 7_eco,
-the views the top is built on for the closing build (pass A's top read
-views of 6_final; README, open items 6). The SRAM's own views are the
+the views the top is built on. The SRAM's own views are the
 kit's: ``fakeregfile_64x64.lef`` and its one Liberty (typical only, 10.1);
 the project's power view of it (``build/views/fakeregfile_64x64.lib``: the
 kit's arcs, no internal power or leakage) serves power analysis only.
@@ -95,16 +89,21 @@ kit's arcs, no internal power or leakage) serves power analysis only.
 3. Placement
 ============
 
-3.1 Outline (pass A): 500.688 x 267.840 um, origin at the lower left, core
-inset 1.08 um. The closing build's outline is smaller (specification 13.4,
-13.11). Place the block R0 on the chip's bump grid (4): the outline is not a
-multiple of 50 um, so a mirrored or rotated block moves its M9 bundles off
-the bump columns and swaps VDD and VSS columns.
+3.1 Outline: 494.208 x 265.680 um (131,301 um2, aspect 1.860; flow, 7_eco,
+record 048 d), origin at the lower left, core inset 1.08 um. Place the
+block R0 on the chip's bump grid (4): the outline is not a multiple of
+50 um, so a mirrored or rotated block moves its M9 bundles off the bump
+columns and swaps VDD and VSS columns.
 
 3.2 Layers: the block uses M1-M7 for signals and M8-M9 for its grid; nothing
 of the chip routes over it. The chip's bump pads sit above the block's M9.
 
-3.3 Pins (specification 13.9):
+3.3 Pins (specification 13.9). No committed report gives release 1.0's
+position of each pin: the pin placer spreads them within the windows below,
+and the abstract LEF of the hand-off (2) holds them. The windows are derived
+from specification 13.4, 13.5 and 13.9 with release 1.0's slice, 99.036 x
+76.680 um (the results, 12.2): slice l (l = 0-3) at x = 6 + l x 107.036 um,
+the spine from y = 6 + 76.680 = 82.680 um to 182.680 um.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +117,8 @@ of the chip routes over it. The chip's bump pads sit above the block's M9.
        4 tag), l = 0-3
      - south
      - M5
-     - under slice l, over the middle 60% of its width (x from
-       6 + l x (w_s + 8) um, w_s the slice width)
+     - under slice l, over the middle 60% of its width: x 25.8-85.2,
+       132.8-192.3, 239.9-299.3 and 346.9-406.3 um for l = 0-3
    * - lane l, l = 4-7
      - north
      - M5
@@ -127,13 +126,12 @@ of the chip routes over it. The chip's bump pads sit above the block's M9.
    * - ``lw_*``, ``lw_credit`` (626 pins)
      - east
      - M4
-     - the full height between the 6 um edge rows
+     - the full height between the 6 um edge rows: y 6.0-259.7 um
    * - ``uop_*``, ``st_*``, ``scan_*``, ``clk``, ``scan_clk``, ``rst_n``
        (248 pins)
      - west
      - M4
-     - within the spine's height (y 83.8-183.8 um, pass A); ``clk`` and
-       ``uop_valid`` near y 139-142 um
+     - within the spine's height: y 82.7-182.7 um
    * - VDD, VSS
      - top face
      - M9
@@ -150,24 +148,27 @@ the store queue on the east (560 ps).
 is fed only through its M9 straps from the package bumps (requirements 8):
 bumps at 50 um pitch from the block's origin, the first at (25, 25) um;
 columns at x = 25 + 50i um alternate VDD (even i) and VSS (odd i); rows at
-y = 25 + 50j um. Pass A's outline holds 10 columns and 5 rows: 25 VDD and
-25 VSS bumps. Under each column is a bundle of five 2.0 um M9 straps at
-2.2 um spacing (18.8 um wide) for a 16 um pad (specification 15.1, 15.2).
+y = 25 + 50j um. Release 1.0's outline (3.1) holds 10 columns and 5 rows:
+25 VDD and 25 VSS bumps (derived by this rule; the sign-off grid check
+passes on them, record 048 f). Under each column is a bundle of five 2.0 um
+M9 straps at 2.2 um spacing (18.8 um wide) for a 16 um pad (specification
+15.1, 15.2).
 
 4.2 Voltages: 0.63 V at SS (100 C), 0.70 V at TT (25 C), 0.77 V at FF (0 C),
 the kit's corners.
 
-4.3 Load (pass A, own checks, peak window at TT): standard cells 76.76 mW,
-SRAMs 64 mW (2 mW each, requirements 8), 140.76 mW in all, about 200 mA at
-0.70 V, about 8 mA a VDD bump on average (estimate: mean over bumps, the
-east end draws most). Idle (clock running, no micro-ops): standard cells
-2.445 mW, 3.19% of peak.
+4.3 Load (own checks, peak window at TT, record 048 e): standard cells
+71.676 mW, SRAMs 64 mW (2 mW each, requirements 8), 135.676 mW in all,
+about 194 mA at 0.70 V, about 7.8 mA a VDD bump on average (derived: the
+total over 0.70 V and the 25 VDD bumps; the east end draws most). Idle
+(clock running, no micro-ops): standard cells 3.779 mW, 5.27% of peak.
 
-4.4 Static IR drop (pass A, own checks, sources spread over each pad as
-sign-off takes them): at peak VDD 1.585% (top at the slice pins 1.233% +
-slice 0.352%), VSS 1.192%; at 1.25 x peak VDD 1.981%, VSS 1.489%, against
-3% (Exit). The worst VDD drop is at the east end (485.0, 122.9 um). The
-figures assume ideal bumps: package and bump resistance are the chip's.
+4.4 Static IR drop (own checks, sources spread over each pad as sign-off
+takes them, record 048 e): the top's drop at the slice pins plus the
+slice's own, at peak VDD 2.087% and VSS 1.590%, at 1.25 x peak VDD 2.608%
+and VSS 1.987%, against 3% (Exit). The top's own cells drop most at the
+east end: VDD 1.379% at 1.25 x peak at (480.0, 139.1) um. The figures
+assume ideal bumps: package and bump resistance are the chip's.
 
 5. Clock
 ========
@@ -177,16 +178,17 @@ uncertainty 35 ps setup and 8 ps hold (Exit), 5% OCV. The block's SDC
 expects a ``BUFx2_ASAP7_75t_R`` driving ``clk`` and every other input, and
 10 fF on every output.
 
-5.2 Latency seen at ``clk`` (pass A, flow, 7_eco): mean arrival at the top's
-flops 959 ps at SS and 530 ps at FF; the slices' flops 788-906 ps at SS
-(own checks, flat). The I/O budgets (specification 2.3) count from the mean
-arrival at the block's registers, not from the edge at ``clk``: the chip's
-registers that drive or capture the block's ports should be clocked at
-about the time the block's registers are, so the chip's tree takes ``clk``
-as a sink with this insertion delay. Skew over the
-block's flops is 358.8 ps at SS in pass A against 100 ps (Exit): the top's
-tree is rebuilt for the closing build (specification 10.9, 10.10), which
-changes these figures.
+5.2 Latency seen at ``clk``: the mean clock arrival at the block's
+registers is 802.9 ps at SS and 458.9 ps at FF (flow, 7_eco, record 048 d;
+sign-off's clocks check reads the same mean, and 585.6 ps at TT, record
+048 f). The I/O budgets (specification 2.3) count from this mean arrival,
+not from the edge at ``clk``: the chip's registers that drive or capture
+the block's ports should be clocked at about the time the block's
+registers are, so the chip's tree takes ``clk`` as a sink with this
+insertion delay. Core-clock skew over every flop of the top and the eight
+slices is 80.8 ps at SS and 78.4 ps at FF, against 100 ps (Exit; own
+checks, flat, record 048 e); port-register skew 30.2, 36.2 and 42.2 ps at
+SS, TT and FF, against 62.5 ps (sign-off clocks, record 048 f).
 
 5.3 ``scan_clk`` (west edge): 100 MHz, used only in ``shift`` mode through the
 root mux; in ``func`` mode it may run or be held. The block has no other
@@ -201,11 +203,12 @@ each slice through one more (specification 10.2, 10.11). ``clk`` must run
 while it is low: the block has no asynchronous reset, and its clock gates
 are forced open during the reset.
 
-6.2 Length: at least 2 cycles low (specification 10.2). Outputs: counting as
-edge 1 the first rising edge that samples ``rst_n`` low, a line write or
-status word may still leave after edges 1-3; ``lw_valid``, ``st_valid`` and
-``uop_ready`` are 0 after edge 4 and ``lane_ready`` after edge 5, while
-``rst_n`` stays low.
+6.2 Length: ``rst_n`` is held low for at least 5 cycles, so that reset edge
+5, which resets the slices' ``lane_ready`` flops, samples it low
+(specification 10.2, which counts the reset edges). Outputs: a line write or
+status word may still leave after reset edges 1-3; ``lw_valid``,
+``st_valid`` and ``uop_ready`` are 0 from reset edge 4 and ``lane_ready``
+from reset edge 5, while ``rst_n`` stays low.
 
 6.3 Release: with ``rst_n`` high from cycle c, ``uop_ready`` is high from
 cycle c + 4, the micro-op buffer empty (interface, 4.1 and 10.7); the slices leave
@@ -219,8 +222,8 @@ or lets the block overdraw the queue (interface, 10.6).
 7. Scan chains
 ==============
 
-7.1 40 chains (release run of 3929f3e: the top's chain headers at 6_final,
-the slice's at 7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]``.
+7.1 40 chains, ``scan_in[k]`` to ``scan_out[k]``, as the flow traces them on
+both levels' 7_eco (the top's lengths: record 048 d).
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +265,8 @@ the slice's at 7_eco, as the flow traces them): ``scan_in[k]`` to ``scan_out[k]`
      - 0
      - inverted
 
-29,876 flops in all (8 x 2,952 + 6,260), 8 lockup latches; pass A's chain
-39 held 491 flops (29,758 in all), the micro-op buffer adds 118
-(specification 10.8, 12.3). SDFH scan flops have QN only, so each
+29,876 flops in all (8 x 2,952 + 6,260), 8 lockup latches (specification
+10.8, 12.3). SDFH scan flops have QN only, so each
 flop inverts the shifted bit; a lockup latch (transparent while its clock
 is low, on the launching flop's clock) does not. No chain crosses between a
 slice and the top. Each element's position, pins, clock domain and
@@ -277,15 +279,19 @@ while ``scan_mode`` changes, keep ``scan_clk`` low while unused, and reset
 the block after the return to ``func`` (review CK-9); ``clk`` is not used (the
 root mux selects ``scan_clk``). Every clock gate passes the clock by its
 test enable. Budgets in ``shift``: 40% of the period outside, each way, at
-every port. 809 shift cycles fill the longest chain. Pass A's final
-netlists flushed every chain with no error: 908 cycles of ``scan_clk``,
-6,602 bits checked, and the check fails on a copy with one SI pin tied off
-(own checks).
+every port. 809 shift cycles fill the longest chain. The final netlists
+flush every chain with no error: 909 cycles of ``scan_clk``, 6,524 bits
+checked; the flush of a copy with one SI pin tied off fails (47 errors), as
+it must (own checks, record 048 e).
 
 7.3 Capture: the requirements name two modes, ``func`` and ``shift``; a
 capture with ``scan_en`` = 0 is not a timed mode of this block. Timing of
-``shift`` is signed off at SS with hold at SS and FF; pass A misses hold by
-5.1 ps at FF on one SI pin (README, open items 3).
+``shift`` is signed off at SS with hold at SS and FF, and sign-off meets it
+at both levels (record 048 d, f). The own flat check reads ``shift``-mode
+hold at FF -4.9 ps from the input port ``lane_valid[6]`` into slice 6's
+input flop (``lane_data`` of lane 6 to -3.5 ps), and -3.3 ps on the chains'
+pins (``scan_in[2]`` into slice 0), against 0 ps of hold outside the block
+(specification 2.3; record 048 e; README, open items 19).
 
 8. Memory BIST
 ==============
@@ -315,10 +321,11 @@ specification 11). Sequence:
 after it run as usual. BIST_RESULT and STATUS keep the result until the next
 BIST or reset.
 
-8.3 Pass A: BIST passes on the final netlists of both levels and detects an
-injected stuck-at bit (sign-off ``gatesim``, 12 bench runs on the
-synthesised and final netlists from random and all-ones starts). The fault
-is injected through the bench's SRAM model, not on silicon.
+8.3 BIST passes on the final netlists of both levels and detects an
+injected stuck-at bit (sign-off ``gatesim`` at both levels, records 048 d
+and f: 12 bench runs on the synthesised and final netlists from random and
+all-ones starts). The fault is injected through the bench's SRAM model, not
+on silicon.
 
 9. Constant outputs and reserved inputs
 =======================================
@@ -361,47 +368,61 @@ activity at TT (no glitches); static IR drop only (no dynamic drop; ASAP7
 gives no current-density limits); the IR figures assume ideal bumps (4.4);
 the per-bump current (4.3) is a mean.
 
-10.3 Measured, pass A (flow, sign-off and own checks; the results):
+10.3 Measured, release 1.0 (release run of fa9a4d9, record 048; the
+results, 11 and 12.2):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 34 26
 
    * - figure
-     - pass A
+     - release 1.0
      - run
    * - top setup WNS, func, SS
-     - -171.4 ps (miss)
-     - sign-off
-   * - top hold WNS, func, FF
-     - -5.1 ps (miss)
-     - sign-off
-   * - slice setup / hold WNS, func, SS / FF
-     - +3.1 ps / +10.1 ps
-     - sign-off
-   * - flat setup / hold WNS over the hierarchy
-     - -135.0 ps / -26.5 ps (miss)
-     - own checks
-   * - core-clock skew over the hierarchy, SS
-     - 358.8 ps (miss, 100 ps)
-     - own checks
+     - +11.0 ps
+     - sign-off (record 048 f)
+   * - top hold WNS, FF
+     - +17.3 ps
+     - sign-off (record 048 f)
+   * - slice setup WNS (SS) / hold WNS (FF)
+     - +4.36 ps / +6.20 ps
+     - sign-off (record 048 d)
+   * - flat setup WNS, func, SS
+     - +7.7 ps
+     - own checks (record 048 e)
+   * - flat hold WNS at FF, func / shift
+     - +6.2 ps / -4.9 ps (miss, 7.3)
+     - own checks (record 048 e)
+   * - core-clock skew over the hierarchy, SS / FF
+     - 80.8 / 78.4 ps (limit 100 ps)
+     - own checks (record 048 e)
+   * - mean clock arrival at the block's registers, SS / FF
+     - 802.9 / 458.9 ps
+     - flow, 7_eco (record 048 d)
+   * - static IR drop at 1.25 x peak, VDD / VSS
+     - 2.608% / 1.987% (limit 3%)
+     - own checks (record 048 e)
    * - standard-cell power, peak / idle, TT
-     - 76.76 mW / 2.445 mW
-     - own checks
+     - 71.676 mW / 3.779 mW (5.27%)
+     - own checks (record 048 e)
    * - SLVT share, slice / top
-     - 1.74% / 10.11%
-     - own checks
-   * - placed cells, top (logic cells)
-     - 54,956 (32,099)
-     - flow, sign-off
+     - 2.07% / 12.98%
+     - own checks (record 048 e)
+   * - placed cells, top (without buffers)
+     - 59,916 (33,225)
+     - flow, 7_eco (record 048 d)
    * - latency, contiguous, scattered
      - 9, 70, 261 cycles
-     - sign-off bench (commit 10564a1)
+     - sign-off bench (records 048 d, f)
 
 11. Open at hand-off
 ====================
 
-Pass A is not signed off at either level: the top misses setup at SS, hold
-at FF, clock skew and slews and electrical limits; the slice's mutants check
-is open (README, open items). The micro-op handshake and the top's clock
-tree change for the closing build (interface, 4.1; specification 10.9).
+Release 1.0 is signed off at both levels (SIGNOFF PASS: slice 28 checks,
+top 29; record 048 d, f), not in full: the own checks miss flat hold in
+``shift`` mode at FF by 4.9 ps on paths from input ports into slice 6 (7.3; README,
+open items 19). Its slice views come from the flow of commit fa9a4d9, whose
+setup and hold constraints at the slice's input pins leave the SDC's
+derates out (up to 42.3 ps at SS, 24.7 ps at FF; record 049 a, c); the
+derated views that section 2 describes come from the flow since commit
+c2b74cf, not yet through a release run (README, open items 19).

@@ -221,12 +221,12 @@ slice's share is 6.3.
      - \-
    * - [19:11]
      - VL (1-256; 0 is treated as 1, 257-511 as 256)
-     - register address [11:4]
-     - register address [11:4]
+     - \-
+     - \-
      - \-
    * - [67:20]
      - base
-     - data [43:12]
+     - \-
      - \-
      - \-
    * - [115:68]
@@ -240,9 +240,10 @@ slice's share is 6.3.
      - reserved
      - reserved
 
-The register address of CFG_WRITE and CFG_READ is bits [11:4], so it
-overlaps the store fields; CFG_WRITE data is bits [43:12]. Reserved bits and
-the fields marked "-" are not read.
+The CFG_WRITE and CFG_READ columns show only the op: the register address of
+both is bits [11:4], so it overlaps the store fields, and CFG_WRITE data is
+bits [43:12]; no other bit of these packets is read. Reserved bits and the
+fields marked "-" in the store and BIST_START columns are not read.
 
 3.1 Other op codes are accepted and ignored, and set STATUS.bad_op.
 
@@ -378,7 +379,9 @@ f is word k of field f.
 5.2 Beats expected per store and lane: ceil(n_slots x EEW / 64) per field
 f < NF, and for indexed stores ceil(n_slots x IEW / 64) index beats. A lane
 with n_slots = 0 expects no beats. A beat with a tag outside these, or beyond
-its count, is accepted, dropped and sets the slice's sticky lane error.
+its count, is accepted, dropped and sets the slice's sticky lane error. A
+beat beyond its count is seen as one only while the store still has beats
+due on the lane; after its last due beat, the next beat is the next store's.
 
 5.3 A beat is accepted only for a store whose descriptor the slice holds,
 and whose staging regions (5.5) are free (DR-4, C4). ``lane_ready`` is a
@@ -628,7 +631,9 @@ line and opens L+1 with its high part. The open line is issued, without
 waiting, in a cycle in which nothing taken merges into it (the next in-order
 element absent, on another line or of another store), and at the latest in
 the cycle in which its oldest segment has waited 3 plan cycles (the age
-limit, DR-9); the age flag is registered a cycle ahead. It sends
+limit, DR-9): elements taken in that cycle on the open line merge into it
+before it is issued, and an aged open line counts as an issue, so without a
+credit nothing is taken. The age flag is registered a cycle ahead. It sends
 ``ctl_grant`` to each taken element's slice (a registered output) and a plan
 record down a fixed pipeline to the column selects and the data stage.
 
@@ -739,14 +744,19 @@ one 256 plus latency.
 
 10.2 Reset: ``rst_n`` lands on a flop; a 2-flop pipeline gives the internal
 reset to top units and to each slice's ``rst_n``, which the slice registers
-again. All resets are synchronous. ``rst_n`` is held low for at least 2
-cycles: the top's datapath gate enable is a flop (10.3), so the reset force
-(10.4) opens that gate from the second cycle of the internal reset. Timing at
-the ports, counting as edge 1 the first rising edge of ``clk`` that samples
-``rst_n`` low: the top's flops are reset at edge 4 and the slices' at edge
-5, so ``lw_valid``, ``st_valid`` and ``uop_ready`` are 0 after edge 4 and
-``lane_ready`` after edge 5, and they stay 0 while ``rst_n`` is low. A line
-write or status word after edges 1-3 may still leave. Release: 10.11.
+again. All resets are synchronous. Reset edge n is the n-th rising edge of
+``clk`` counted from the first one that samples ``rst_n`` low (reset edge
+1); every count of reset edges in the project's documents is this one. The top's flops are reset at reset edge 4,
+those behind a closed datapath gate at reset edge 5 (the gate's enable is a
+flop, 10.3, that the reset force, 10.4, sets at reset edge 4; the gate
+closes only with ``lw_valid`` at 0, 10.6). The slices' flops are reset at
+reset edge 5. ``rst_n`` is held low for at least 5 cycles, so that reset
+edge 5, which resets the slices' ``lane_ready`` flops, samples it low; reset
+edges 1 to 5 then all sample ``rst_n`` low. Timing at the ports:
+``lw_valid``, ``st_valid`` and ``uop_ready`` are 0 from reset edge 4 and
+``lane_ready`` from reset edge 5, and they stay 0 while ``rst_n`` is low. A
+line write or status word after reset edges 1-3 may still leave. Release:
+10.11.
 
 10.3 Root gates (R9, plan 4). Slice: one kit ICG at the slice's clock entry;
 enable = ``ctl_wake`` (registered) or registered ``lane_valid`` or
@@ -808,10 +818,9 @@ Figures the bench checks (``tb/ssu_gate_pkg.sv``, as in 10.3):
 - S-F: a slice's root and both banks are open at every edge after one that
   samples the slice's ``rst_n`` low, and at the 2 edges after the first
   edge that samples it high;
-- T-F: the top's datapath gate is open at every edge from the 5th that
-  samples ``rst_n`` low up to the 5th edge after the first edge that
-  samples it high (the landing flop and the 2-flop pipeline, 10.2, the 2
-  cycles of force and the enable flop).
+- T-F: the top's datapath gate is open at every edge from reset edge 5
+  (10.2) up to release edge 6 (10.11): the landing flop and the 2-flop
+  pipeline, the 2 cycles of force and the enable flop.
 
 10.5 Every ICG's test enable is ``scan_en`` (plan 4).
 
@@ -979,20 +988,20 @@ counts 295 at the first node (x 77 um, the west end), then 35, 57, 38, 119
 and 2 at the next five, and 63 at E, among them the credit counter and its
 input flop.
 
-10.11 Reset release. Counting as edge 1 the first rising edge of ``clk``
-that samples ``rst_n`` high (``rst_n`` high in cycle c, the cycle that edge
-ends): the internal reset (active low) is released after edge 3; the top's
-flops work from edge 4, and ``uop_ready`` is high from cycle c + 4, the
+10.11 Reset release. Release edge n is the n-th rising edge of ``clk``
+counted from the first one that samples ``rst_n`` high (release edge 1;
+``rst_n`` is high from cycle c, the cycle that edge ends). The internal
+reset (active low) is released after release edge 3; the top's flops work
+from release edge 4, and ``uop_ready`` is high from cycle c + 4, the
 micro-op buffer empty then (3.2), so a micro-op offered earlier waits
-(interface, 10.7). Each slice registers the internal reset at edge 4 and
-holds its gated flops in reset for 2 cycles more (10.4): they work from
-edge 7. The top's datapath gate passes every edge up
-to edge 6 (reset force) and follows its registered busy term after it. A
-store taken on ``uop_*`` in cycle c + 4 (at the head in c + 5, accepted by
-``seq`` in c + 7) sends its descriptor after 2 cycles of ``ctl_wake``
-(7.1), in
-the cycle after edge 8, which each slice captures at edge 9, after its own
-reset.
+(interface, 10.7). Each slice registers the internal reset at release edge
+4 and holds its gated flops in reset for 2 cycles more (10.4): they work
+from release edge 7. The top's datapath gate passes every edge up to
+release edge 6 (reset force) and follows its registered busy term after
+it. A store taken on ``uop_*`` in cycle c + 4 (at the head in c + 5,
+accepted by ``seq`` in c + 7) sends its descriptor after 2 cycles of
+``ctl_wake`` (7.1), in the cycle after release edge 8, which each slice
+captures at release edge 9, after its own reset.
 
 11. Memory BIST (R5, DR-8)
 ==========================
