@@ -21,7 +21,7 @@
 // bytes outside the mask 0 (2).
 //
 // Plusargs: +dir=PATH (the stimulus files), +rst_cycles=N (rst_n low for N rising edges,
-// default 4; the specification's least is 2), +timeout=N (cycles for the store, default 400).
+// default 4, one short of the specification's least, 5 cycles, 10.2), +timeout=N (cycles for the store, default 400).
 // Inputs are driven and outputs sampled at the falling edge of clk. The last line is
 // FOURSTATE PASS or FOURSTATE FAIL.
 `timescale 1ns/1ps

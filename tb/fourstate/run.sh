@@ -2,7 +2,7 @@
 # Astilbe-SSU: four-state simulation of one level's RTL in Icarus Verilog (tb/fourstate/README.md).
 #   tb/fourstate/run.sh LEVEL OUT [SPOIL]
 # LEVEL: slice or top. OUT: the run's folder (emptied first). SPOIL, for the bad-input runs:
-#   short_reset      rst_n low for 1 rising edge (the specification's least is 2, section 10.2)
+#   short_reset      rst_n low for 1 rising edge (the specification's least is 5, section 10.2)
 #   lane_err_noreset a copy of rtl/slice/lane_in.sv whose sticky lane-error flop is left out of reset
 # Environment: FLOW_HOME (the kit's Verilog models), KIT_LIB_DIR (decompressed kit Liberty),
 # SRAM_LIB (the SRAM's Liberty, a black box at elaboration), PYTHON (default python3).

@@ -35,8 +35,8 @@ clock mux's INVx2 and AO22x2 are the kit's Verilog models; the SRAM is tb/fakere
 copied into the run folder with `path.getc(i)` written as `path[i]`, which Icarus 13 reads.
 
 2.3 Benches (`fourstate_top_tb.sv`, `fourstate_slice_tb.sv`): inputs driven and outputs sampled at
-the falling edge of `clk`; `rst_n` low for 4 rising edges (the specification's least is 2,
-section 10.2); data that no valid qualifies is driven X (`uop_data`, each lane's `lane_data` and
+the falling edge of `clk`; `rst_n` low for 4 rising edges, one short of the specification's least of 5 cycles
+(section 10.2; a weakness listed in the README's open items); data that no valid qualifies is driven X (`uop_data`, each lane's `lane_data` and
 `lane_tag`; at the slice also `ctl_desc_*` until the first descriptor, which then hold, 6.2).
 
 ## 3. What counts as control, and is checked every cycle from edge 5
