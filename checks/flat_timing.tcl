@@ -8,6 +8,7 @@
 # The top's netlist instantiates the slice module eight times; the slice's netlist defines it once.
 # Parasitics: the top's SPEF on the top, the slice's SPEF on each instance (read_spef -path).
 source checks/lib/common.tcl
+source checks/lib/skew.tcl
 
 set corner [chk_env CORNER]
 set mode [chk_env MODE]
@@ -153,75 +154,33 @@ if {$mode eq "shift"} {
   report_checks -path_delay min -to $chain_pins -format full_clock_expanded -digits 1 > $out/hold_chain_paths.rpt
 }
 
-# ---- Clock arrival at every register over the hierarchy ----
-# Each register's latency of its clock's rising edge, midway between the early and the late arrival
-# (the derates are symmetric, so this is the underated latency). Registers: flip-flops (all
-# sequential kit cells but clock gates); the SRAMs' clock pins are listed apart, not judged.
+# ---- Clock arrival at every register clock pin over the hierarchy ----
+# Sinks, arrivals and spreads: checks/lib/skew.tcl (specification 10.10). Judged: the spread over
+# every sink (flip-flops, latches, both SRAM clock pins), hier_sinks_skew_ps. Information: the
+# spread over flip-flops alone, over the top's, within each slice and over all slices' flops.
 report_clock_skew -digits 1 > $out/clock_skew.rpt
 report_clock_latency -digits 1 > $out/clock_latency.rpt
-set arr {}
-set counts {flop 0 latch 0 sram 0 other 0 unclocked 0}
-set unclocked {}
-set fh [open $out/clock_arrivals.tsv w]
-puts $fh "pin\tkind\tlevel\tearly_ps\tlate_ps\tmid_ps"
-foreach pin [all_registers -clock_pins] {
-  set inst [$pin instance]
-  set cell [[$inst cell] name]
-  if {[regexp {^(SDF|DFF)} $cell]} { set kind flop } elseif {[regexp {^(DHL|DLL)} $cell]} { set kind latch } \
-    elseif {$cell eq "fakeregfile_64x64"} { set kind sram } else { set kind other }
-  dict incr counts $kind
-  set name [get_full_name $pin]
-  set level top
-  if {[regexp {^(u_slice_[0-7])/} $name -> s]} { set level $s }
-  set v [lindex [$pin vertices] 0]
-  set pl [sta::vertex_worst_arrival_path_rf $v rise max]
-  set pe [sta::vertex_worst_arrival_path_rf $v rise min]
-  if {$pl eq "NULL" || $pe eq "NULL"} {
-    dict incr counts unclocked
-    lappend unclocked $name
-    continue
-  }
-  set late [sta::time_sta_ui [$pl arrival]]
-  set early [sta::time_sta_ui [$pe arrival]]
-  set mid [expr {($late + $early) / 2.0}]
-  puts $fh [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name $kind $level $early $late $mid]
-  dict lappend arr $kind,$level [list $mid $name]
-}
-close $fh
-puts "chk: register clock pins: $counts"
+set found [chk_clock_sinks]
+set got [chk_sink_arrivals [dict get $found sinks] $slices $out/clock_arrivals.tsv]
+set arr [dict get $got arrivals]
+set unclocked [dict get $got unclocked]
+set counts [dict get $got counts]
+puts "chk: register clock pins: $counts, unclocked [llength $unclocked];\
+  clock-gate pins left out [dict get $found gates]"
+foreach kind {flop latch sram} { chk_figure $figs sink_count_$kind [dict get $counts $kind] }
+chk_figure $figs clock_gate_pins_left_out [dict get $found gates]
 # A register that no clock reaches is untimed: counted, and judged, never skipped silently.
-chk_figure $figs unclocked_registers [dict get $counts unclocked]
+chk_figure $figs unclocked_registers [llength $unclocked]
 if {[llength $unclocked]} { puts "chk: unclocked, first of them: [lrange $unclocked 0 9]" }
 if {[dict get $counts flop] == 0} { chk_fail "no flip-flop clock pins found" }
 
-proc chk_range {items} {
-  set s [lsort -real -index 0 $items]
-  return [list [lindex $s 0] [lindex $s end]]
-}
-proc chk_skew_figure {figs tag items} {
-  lassign [chk_range $items] lo hi
-  chk_figure $figs ${tag}_skew_ps [format %.1f [expr {[lindex $hi 0] - [lindex $lo 0]}]]
-  chk_figure $figs ${tag}_latency_min_ps "[format %.1f [lindex $lo 0]] [lindex $lo 1]"
-  chk_figure $figs ${tag}_latency_max_ps "[format %.1f [lindex $hi 0]] [lindex $hi 1]"
-}
-set all_flops {}
-set slice_flops {}
-foreach key [dict keys $arr flop,*] {
-  lappend all_flops {*}[dict get $arr $key]
-  if {$key ne "flop,top"} { lappend slice_flops {*}[dict get $arr $key] }
-}
-chk_skew_figure $figs hier_flops $all_flops
-if {[dict exists $arr flop,top]} { chk_skew_figure $figs top_flops [dict get $arr flop,top] }
-chk_skew_figure $figs slice_all_flops $slice_flops
+chk_skew_figure $figs hier_sinks $arr
+chk_skew_figure $figs hier_flops [chk_select $arr flop *]
+if {[llength [chk_select $arr flop top]]} { chk_skew_figure $figs top_flops [chk_select $arr flop top] }
+chk_skew_figure $figs slice_all_flops [chk_select $arr flop $slices]
 foreach s $slices {
-  if {![dict exists $arr flop,$s]} { chk_fail "no flip-flops found in $s" }
-  lassign [chk_range [dict get $arr flop,$s]] lo hi
-  chk_figure $figs ${s}_flops_skew_ps [format %.1f [expr {[lindex $hi 0] - [lindex $lo 0]}]]
+  chk_figure $figs ${s}_flops_skew_ps [format %.1f [lindex [chk_spread [chk_select $arr flop $s] "flip-flops of $s"] 0]]
 }
-set srams {}
-foreach key [dict keys $arr sram,*] { lappend srams {*}[dict get $arr $key] }
-if {[llength $srams]} { chk_skew_figure $figs hier_flops_and_srams [concat $all_flops $srams] }
-chk_figure $figs register_counts [string map {" " ,} $counts]
 chk_figure $figs complete 1
 puts "chk: flat timing $mode $corner done"
 exit 0

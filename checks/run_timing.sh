@@ -13,7 +13,7 @@ for mode in func shift; do
     CORNER=$corner MODE=$mode TOP=$(export_dir ssu_top) SLICE=$(export_dir ssu_slice) OUT=$out \
       run_logged "$out/sta.log" $STA -no_splash -threads "$THREADS" -exit checks/flat_timing.tcl
     need_complete "$out/figures.txt"
-    say "  $(($(date +%s) - start)) s; $(grep -E '^(setup_wns_ps|hold_wns_ps|hier_flops_skew_ps) ' "$out/figures.txt" | tr '\n' ' ')"
+    say "  $(($(date +%s) - start)) s; $(grep -E '^(setup_wns_ps|hold_wns_ps|hier_sinks_skew_ps|hier_flops_skew_ps) ' "$out/figures.txt" | tr '\n' ' ')"
   done
 done
 python3 checks/judge.py timing "$RUN"
