@@ -89,5 +89,14 @@ else
   echo "selftest: scan_broken_chain: no scan run with its broken copy in $RUN (make checks-scan first)"; bad=$((bad + 1))
 fi
 
+# 11. The skew procedures on a small netlist: every register clock pin counted where flip-flops
+# alone spread less, an unclocked SRAM pin returned, a sink of an unknown kind stopping the run.
+cases=$((cases + 1))
+if bash checks/skew/selftest.sh "$out/skew" > "$out/skew_selftest.log" 2>&1; then
+  echo "selftest: skew_sinks: $(grep -E '^SKEW SELFTEST' "$out/skew_selftest.log") (checks/skew/selftest.sh)"
+else
+  grep -E "status|WRONG" "$out/skew_selftest.log"; echo "selftest: skew_sinks: FAILED ($out/skew_selftest.log)"; bad=$((bad + 1))
+fi
+
 [ $bad -eq 0 ] || { echo "selftest: $bad of $cases case(s) did not fail as they must"; exit 1; }
 echo "selftest: all $cases bad inputs failed as they must"

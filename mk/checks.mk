@@ -12,7 +12,9 @@
 #   make checks-scan-example   the same on a small stitched example (no flow output needed)
 #   make checks-selftest   each check fed a bad input, failing as it must (needs a finished run)
 #   make checks-ci         what needs no flow output: the judge on good and spoiled runs, the cell
-#                          models against the kit's, the flush on the small example (about 1 minute)
+#                          models against the kit's, the flush on the small example, the skew
+#                          procedures on a small netlist (about 1 minute)
+#   make checks-skew-selftest  the skew procedures (checks/lib/skew.tcl) alone on checks/skew/tiny.v
 #   make checks-reports    short excerpts of a run under reports/<check>/ (committed)
 # Variables: CHECKS_SLICE_STAGE, CHECKS_TOP_STAGE (default 7_eco), CHECKS_DB (the folder that
 # holds BLOCK/STAGE.odb; default the build folder), CHECKS_RUN (outputs of the run), CHECKS_THREADS (4).
@@ -31,7 +33,7 @@ CHECKS_ENV = B=$(B) CHECKS_DB=$(CHECKS_DB) RUN=$(CHECKS_RUN) SLICE_STAGE=$(CHECK
   TOP_STAGE=$(CHECKS_TOP_STAGE) THREADS=$(CHECKS_THREADS) OPENROAD=$(OPENROAD)
 
 .PHONY: checks checks-export checks-figures checks-timing checks-power checks-ir checks-scan \
-        checks-scan-example checks-selftest checks-ci checks-reports
+        checks-scan-example checks-selftest checks-ci checks-reports checks-skew-selftest
 
 checks-export: | $(KIT_LIBS)
 	$(CHECKS_ENV) bash checks/run_export.sh
@@ -45,9 +47,13 @@ checks-timing checks-power checks-ir checks-scan checks-selftest: checks-%: | $(
 checks-scan-example:
 	$(CHECKS_ENV) SCAN_EXAMPLE=1 bash checks/run_scan.sh
 
-# No database is read: stages and database folder are not used; its own output folder.
-checks-ci:
+# No database is read: stages and database folder are not used; its own output folder. The kit's
+# Liberty for the skew procedures' small netlist.
+checks-ci: | $(KIT_LIBS)
 	$(CHECKS_ENV) RUN=$(B)/checks/ci bash checks/run_ci.sh
+
+checks-skew-selftest: | $(KIT_LIBS)
+	$(CHECKS_ENV) RUN=$(B)/checks/skew_selftest bash checks/skew/selftest.sh $(B)/checks/skew_selftest
 
 # Every check runs, and the run fails after all of them if one failed (status 2 before 1).
 checks: checks-export
