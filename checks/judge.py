@@ -15,6 +15,10 @@ import re
 import sys
 
 
+# Clock pins of the staging SRAMs in the flat run: 32 macros (requirements), rclk and wclk each.
+SRAM_CLOCK_PINS = 64
+
+
 class Missing(Exception):
     pass
 
@@ -53,7 +57,7 @@ class Judge:
         if ok is False:
             self.fails += 1
         lim = f"limit {limit}" if limit else ""
-        self.lines.append(f"{verdict:5} {name:44} {value:>10} {unit:3} {lim:22} {source}")
+        self.lines.append(f"{verdict:5} {name:46} {value:>10} {unit:3} {lim:22} {source}")
 
     def note(self, text):
         self.lines.append(f"      {text}")
@@ -110,17 +114,27 @@ def timing(j):
                       "", None, "SI pins and lockup latches; part of the row above")
     for corner in ("SS", "FF"):
         d, p = f["func", corner]
-        sk = num(d, "hier_flops_skew_ps", p)
-        j.row(f"core-clock skew, all flops, func {corner}", f"{sk:.1f}", "ps", "<= 100", sk <= 100.0,
+        # Judged: every register clock pin (specification 10.10): flip-flops, latches, both SRAM
+        # clock pins. A missing figure stops the check (status 2), never a pass.
+        sk = num(d, "hier_sinks_skew_ps", p)
+        fl = num(d, "hier_flops_skew_ps", p)
+        j.row(f"core-clock skew, register clock pins, func {corner}", f"{sk:.1f}", "ps", "<= 100", sk <= 100.0,
               "Exit: core-clock skew across the hierarchy")
-        j.note(f"  earliest {d['hier_flops_latency_min_ps']}; latest {d['hier_flops_latency_max_ps']}")
+        j.note(f"  earliest {d['hier_sinks_latency_min_ps']}; latest {d['hier_sinks_latency_max_ps']}")
+        n = {k: num(d, f"sink_count_{k}", p) for k in ("flop", "latch", "sram")}
+        j.note(f"  sinks: {n['flop']:.0f} flip-flops, {n['latch']:.0f} latches, {n['sram']:.0f} SRAM clock pins; "
+               f"{num(d, 'clock_gate_pins_left_out', p):.0f} clock-gate pins left out")
+        if n["sram"] != SRAM_CLOCK_PINS:
+            j.lack(f"func {corner}: {n['sram']:.0f} SRAM clock pins counted, not {SRAM_CLOCK_PINS} "
+                   "(requirements: 32 SRAM macros, rclk and wclk each): the skew does not cover them")
+        if sk < fl:
+            j.lack(f"func {corner}: skew over every register clock pin {sk:.1f} ps is under the flops' {fl:.1f} ps: "
+                   "the judged figure does not cover the flops")
+        j.row(f"  skew over all flops, func {corner}", f"{fl:.1f}", "ps", "", None, "flip-flops only")
         j.row(f"  skew top's own flops, func {corner}", f"{num(d, 'top_flops_skew_ps', p):.1f}", "ps", "", None, "per level")
         worst = max(num(d, f"u_slice_{s}_flops_skew_ps", p) for s in range(8))
         j.row(f"  skew within a slice (worst of 8), func {corner}", f"{worst:.1f}", "ps", "", None, "per level")
         j.row(f"  skew over all slices' flops, func {corner}", f"{num(d, 'slice_all_flops_skew_ps', p):.1f}", "ps", "", None, "")
-        if "hier_flops_and_srams_skew_ps" in d:
-            j.row(f"  skew flops and SRAM clocks, func {corner}", f"{num(d, 'hier_flops_and_srams_skew_ps', p):.1f}", "ps",
-                  "", None, "SRAM clock pins not judged")
         rpt = os.path.join(os.path.dirname(p), "clock_skew.rpt")
         m = re.search(r"(-?\d+\.\d+)\s+setup skew", open(rpt).read()) if os.path.isfile(rpt) else None
         if m:

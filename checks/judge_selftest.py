@@ -32,7 +32,10 @@ def good_run():
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             f = {"setup_wns_ps": "12.0", "hold_wns_ps": "3.0", "setup_tns_ps": "0.0", "hold_tns_ps": "0.0",
-                 "unclocked_registers": "0", "hier_flops_skew_ps": "80.0",
+                 "unclocked_registers": "0", "sink_count_flop": "29876", "sink_count_latch": "8",
+                 "sink_count_sram": "64", "clock_gate_pins_left_out": "25", "hier_sinks_skew_ps": "90.0",
+                 "hier_sinks_latency_min_ps": "395.0 scan_lockup_0/CLK", "hier_sinks_latency_max_ps": "485.0 m/wclk",
+                 "hier_flops_skew_ps": "80.0",
                  "hier_flops_latency_min_ps": "400.0 a_reg/CLK", "hier_flops_latency_max_ps": "480.0 b_reg/CLK",
                  "top_flops_skew_ps": "60.0", "slice_all_flops_skew_ps": "70.0"}
             f.update({f"{s}_flops_skew_ps": "50.0" for s in SLICES})
@@ -94,7 +97,18 @@ def drop(name):
 CASES = [
     ("timing", "setup WNS below 0", "timing/func_SS/figures.txt", setv("setup_wns_ps", "-1.0"), 1),
     ("timing", "hold WNS at FF below 0", "timing/shift_FF/figures.txt", setv("hold_wns_ps", "-0.5"), 1),
-    ("timing", "skew over 100 ps", "timing/func_FF/figures.txt", setv("hier_flops_skew_ps", "100.1"), 1),
+    ("timing", "skew over every register clock pin over 100 ps", "timing/func_FF/figures.txt",
+     setv("hier_sinks_skew_ps", "100.1"), 1),
+    ("timing", "skew over flops 84.3 ps, over every register clock pin 100.1 ps (late SRAM clock)",
+     "timing/func_SS/figures.txt", lambda l: setv("hier_sinks_skew_ps", "100.1")(setv("hier_flops_skew_ps", "84.3")(l)), 1),
+    ("timing", "the skew over every register clock pin missing", "timing/func_SS/figures.txt",
+     drop("hier_sinks_skew_ps"), 2),
+    ("timing", "the skew over every register clock pin missing at FF", "timing/func_FF/figures.txt",
+     drop("hier_sinks_skew_ps"), 2),
+    ("timing", "SRAM clock pins not all counted (rclk only)", "timing/func_SS/figures.txt",
+     setv("sink_count_sram", "32"), 2),
+    ("timing", "skew over every register clock pin under the flops' skew", "timing/func_FF/figures.txt",
+     setv("hier_sinks_skew_ps", "79.9"), 2),
     ("timing", "an unclocked register", "timing/func_SS/figures.txt", setv("unclocked_registers", "1"), 1),
     ("timing", "a tool run that did not finish", "timing/shift_SS/figures.txt", drop("complete"), 2),
     ("timing", "a missing figure", "timing/func_SS/figures.txt", drop("hold_wns_ps"), 2),
