@@ -914,10 +914,11 @@ slices' flops included (their published insertion delay: the view's clock
 tree paths), meets one target; the leaf trim (f) follows.
 
 10.10 Insertion delay and skew budget over the hierarchy. The limit is the
-core-clock skew over every flop of the top and the eight slices, at most
-100 ps (Exit; DR-14), in ``func`` mode at SS and FF, measured by the flat
-timing check (each flop's latency taken midway between its early and late
-arrival). It splits in two parts, derived once here:
+core-clock skew over every register clock pin of the hierarchy (flip-flops,
+lockup latches and the staging SRAMs' clock pins, ``rclk`` and ``wclk``), at
+most 100 ps (Exit; DR-14), in ``func`` mode at SS and FF, measured by the
+flat timing check (each pin's latency taken midway between its early and
+late arrival). It splits in two parts, derived once here:
 
 - the slice's own skew S, fixed when the slice is hardened and the same in
   all eight instances (pass A: 67.1 ps at SS, worst of eight in the flat
@@ -926,10 +927,9 @@ arrival). It splits in two parts, derived once here:
   published insertion delay, and the arrival at each of the top's own flops,
   all within 100 - S (pass A: 100 - 67.1 = 32.9 ps at SS).
 
-Sinks: every register clock pin of the hierarchy (flops, lockup latches and
-the SRAMs' clock pins). Reference of the slices: the middle of the clock tree
-path that the slice's views of its final database publish, the views the top
-is built on; the flat check measures the slices' own flops against it.
+Reference of the slices: the middle of the clock tree path that the slice's
+views of its final database publish, the views the top is built on; the flat
+check measures the slices' own flops against it.
 Allocation at SS (review CK-1): slice S, at most 55 ps (pass B: 52.4 ps over
 the slice's sinks in its own run); the balance's step, 15 ps either side of
 the target; the spread of any top subtree, at most 45 ps; the rest, margin

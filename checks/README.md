@@ -24,7 +24,8 @@ failure and names the script's status ("Error 1" or "Error 2").
 | `make checks-figures`, `-timing`, `-power`, `-ir`, `-scan` | one check (IR needs power's peak run) |
 | `make checks-scan-example` | the flush on a small stitched example |
 | `make checks-selftest` | each check fed a bad input; every case must fail (needs a finished run) |
-| `make checks-ci` | no flow output needed: checks/judge_selftest.py, the cell models against the kit's, the flush on the example and its broken copy (25 s, 0.3 GB) |
+| `make checks-ci` | no flow output needed: checks/judge_selftest.py, the cell models against the kit's, the flush on the example and its broken copy, the skew procedures on a small netlist (25 s, 0.3 GB) |
+| `make checks-skew-selftest` | the skew procedures alone (checks/skew/selftest.sh, 2.7; about 1 s) |
 | `make checks-reports` | excerpts of the run under reports/ |
 
 Variables: `CHECKS_SLICE_STAGE`, `CHECKS_TOP_STAGE` (default `7_eco`, the flow's final stage),
@@ -51,12 +52,26 @@ linked as `ssu_top`; the top's SPEF, and the slice's SPEF on each of `u_slice_0.
 SS, shift FF.
 
 Figures and limits (requirements, Exit): worst setup slack at SS >= 0 in both modes; worst hold
-slack at SS and FF >= 0 in both modes; no register that no clock reaches; core-clock skew over every
-flop of the top and the eight slices at most 100 ps (func, SS and FF). Skew is the spread of the
-flops' clock latency, each taken midway between its early and late arrival (the 5% derates are
-symmetric). Also given, not judged: skew of the top's own flops and within each slice, with the SRAM
-clock pins, OpenSTA's `report_clock_skew`, setup at FF, and in shift mode the worst hold and setup
-slack of the chains' own pins (SI, lockup latches' D).
+slack at SS and FF >= 0 in both modes; no register clock pin that no clock reaches; core-clock skew
+over every register clock pin of the top and the eight slices at most 100 ps (func, SS and FF;
+specification 10.10), figure `hier_sinks_skew_ps`. Skew is the spread of the sinks' latency of the
+clock's rising edge, each taken midway between its early and late arrival (the 5% derates are
+symmetric). Also given, not judged: skew over all flip-flops (`hier_flops_skew_ps`), of the top's
+own flops and within each slice (flip-flops only), the sinks counted by kind, OpenSTA's
+`report_clock_skew`, setup at FF, and in shift mode the worst hold and setup slack of the chains'
+own pins (SI, lockup latches' D).
+
+Sinks (`checks/lib/skew.tcl`, procedures `chk_clock_sinks`, `chk_sink_arrivals`): what
+`all_registers -clock_pins` gives and every leaf pin whose Liberty port is a clock, since
+`all_registers` gives the SRAM's `rclk` only (its Liberty has no ff group). Kinds: flip-flops
+(`SDF*`, `DFF*`), latches (`DLL*`, `DHL*`: the lockup latches), the staging SRAM's `rclk` and `wclk`;
+clock gates' `CLK` pins (`ICG*`) are cells of the tree, counted and left out. A clock pin of any
+other kind stops the check (status 2, naming the pins) until `chk_sink_kind` classifies it: it is
+never left out of the figure silently. A sink off the clock network is unclocked, even where a data
+arrival reaches it, and counts in `unclocked_registers` (limit 0). The judge stops (status 2) when
+the SRAM clock pins counted are not 64 (32 macros, two pins each) or when the all-sinks figure is
+below the flip-flops' one. OpenSTA's own `report_clock_latency` and `report_clock_skew` see only
+`all_registers`' pins (not `wclk`).
 
 Limits of the check: the top's SDC does not derate the staging SRAM (the slice's SDC does, 10%):
 the flat run applies the slice's derate itself. In shift mode OpenSTA passes no rising edge through
@@ -138,12 +153,26 @@ and ENA changing while CLK is high neither clips nor starts a pulse.
 
 ### 2.7 Bad inputs (`run_selftest.sh`, `judge_selftest.py`)
 
-`make checks-selftest` runs ten cases on a finished run, each of which must fail for its stated
+`make checks-selftest` runs eleven cases on a finished run, each of which must fail for its stated
 reason: an export older than its database; the slices' SPEF missing; the top's SPEF read for the
 slices; the top's database read as the slice's; a dump of another scope; a flop model that does not
 invert; one instance's power left out of the IR input; a figures file without `complete 1`; the
-judge's own 31 cases (`judge_selftest.py`: a good run of each check passes, each spoiled figure
-fails with 1 or 2 as it must); the scan run's broken copy.
+judge's own 36 cases (`judge_selftest.py`: a good run of each check passes, each spoiled figure
+fails with 1 or 2 as it must; among them skew over flip-flops 84.3 ps but over every register clock
+pin 100.1 ps, which must fail, and the all-sinks figure missing, which must stop the judge); the
+scan run's broken copy; the skew procedures on a small netlist (below).
+
+`checks/skew/selftest.sh` (in `make checks-ci` and `make checks-selftest`; `make
+checks-skew-selftest` alone) runs `checks/skew/selftest.tcl` in sta on `checks/skew/tiny.v`, kit
+cells and the kit's SRAM Liberty: five flip-flops (two in a sub-instance, one behind a clock gate),
+a DLLx1 lockup latch one buffer early and a fakeregfile_64x64 whose `wclk` comes four buffers late.
+At SS and FF the spread over flip-flops (7.5 ps, 4.1 ps) and over `all_registers`' pins (41.2 ps,
+20.1 ps) stays under a 60 ps limit and the spread over every register clock pin (219.7 ps,
+107.4 ps) exceeds it; the procedures must give the larger figure, with the latch earliest and
+`wclk` latest, and the latch's early arrival must equal `report_clock_latency`'s minimum. Two bad
+inputs: `wclk` driven by a flop must be returned as unclocked; a fakeregfile_32x46 (a kind not
+known) must stop the run with status 2. Four sta runs, about 1 s. Figures of commit 7a3edc8, sta
+3.1.0, the kit's RVT Liberty at SS and FF, ideal wires; `checks-ci` 33 s in all with it.
 
 ### 2.8 scan_in in func mode (`scan_func/`, `run_scanfunc.sh`)
 
