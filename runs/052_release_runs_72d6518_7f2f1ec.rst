@@ -66,3 +66,8 @@
       machine (record 051 a), so the run cannot end within the working
       period it began in; make resumes it in the same clone at the same
       commit, keeping each finished stage by its content stamp.
+   d. The run of 7f2f1ec was not resumed: the machine was replaced before
+      the next working period, and its clone and build folder with it. Its
+      figures above stand as they were read; no database or report of it
+      remains. The next release run is record 053, at a commit that also
+      restores three checks.

@@ -114,7 +114,8 @@ No.    Run                                                Decided
 049    Derated views; shift-mode port hold (probes)       view hold +23 ps FF
 050    ECO routes only the changed nets (scratch)         changed nets only
 051    Release run of c2b74cf, stopped at 4_cts           ECO buffers misplaced
-052    Release runs of 72d6518 (stopped), 7f2f1ec         7f2f1ec in progress
+052    Release runs of 72d6518 (stopped), 7f2f1ec         stopped: machine replaced
+053    Release run of d5db0f0: SRAM model, skew, proof    in progress
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

@@ -1,0 +1,38 @@
+053 Release run of commit d5db0f0: SRAM corner model, skew over every clock pin, scan_in proof
+==============================================================================================
+
+1. Date and commits: begun 2026-12-26 12:01:16 UTC. Commit d5db0f0: the
+   flow and sign-off configuration of commit 7f2f1ec (record 052) with
+   three checks restored to what the specification asks: the staging SRAM
+   timed at SS and FF by views scaled from its TT view with the kit's own
+   flip-flop ratios (specification 5.7; commit 6b8c5a6, in place of the
+   SDC's 10% derate), core-clock skew judged over every register clock pin
+   (specification 10.10; flip-flops, lockup latches and both SRAM clock
+   pins), and the ``scan_in`` proof on both levels' final netlists as a
+   step of ``make signoff`` (commit 7b1a4f5). RTL of commit 6529632.
+   signoff 1.6d.
+2. Configuration: a clean clone of d5db0f0 with an empty build folder,
+   ``make signoff`` with an empty HOME and the machine's tools (THREADS 8,
+   the default); the locked limits beside it. The machine of records 048
+   to 052 was replaced: no build folder of earlier runs remained.
+3. Command: ``env -i PATH=... HOME=$(mktemp -d) FLOW_HOME=... PYTHON_EXE=...
+   PDK_ROOT=... LANG=C.UTF-8 make signoff``.
+4. Seen before the run, on the same commit's files (scratch, build folder
+   of the working copy):
+
+   a. The SRAM views: factors 1.6591 (SS) and 0.6500 (FF) from 136
+      flip-flop clock-to-output arcs, both set by SDFLx2 (SRAM flavour) CLK
+      to QN falling; read 361.7 ps at SS, 141.7 ps at FF; setup and hold
+      83.0 ps at SS. ``make check-views`` passes the views and fails a copy
+      with one value left unscaled.
+   b. The slice's floorplan database (2_floorplan, no wires, ideal clock)
+      with the SS view: SRAM read paths +329.5 ps setup (the worst ends on
+      ``bist_fail_info[0]_reg``, the read 379.8 ps with the 5% OCV), input
+      paths +405.6 ps setup and +54.7 ps hold.
+   c. The skew procedures' self-test (``make checks-skew-selftest``) and the
+      judge's (37 cases) pass; the flat timing script, run on both levels'
+      synthesised netlists without parasitics, wrote every figure
+      (``complete 1``; 29,876 flip-flops, 64 SRAM clock pins, 25 clock-gate
+      pins left out, none unclocked).
+
+5. Seen in the run: (to follow).
