@@ -35,4 +35,14 @@
       (``complete 1``; 29,876 flip-flops, 64 SRAM clock pins, 25 clock-gate
       pins left out, none unclocked).
 
+   d. Probe of the slice's release bars (scratch clone of d5db0f0): the
+      slice's configuration without its clock-gate extra bench (the bench
+      that counts at a release) and patience 10 in place of 2, ``signoff
+      run ... --only design,bench,mutants -j 4``: mutants 23 of 30
+      (76.7%, bar 85%), 2 others proved equivalent (index-buffer bank
+      enables), in 152 s; survivors 5, 7, 8, 16, 25 (root-gate enable and
+      wake terms, review M1-M5), 29 (M6) and 30 (M12), as at patience 2
+      (record 051 d). The equivalence proof does not take longer on them:
+      a longer time-out does not replace them.
+
 5. Seen in the run: (to follow).

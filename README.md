@@ -83,7 +83,7 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 7. The slice's FF hold falls at 7_eco from 11.3 to 6.5 ps with Vt swaps of capture flops (record 039); a 10 ps hold floor ended at 269 markers, not landed (record 040).
 8. The build folder keeps stale global-route summaries (record 031) and an old 7_eco's DRC report and logs (record 048).
 9. Closed: review row UB-4 (record 046 d).
-10. The slice's release bars fail mutants (review RV-2): 23 of 30 by its own bench in the release run of c2b74cf (bar 26; record 051 d); the clock-gate extra bench catches more but does not count at a release, and binding it into the design's bench fails the design check (bench/inside; record 049 k). The survivors are gate enables that change no output (review M1-M5, M11), M6, and survivor 30 (M12, by reading only). The top passes by its own bench (26 of 30).
+10. The slice's release bars fail mutants (review RV-2): 23 of 30 by its own bench in the release run of c2b74cf (bar 26; record 051 d); the clock-gate extra bench catches more but does not count at a release, and binding it into the design's bench fails the design check (bench/inside; record 049 k). The survivors are gate enables that change no output (review M1-M5, M11), M6, and survivor 30 (M12, by reading only). Sign-off's time-out raised fivefold (patience 10) replaces none of them (record 053 d). The top passes by its own bench (26 of 30).
 11. The resizer cannot repair setup on a routed database (RSZ-0074, record 008): the ECO repairs setup by own Vt swaps only.
 12. Closed: the flow's comments give reasons and cite records; their content stamps change, so the next build redoes both levels.
 13. Release 1.0 carries one listed miss (item 19) and three checks weaker than the specification (items 22-24); its run began at 3929f3e and went on at fa9a4d9 in one clone, not one pass from an empty folder (record 048). The release runs of df85e2a (top SIGNOFF FAIL, record 042) and 7aeae70 (stopped, record 047 a) do not stand.
