@@ -185,9 +185,11 @@ sign-off's clocks check reads the same mean, and 585.6 ps at TT, record
 not from the edge at ``clk``: the chip's registers that drive or capture
 the block's ports should be clocked at about the time the block's
 registers are, so the chip's tree takes ``clk`` as a sink with this
-insertion delay. Core-clock skew over every flop of the top and the eight
-slices is 80.8 ps at SS and 78.4 ps at FF, against 100 ps (Exit; own
-checks, flat, record 048 e); port-register skew 30.2, 36.2 and 42.2 ps at
+insertion delay. Core-clock skew over the flip-flops of the top and the
+eight slices is 80.8 ps at SS and 78.4 ps at FF, against 100 ps over every
+register clock pin (Exit; specification 10.10; own checks, flat, record 048
+e); release 1.0's spread with the lockup latches and the SRAMs' clock pins
+was not measured; port-register skew 30.2, 36.2 and 42.2 ps at
 SS, TT and FF, against 62.5 ps (sign-off clocks, record 048 f).
 
 5.3 ``scan_clk`` (west edge): 100 MHz, used only in ``shift`` mode through the
@@ -356,9 +358,11 @@ these reasons.
 =============
 
 10.1 Figures that rest on the staging SRAM's kit model are estimates: its
-Liberty holds one typical corner (TT, 0.70 V, 25 C), used at SS and FF with
-a further 10% early and late derate in the slice's SDC, so SRAM arcs at SS
-and FF are not characterised; its power is the requirements' 2 mW each, not
+Liberty holds one typical corner (TT, 0.70 V, 25 C). Release 1.0 used it
+at SS and FF with a further 10% early and late derate in the slice's SDC;
+since commit 6b8c5a6 the SS and FF views scale it by the kit's own
+flip-flop ratios (x 1.659 at SS, x 0.650 at FF; specification 5.7). Either
+way the SRAM's arcs at SS and FF are not characterised; its power is the requirements' 2 mW each, not
 a model's; its layout is an empty cell in the GDS (abstract LEF only), so
 DRC and LVS see its abstract, and the chip must merge the SRAM's real
 layout.
