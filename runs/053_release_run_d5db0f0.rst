@@ -45,4 +45,34 @@
       (record 051 d). The equivalence proof does not take longer on them:
       a longer time-out does not replace them.
 
-5. Seen in the run: (to follow).
+5. Seen in the run:
+
+   a. Phase 1: signoff-inputs 11 s (the three SRAM views built and
+      checked); top-synth 98 s; slice-final 3,797 s (to 12:04:44; the
+      slice's 5_route 52 min, its detailed route 43, 5, 5, 5 and 0
+      markers). Slice 7_eco (flow, own extraction): setup +5.0 ps, hold
+      +22.4 / +6.2 ps at SS / FF, 66 Vt swaps, no new cell, no net routed
+      again, 25,771 cells, utilisation 58.0%, SLVT 2.1%, sink skew 51.1 ps
+      over 2,961 sinks (SS), mean clock latency 384.7 / 197.0 ps at SS /
+      FF. The same cell count and the same sign-off slacks as release 1.0
+      (record 048 d): the SRAM views moved no stage's choice.
+   b. Phase 2: slice-views 145 s; top-final from 13:07:09. The slice's
+      whole sign-off (``--record``): SIGNOFF PASS, 27 checks, 1,070 s;
+      setup +4.361 ps (func, SS: ``ctl_desc_valid`` to ``q_base[76]_reg``),
+      hold +6.199 ps (FF: ``q_base[87]_reg`` to ``q_base[47]_reg/SI``);
+      the SRAMs' ``min_period`` checked at their corner views (slack
+      989.5 / 1,093.0 / 1,148.0 ps at SS / TT / FF); port-register skew
+      15.0 ps (SS), clock slew 35.3 ps (TT); worst slew 298 ps on 320 ps;
+      IR 0.603% (VSS); power 13.92 mW (TT, workload); mutants 29 of 30
+      with the clock-gate extra bench; coverage lines 99.8%, branches
+      99.2%. Its ``lock`` check was not applicable: the clone had no
+      locked limits beside it until 13:31, when they were put beside it
+      for the later runs; ``signoff lock`` in the clone then gave LOCK
+      PASS (0 of 2 locked files missing or changed).
+   c. Scratch, the slice's 7_eco and its SPEF with the slice's SDC (the
+      SRAM-path section of the flat timing script, one corner a session):
+      SRAM reads setup +102.6 ps at SS (read 379.8 ps with the 5% OCV),
+      hold +141.0 ps at FF; SRAM inputs setup +204.8 ps at SS, hold
+      +67.7 / +18.8 ps at SS / FF. Estimates (specification 5.7).
+
+   (Continued as the run goes on.)
