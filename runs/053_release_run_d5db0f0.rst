@@ -48,7 +48,7 @@
 5. Seen in the run:
 
    a. Phase 1: signoff-inputs 11 s (the three SRAM views built and
-      checked); top-synth 98 s; slice-final 3,797 s (to 12:04:44; the
+      checked); top-synth 98 s; slice-final 3,797 s (to 13:04:44; the
       slice's 5_route 52 min, its detailed route 43, 5, 5, 5 and 0
       markers). Slice 7_eco (flow, own extraction): setup +5.0 ps, hold
       +22.4 / +6.2 ps at SS / FF, 66 Vt swaps, no new cell, no net routed
