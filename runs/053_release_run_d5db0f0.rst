@@ -75,4 +75,13 @@
       hold +141.0 ps at FF; SRAM inputs setup +204.8 ps at SS, hold
       +67.7 / +18.8 ps at SS / FF. Estimates (specification 5.7).
 
+   d. The slice's release bars (``--release``, a run of their own):
+      SIGNOFF FAIL on mutants, 23 of 30 (76.7%, bar 85%), 1,127 s; the
+      same survivors as in d: 5, 7, 8, 16, 25, 29 and 30; 27 checks pass.
+      ``make signoff`` will therefore end with status 1 (README, open
+      item 10).
+   e. The top: 3_place and 4_cts by 13:46 (setup +15.7 ps, hold +36.0 /
+      +24.2 ps at SS / FF on the derated views, 59,921 cells), the same
+      figures as the run of 7f2f1ec (record 052 c).
+
    (Continued as the run goes on.)
