@@ -17,8 +17,8 @@
    to 052 was replaced: no build folder of earlier runs remained.
 3. Command: ``env -i PATH=... HOME=$(mktemp -d) FLOW_HOME=... PYTHON_EXE=...
    PDK_ROOT=... LANG=C.UTF-8 make signoff``.
-4. Seen before the run, on the same commit's files (scratch, build folder
-   of the working copy):
+4. Seen: a-d before the run, on the same commit's files (scratch, build
+   folder of the working copy and a scratch clone); e on, in the run:
 
    a. The SRAM views: factors 1.6591 (SS) and 0.6500 (FF) from 136
       flip-flop clock-to-output arcs, both set by SDFLx2 (SRAM flavour) CLK
@@ -45,9 +45,7 @@
       (record 051 d). The equivalence proof does not take longer on them:
       a longer time-out does not replace them.
 
-5. Seen in the run:
-
-   a. Phase 1: signoff-inputs 11 s (the three SRAM views built and
+   e. Phase 1: signoff-inputs 11 s (the three SRAM views built and
       checked); top-synth 98 s; slice-final 3,797 s (to 13:04:44; the
       slice's 5_route 52 min, its detailed route 43, 5, 5, 5 and 0
       markers). Slice 7_eco (flow, own extraction): setup +5.0 ps, hold
@@ -56,7 +54,7 @@
       over 2,961 sinks (SS), mean clock latency 384.7 / 197.0 ps at SS /
       FF. The same cell count and the same sign-off slacks as release 1.0
       (record 048 d): the SRAM views moved no stage's choice.
-   b. Phase 2: slice-views 145 s; top-final from 13:07:09. The slice's
+   f. Phase 2: slice-views 145 s; top-final from 13:07:09. The slice's
       whole sign-off (``--record``): SIGNOFF PASS, 27 checks, 1,070 s;
       setup +4.361 ps (func, SS: ``ctl_desc_valid`` to ``q_base[76]_reg``),
       hold +6.199 ps (FF: ``q_base[87]_reg`` to ``q_base[47]_reg/SI``);
@@ -69,18 +67,18 @@
       locked limits beside it until 13:31, when they were put beside it
       for the later runs; ``signoff lock`` in the clone then gave LOCK
       PASS (0 of 2 locked files missing or changed).
-   c. Scratch, the slice's 7_eco and its SPEF with the slice's SDC (the
+   g. Scratch, the slice's 7_eco and its SPEF with the slice's SDC (the
       SRAM-path section of the flat timing script, one corner a session):
       SRAM reads setup +102.6 ps at SS (read 379.8 ps with the 5% OCV),
       hold +141.0 ps at FF; SRAM inputs setup +204.8 ps at SS, hold
       +67.7 / +18.8 ps at SS / FF. Estimates (specification 5.7).
 
-   d. The slice's release bars (``--release``, a run of their own):
+   h. The slice's release bars (``--release``, a run of their own):
       SIGNOFF FAIL on mutants, 23 of 30 (76.7%, bar 85%), 1,127 s; the
       same survivors as in d: 5, 7, 8, 16, 25, 29 and 30; 27 checks pass.
       ``make signoff`` will therefore end with status 1 (README, open
       item 10).
-   e. The top: 3_place and 4_cts by 13:46 (setup +15.7 ps, hold +36.0 /
+   i. The top: 3_place and 4_cts by 13:46 (setup +15.7 ps, hold +36.0 /
       +24.2 ps at SS / FF on the derated views, 59,921 cells), the same
       figures as the run of 7f2f1ec (record 052 c).
 
