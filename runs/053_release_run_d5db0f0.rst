@@ -82,4 +82,23 @@
       +24.2 ps at SS / FF on the derated views, 59,921 cells), the same
       figures as the run of 7f2f1ec (record 052 c).
 
+   j. The top's 5_route: global route without overflow, setup -100.4 ps
+      before its repair and -11.1 ps after, hold +56.9 / +11.5 ps at SS /
+      FF (as record 052 c); detailed route 14:12 to 16:00 (30 min for the
+      first pass, 24,356 markers, then 4,902 and down to 23 and 0), 0
+      markers, no antenna net, 60,930 cells. 6_final (own extraction):
+      setup -68.6 ps, hold +51.7 / -5.7 ps at SS / FF, utilisation 53.1%,
+      SLVT 12.1%, sink skew 333.7 ps over 6,268 sinks (the top's own
+      flip-flops and the slices' clock pins; not the hierarchy's skew),
+      mean clock latency 801.8 / 460.5 ps at SS / FF.
+   k. The top's 7_eco from 16:05: 192 Vt swaps, two useful-skew buffers on
+      ``uop_ready_reg`` (setup -1.5 to +38.9 ps, SI hold +30.0 ps), 11
+      slew swaps, 35 hold buffers (ten ``u_slice_4`` descriptor inputs from
+      -5.7 ps to +26.0 ps or more), no input-port pass buffer, 51 changed
+      nets; the partial detailed route running at 16:12. Excerpts of the
+      stage summaries: ``reports/route/stages_053.txt``; the slice's
+      sign-off: ``reports/signoff/ssu_slice_whole_053.txt``, its release
+      bars ``ssu_slice_release_053.txt``; the SRAM paths (g):
+      ``reports/timing/sram_paths_053g.txt``.
+
    (Continued as the run goes on.)
