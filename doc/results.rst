@@ -964,3 +964,28 @@ the release run of df85e2a (record 042; ``doc/results.rst`` section 10).
 Pass A's figures: ``doc/results.rst`` sections 1-7; pass B's: section 8;
 pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release
 run of fa9a4d9: section 11.
+
+13. Release run of commit d5db0f0 (in progress)
+================================================
+
+``make signoff`` from an empty build folder in a clean clone of commit
+d5db0f0 (THREADS 8, RTL of commit 6529632, signoff 1.6d; record 053),
+begun 2026-12-26 12:01 UTC. The commit restores three checks to what the
+specification asks: the staging SRAM timed at SS and FF by its corner
+views (specification 5.7), core-clock skew judged over every register
+clock pin (10.10), and the ``scan_in`` proof on both levels' final
+netlists as a step of the run.
+
+13.1 Slice. 7_eco setup +5.0 ps, hold +22.4 / +6.2 ps (SS / FF, stage
+report, own extraction); 25,771 cells, utilisation 58.0%, SLVT 2.1%.
+Sign-off (``--record``): SIGNOFF PASS, 27 checks; setup +4.361 ps, hold
++6.199 ps (FF); power 13.92 mW (TT); IR 0.603%. Release bars: SIGNOFF FAIL,
+mutants 23 of 30. SRAM paths on the corner model (scratch on the 7_eco,
+estimates): reads +102.6 ps setup at SS and +141.0 ps hold at FF, inputs
++204.8 ps setup at SS and +18.8 ps hold at FF.
+
+13.2 Top. Setup WNS at SS by stage: 4_cts +15.7 ps, global route -100.4 ps
+before repair and -11.1 ps after, 6_final -68.6 ps (own extraction); hold
+at FF 6_final -5.7 ps; 0 router markers after 5_route. Its 7_eco, sign-off,
+the own checks, the ``scan_in`` proof and the hand-off had not run when
+this section was written (record 053 k).

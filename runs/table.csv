@@ -101,3 +101,7 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 048,e,2026-12-25 15:55,-,fa9a4d9,6529632,hierarchy,checks,4,rcx,7.7,0,22.4,-4.9,-,-,131300,53.05,-,"release run: make checks status 1 (flat hold shift FF -4.9 ps, input ports into slice 6); skew 80.8 ps; IR 2.608%",reports/figures/checks_048.txt,048_eco_full_reroute_release.rst
 048,f,2026-12-25 12:49,-,fa9a4d9,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,-,6.20,-,0,7594.1,58.0,25771,"release run: SIGNOFF PASS, 28 pass",reports/signoff/ssu_slice_whole_048.txt,048_eco_full_reroute_release.rst
 050,a,2026-12-26 00:28,16b23d7,16b23d7,6529632,ssu_top,7_eco,8,rcx,20.1,0,53.8,8.4,none,0,131300,53.1,59916,"scratch on the release run's 6_final: 151 Vt swaps, 2 new cells, 7 nets routed again (0 markers in five passes, 43 min, 27.2 GB); no second-pass swap",reports/route/ssu_top_7_eco_050.summary.txt,050_eco_partial_reroute.rst
+053,e,2026-12-26 13:04,-,d5db0f0,6529632,ssu_slice,7_eco,8,rcx,5.0,0,22.4,6.2,none,0,7594.1,58.0,25771,"release run: 66 Vt swaps, no new cell, no net routed again; SRAM corner views (SS x1.659, FF x0.650)",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
+053,f,2026-12-26 13:22,-,d5db0f0,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release run: SIGNOFF PASS, 27 pass (lock not applicable: no locked limits beside the clone)",reports/signoff/ssu_slice_whole_053.txt,053_release_run_d5db0f0.rst
+053,h,2026-12-26 13:41,-,d5db0f0,6529632,ssu_slice,signoff --release,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release bars: SIGNOFF FAIL, mutants 23 of 30 (bar 85%)",reports/signoff/ssu_slice_release_053.txt,053_release_run_d5db0f0.rst
+053,j,2026-12-26 16:05,-,d5db0f0,6529632,ssu_top,6_final,8,rcx,-68.6,-14873.4,51.7,-5.7,none,0,131300,53.1,60930,"release run: 5_route 0 markers; 7_eco to follow",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
