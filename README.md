@@ -71,7 +71,7 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 
 ## 4. Repository
 
-`doc/`: specification, interface, integration guide, review table, results (by run; this README in full: section 12). `runs/`: run records. Also `rtl/`, `tb/`, `flow/`, `constraints/`, `checks/`, `reports/`.
+`doc/`: specification, interface, integration guide, review table, results (by run; release 1.0's README in full: section 12; the run of d5db0f0 so far: section 13). `runs/`: run records. Also `rtl/`, `tb/`, `flow/`, `constraints/`, `checks/`, `reports/`.
 
 ## 5. Open items
 
@@ -103,4 +103,4 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 
 ## 6. Commit of the figures
 
-Release run of commit fa9a4d9 (record 048; RTL 6529632) unless a line names another run; earlier runs: the results.
+Release run of commit fa9a4d9 (record 048; RTL 6529632) unless a line names another run; the status, item 23 and the times of section 2 that name record 053 come from the release run of d5db0f0; earlier runs: the results.
