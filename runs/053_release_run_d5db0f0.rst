@@ -101,4 +101,12 @@
       bars ``ssu_slice_release_053.txt``; the SRAM paths (g):
       ``reports/timing/sram_paths_053g.txt``.
 
-   (Continued as the run goes on.)
+   l. State at 17:13, when this record was last written: the top's 7_eco
+      partial route in its first process, the first pass over the whole
+      block done (30 min, 389 markers), the next running at 26 GB. Still
+      to run: the rest of 7_eco and its pictures, then phase 3 (the top's
+      sign-off with ``--release --record``, the own checks, the four-state
+      simulation, the ``scan_in`` proof on the final netlists and the
+      hand-off). The run cannot end within this working period; ``make
+      signoff`` again in the same clone at d5db0f0 resumes it, keeping
+      each finished stage by its content stamp.
