@@ -4,8 +4,10 @@
 #   make signoff   every level to GDS, ECO stages included (signoff-inputs, slice-final, top-synth,
 #                  slice-views, top-final),
 #                  signoff run at both levels: the slice's whole run with --record (signoff-run-slice,
-#                  -j 6), then its release bars (signoff-release-slice, --release), the top with
-#                  --release --record (signoff-run-top, -j 8), the project's own checks (checks), the four-state
+#                  -j 6), then its release bars (signoff-release-slice, --release), the top's
+#                  release bars (signoff-release-top, --release, -j 8; sign-off refuses --record
+#                  beside --release, and a release compares its figures with the committed record),
+#                  the project's own checks (checks), the four-state
 #                  simulation (fourstate), the scan_in proof on both levels' final netlists
 #                  (checks-scanfunc) and the hand-off with its check (handoff); each step a make
 #                  of its own, in three phases whose steps run side by side (mk/signoff.sh). Every
@@ -27,7 +29,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?= --release
 signoff_dry := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: signoff signoff-inputs signoff-run-slice signoff-release-slice signoff-run-top
+.PHONY: signoff signoff-inputs signoff-run-slice signoff-release-slice signoff-run-top signoff-release-top
 
 # What every later step reads, made once before the first phase's steps run side by side.
 signoff-inputs: $(SRAM_VIEWS) $(KIT_LIBS)
@@ -41,8 +43,16 @@ signoff-run-slice:
 signoff-release-slice:
 	$(SIGNOFF) run signoff/ssu_slice.toml -j 6 $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/ssu_slice_release
 
+# The top's whole run, recorded: writes its figures to runs/signoff.csv, which a release run then
+# compares with (not a step of make signoff; run it when the record is to change).
 signoff-run-top:
-	$(SIGNOFF) run signoff/ssu_top.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_top
+	$(SIGNOFF) run signoff/ssu_top.toml -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/ssu_top_record
+
+# The top's release bars: nothing may be open; the record check compares with runs/signoff.csv.
+# signoff 1.6d stops a run given both --release and --record ("CI and releases compare figures with
+# the record; write it in a run of your own"; record 053 m).
+signoff-release-top:
+	$(SIGNOFF) run signoff/ssu_top.toml -j 8 $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/ssu_top
 
 signoff:
 	@[ "$(abspath $(B))" = "$(abspath build)" ] || \

@@ -4,7 +4,7 @@
 #   1  signoff-inputs (the kit's Liberty and the SRAM's view, which every later step reads), then
 #      slice-final   beside   top-synth
 #   2  slice-views then top-final   beside   signoff-run-slice then signoff-release-slice
-#   3  signoff-run-top   beside   checks   beside   fourstate, checks-scanfunc, handoff
+#   3  signoff-release-top   beside   checks   beside   fourstate, checks-scanfunc, handoff
 # The top's synthesis reads no view of the slice; its floorplan does. The top's sign-off reads the
 # slice's run (signoff help levels), so it waits for phase 2; checks, the scan_in proof on the final
 # netlists (constraints/README.md, section 4) and the hand-off read only the final databases. Threads: phase 2 top-final THREADS (8) and the
@@ -12,8 +12,9 @@
 # Run in series, the steps took 5 h 8 min in the release run of commit df85e2a (record 042); the
 # closure build's stages and runs (records 044-045) add up to about 10 h in series.
 #
-# Every step runs whatever the status of those before it. A sign-off run is recorded (--record)
-# unless a build step that it reads failed: the slice's after slice-final, the top's after any.
+# Every step runs whatever the status of those before it. The slice's whole run is recorded
+# (--record) unless slice-final failed; the release-bar runs are not recorded (signoff refuses
+# --record beside --release) and compare their figures with the committed record.
 # Each step's log is LOG/STEP.log; the table of status and time goes to stdout and LOG/summary.txt.
 #
 # Usage: mk/signoff.sh LOG RECORD [dry]   (RECORD: --record or empty; MAKE from the environment)
@@ -23,7 +24,7 @@ log=$1
 rec=$2
 dry=${3:-}
 make_cmd=${MAKE:-make}
-steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-release-slice signoff-run-top checks fourstate checks-scanfunc handoff"
+steps="signoff-inputs slice-final top-synth slice-views top-final signoff-run-slice signoff-release-slice signoff-release-top checks fourstate checks-scanfunc handoff"
 
 if [ -n "$dry" ]; then
   # make -n signoff: each step's own dry run, in series, no log.
@@ -56,7 +57,7 @@ step() {
     signoff-run-*)
       note=$(grep -o 'SIGNOFF [A-Z]*' "$log/$s.log" | tail -1)
       note="${note:-no verdict}, $([ -n "$2" ] && echo recorded || echo 'not recorded: a build step failed')" ;;
-    signoff-release-slice)
+    signoff-release-*)
       note=$(grep -o 'SIGNOFF [A-Z]*' "$log/$s.log" | tail -1)
       note="${note:-no verdict}, release bars, not recorded" ;;
   esac
@@ -83,11 +84,9 @@ for s in signoff-inputs slice-final; do passed $s || slice_rec=; done
 ( step signoff-run-slice "$slice_rec"; step signoff-release-slice "" ) &
 wait
 
-top_rec=$rec
-for s in signoff-inputs slice-final top-synth slice-views top-final; do passed $s || top_rec=; done
 
 # Phase 3
-( step signoff-run-top "$top_rec" ) &
+( step signoff-release-top "" ) &
 ( step checks "" ) &
 ( step fourstate ""; step checks-scanfunc ""; step handoff "" ) &
 wait

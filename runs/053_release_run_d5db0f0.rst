@@ -101,7 +101,7 @@
       bars ``ssu_slice_release_053.txt``; the SRAM paths (g):
       ``reports/timing/sram_paths_053g.txt``.
 
-   l. State at 17:13, when this record was last written: the top's 7_eco
+   l. State at 17:13, when this record was first left: the top's 7_eco
       partial route in its first process, the first pass over the whole
       block done (30 min, 389 markers), the next running at 26 GB. Still
       to run: the rest of 7_eco and its pictures, then phase 3 (the top's
@@ -110,3 +110,30 @@
       hand-off). The run cannot end within this working period; ``make
       signoff`` again in the same clone at d5db0f0 resumes it, keeping
       each finished stage by its content stamp.
+   m. The top's 7_eco ended at 17:48 (top-final 16,858 s in all): the
+      partial route 57 nets in one process, 389, 112, 111 and 0 markers, no
+      whole-block route; second pass 1 swap. Closing report (own
+      extraction, the SDC, the SPEF again): setup +20.1 ps, hold +51.6 ps
+      at SS and -0.1 ps at FF (TNS -0.1 ps), 60,969 cells, SLVT 12.3%,
+      worst slew within the limit (no slew miss left). Phase 3 from
+      17:48:07:
+
+      - ``signoff-run-top`` stopped after 2 s: ``SIGNOFF ERROR: CI and
+        releases compare figures with the record; write it in a run of
+        your own``. signoff 1.6d refuses ``--release`` beside
+        ``--record``; the earlier release runs (records 051, 052) had not
+        reached this step. So the run's top has no sign-off verdict, and
+        ``make signoff`` will end with status 1 for this too. Fixed after
+        the run's commit (commit of this record): the step is now
+        ``signoff-release-top`` with ``--release`` alone, compared with the
+        committed record; ``signoff-run-top`` (``--record``) stays a target
+        of its own.
+      - The top's whole sign-off (``--record``, ``-j 8``) was started by
+        hand in the clone at 18:03 to give the run's top a verdict.
+      - fourstate: pass, 12 s.
+      - checks-scanfunc: pass, 432 s: ``scan_in`` proved to feed nothing
+        with ``scan_en`` = 0 on the slice's 7_eco netlist (4 bits, 26 s) and
+        on the top with the slices flat (40 bits, 1,132,772 cells, 324 s);
+        the spoiled slice and the slice with ``scan_en`` free fail the
+        proof, as they must (``reports/scan/scanfunc_053.txt``).
+      - checks and handoff running.

@@ -6,7 +6,7 @@ Segment store sequencer of a long-vector server core, ASAP7, 800 MHz: indexed an
 
 *Routed top (7_eco), release run of fa9a4d9 (record 048): slices 0-3 south, 4-7 north, east end right.*
 
-**Status.** Release 1.0 (commit fa9a4d9, record 048): SIGNOFF PASS at both levels, not signed off in full (items 19, 22-24). Release 1.1 is not marked. The release run of commit d5db0f0 (`make signoff` from an empty folder, record 053) began 2026-12-26 12:01 UTC: slice SIGNOFF PASS (27 checks), but its release bars fail mutants, 23 of 30 (item 10), so the run will end with status 1 and the design is not signed off; the top is in its flow. The table gives release 1.0's figures; (est.) marks those that rest on the staging SRAM's typical-only model.
+**Status.** Release 1.0 (commit fa9a4d9, record 048): SIGNOFF PASS at both levels, not signed off in full (items 19, 22-24). Release 1.1 is not marked, and the design is not signed off. The release run of commit d5db0f0 (`make signoff` from an empty folder, record 053), begun 2026-12-26 12:01 UTC, has not ended: slice SIGNOFF PASS (27 checks), its release bars fail mutants, 23 of 30 (item 10); the top's flow ended (7_eco setup +20.1 ps, FF hold -0.1 ps, item 26); its sign-off step stopped at once, since sign-off refuses `--release` beside `--record` (item 27, fixed after the run's commit); the `scan_in` proof passed on both final netlists. The table gives release 1.0's figures; (est.) marks those that rest on the staging SRAM's typical-only model.
 
 ## 1. Targets and figures
 
@@ -51,8 +51,9 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 | `make test` | CI: model, four-state, sign-off function and early checks | 523 s (d5db0f0, THREADS 4, clean clone, empty HOME) |
 | `make slice-final` | slice to 7_eco and GDS | 63 min (record 053 e) |
 | `make slice-views` | slice LEF and Liberty, three corners side by side | 145 s (record 053 f) |
-| `make top-final` | top to 7_eco and GDS | 2 h 13 min (record 042); 7_eco alone 2 h 31 min (record 048) |
-| `make signoff-run-slice`, `-top` | sign-off, recorded (the top with `--release`) | 18 min (record 053 f); 2 h 11 min (record 048) |
+| `make top-final` | top to 7_eco and GDS | 4 h 41 min beside the slice's sign-off (record 053 m) |
+| `make signoff-run-slice`, `-top` | whole sign-off, recorded | 18 min (record 053 f); top 2 h 11 min (record 048) |
+| `make signoff-release-top` | the top's release bars (in `make signoff`) | not yet run (item 27) |
 | `make signoff-release-slice` | the slice's release bars, a run of their own | 1,127 s; SIGNOFF FAIL on mutants, 23 of 30 (record 053 h) |
 | `make checks` | own checks over the hierarchy | 1 h 35 min (record 048) |
 | `make handoff` | hand-off, checked | 18 min (record 048) |
@@ -98,8 +99,10 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 21. The derated views read hold up to about 15 ps worse than flat timing at FF (record 049 c, d): safe, at the cost of the top's port-pass buffers.
 22. Core-clock skew is judged over every register clock pin since d5db0f0: flip-flops, lockup latches and both clock pins of every SRAM (specification 10.10); release 1.0's 80.8 ps is over flip-flops only. Record 052 b read 84.3 ps over flip-flops and 98.3 ps with the `rclk` pins (OpenSTA's `all_registers -clock_pins` gives no `wclk`); the first all-sinks figure awaits record 053.
 23. The staging SRAM's SS and FF views scale its TT view by the kit's flip-flop ratios (x 1.659 / x 0.650; specification 5.7) since 6b8c5a6, in place of a 10% derate: figures through the SRAMs at SS and FF are estimates. The slice of record 053 met them: SRAM reads +102.6 ps setup (SS), +141.0 ps hold (FF); SRAM inputs +204.8 ps setup (SS), +18.8 ps hold (FF) (scratch on its 7_eco, record 053 g).
-24. The `scan_in` proof (timing constraints 4.1) runs on both levels' final netlists in `make signoff` since 7b1a4f5; release 1.0's netlists were not proved. Its first such run awaits phase 3 of record 053.
+24. The `scan_in` proof (timing constraints 4.1) runs on both levels' final netlists in `make signoff` since 7b1a4f5; release 1.0's netlists were not proved. In the run of d5db0f0 it passed on both 7_eco netlists, and the spoiled inputs failed it (record 053 m; `reports/scan/scanfunc_053.txt`).
 25. The four-state benches hold `rst_n` low for 4 edges, one short of the specification's 5 cycles (10.2).
+26. The top's 7_eco in the run of d5db0f0 ends with hold at FF -0.1 ps in the flow's closing report (record 053 m), after its hold pass left no miss by its own reading; sign-off's figure is not yet read.
+27. signoff 1.6d stops a run given both `--release` and `--record`, so `make signoff` at d5db0f0 gave the top no sign-off (record 053 m). Since the commit after it, `make signoff` runs the top's release bars alone (`signoff-release-top`), compared with the committed record; `make signoff-run-top` writes the record in a run of its own.
 
 ## 6. Commit of the figures
 

@@ -71,4 +71,4 @@ The slice's LEF and Liberty are the views the top was built on; the rule stops u
 
 5.3 First run: pass A's 7_eco databases and the slice's views of 6_final that its top was built on (records 015 and 017, runs/), copied to a scratch build folder; the hand-off rules and script on commit e3fa1f0; 2 threads. 10 min in all; a top view session 1.1-1.6 min (SS, with the LEF: 3.1 GB peak), a top SDC session (three corners) 2.0-2.4 min, a slice SDC session 0.8 min. The slice's hand-off SDC (func) timed its final database as the committed SDC does: setup WNS 2.97 ps at SS, 135.63 ps at FF; hold WNS 34.07 ps at SS, 10.19 ps at FF. The top's views: 500.688 x 267.840 um, 1,436 pins; clock to `lw_valid` at the first load index 1,303.8 ps at SS, 923.4 ps at TT, 700.0 ps at FF.
 
-5.4 `make signoff` (`mk/signoff.mk`) from a clean checkout runs, each as a make of its own and every one whatever the status of those before: `slice-final`, `slice-views`, `top-final` (every level to GDS, ECO stages included); `signoff run signoff/ssu_slice.toml -j 6 --record` into build/signoff/ssu_slice (the run the top's levels check reads), then the slice's release bars, `--release`, into build/signoff/ssu_slice_release, then the top's with `-j 8 --release --record` into build/signoff/ssu_top; `make checks`; `make fourstate` (the four-state simulation, by its target's name); `make handoff`. It prints a table of each step's status and time (also build/signoff/make_signoff/summary.txt, each step's log beside it) with each sign-off verdict, and fails if any step failed. After a failed build step the sign-off runs judge older databases: they still run, but without `--record`, so runs/signoff.csv keeps figures of complete builds only. B must be build: the sign-off configurations name build/.
+5.4 `make signoff` (`mk/signoff.mk`) from a clean checkout runs, each as a make of its own and every one whatever the status of those before: `slice-final`, `slice-views`, `top-final` (every level to GDS, ECO stages included); `signoff run signoff/ssu_slice.toml -j 6 --record` into build/signoff/ssu_slice (the run the top's levels check reads), then the slice's release bars, `--release`, into build/signoff/ssu_slice_release, then the top's release bars, `-j 8 --release`, into build/signoff/ssu_top (sign-off refuses `--record` beside `--release`; a release compares its figures with the committed record, which `make signoff-run-top` writes in a run of its own); `make checks`; `make fourstate` (the four-state simulation, by its target's name); `make checks-scanfunc` (the `scan_in` proof on both final netlists); `make handoff`. It prints a table of each step's status and time (also build/signoff/make_signoff/summary.txt, each step's log beside it) with each sign-off verdict, and fails if any step failed. After a failed build step the sign-off runs judge older databases: they still run, but without `--record`, so runs/signoff.csv keeps figures of complete builds only. B must be build: the sign-off configurations name build/.
