@@ -136,4 +136,26 @@
         on the top with the slices flat (40 bits, 1,132,772 cells, 324 s);
         the spoiled slice and the slice with ``scan_en`` free fail the
         proof, as they must (``reports/scan/scanfunc_053.txt``).
-      - checks and handoff running.
+      - checks, flat timing (both 7_eco databases, own extraction): setup
+        +2.1 ps (func, SS); hold +22.4 / +3.8 ps at SS / FF in func mode
+        and +22.4 / +0.5 ps in shift mode (the chains' pins +6.2 ps at FF;
+        release 1.0 missed shift-mode hold at FF by 4.9 ps, record 048 e);
+        no unclocked register; SRAM paths (estimates on the corner model):
+        reads +102.6 ps setup at SS and +141.0 ps hold at FF, inputs +204.8
+        ps setup at SS and +18.8 ps hold at FF. Core-clock skew over every
+        register clock pin (29,876 flip-flops, 8 lockup latches, 64 SRAM
+        clock pins): 118.2 ps at SS and 104.1 ps at FF against 100 ps,
+        FAIL at both; over flip-flops alone 104.2 / 100.5 ps (release 1.0:
+        80.8 / 78.4 ps). At SS the earliest sinks are 670 of the top's
+        flip-flops under 775 ps (``u_bist_ctl.info_q[37]_reg`` 761.5 ps,
+        ``ctl_desc_base[29]_reg`` 761.6 ps), the latest 1,051 flip-flops
+        and the SRAMs of ``u_slice_4`` over 855 ps (``u_stage_ram_1`` rclk
+        879.7 ps): slice 4's clock pin comes late against the top's balance
+        target of 821.2 ps, and the top's own flip-flops spread 64.6 ps.
+        The flat timing script of commit df2dc01, run on the same export
+        at SS (scratch), gives the same 104.2 ps over flip-flops and 118.2
+        ps with the SRAMs' rclk pins. Excerpt:
+        ``reports/timing/flat_timing_053.txt``. Figures: all met (slice
+        utilisation at RTL freeze 54.05%, channels 8.004 um, aspect 1.860).
+        Power, IR and the flush were running at 18:30.
+      - handoff running.

@@ -6,7 +6,7 @@ Segment store sequencer of a long-vector server core, ASAP7, 800 MHz: indexed an
 
 *Routed top (7_eco), release run of fa9a4d9 (record 048): slices 0-3 south, 4-7 north, east end right.*
 
-**Status.** Release 1.0 (commit fa9a4d9, record 048): SIGNOFF PASS at both levels, not signed off in full (items 19, 22-24). Release 1.1 is not marked, and the design is not signed off. The release run of commit d5db0f0 (`make signoff` from an empty folder, record 053), begun 2026-12-26 12:01 UTC, has not ended: slice SIGNOFF PASS (27 checks), its release bars fail mutants, 23 of 30 (item 10); the top's flow ended (7_eco setup +20.1 ps, FF hold -0.1 ps, item 26); its sign-off step stopped at once, since sign-off refuses `--release` beside `--record` (item 27, fixed after the run's commit); the `scan_in` proof passed on both final netlists. The table gives release 1.0's figures; (est.) marks those that rest on the staging SRAM's typical-only model.
+**Status.** Release 1.0 (commit fa9a4d9, record 048): SIGNOFF PASS at both levels, not signed off in full (items 19, 22-24). Release 1.1 is not marked, and the design is not signed off. The release run of commit d5db0f0 (`make signoff` from an empty folder, record 053), begun 2026-12-26 12:01 UTC, has not ended: slice SIGNOFF PASS (27 checks), its release bars fail mutants, 23 of 30 (item 10); the top's flow ended (7_eco setup +20.1 ps, item 26); its sign-off step stopped at once, since sign-off refuses `--release` beside `--record` (item 27, fixed after the run's commit); the `scan_in` proof passed on both final netlists; the own flat check meets setup and hold in both modes but **misses core-clock skew, 118.2 ps at SS over every clock pin** (item 22). The table gives release 1.0's figures; (est.) marks those that rest on the staging SRAM's typical-only model.
 
 ## 1. Targets and figures
 
@@ -94,10 +94,10 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 16. Probes must not use `report_checks -from` a top clock pin (record 045 c).
 17. Closed: builds repeat from any checkout path (commit 7aeae70).
 18. 7_eco repairs hold only where it misses (commit 037d31a); not yet through a detailed route (record 048 d).
-19. Flat shift-mode hold at FF: release 1.0 -4.9 ps into slice 6 (record 048 e; review RV-1). Fixed by derated slice views, the ECO's input-port hold pass and the partial ECO route; the own flat check on release 1.0's 6_final then met every limit (scratch, record 052 b); awaits the top of record 053.
-20. 7_eco routes again only changed nets and nets with a wire end on a router worker edge inside a pin, each detailed route in its own process (record 050); scratch: 117 nets, 0 markers, 57 min (record 052 b); awaits the top of record 053.
+19. Flat shift-mode hold at FF: release 1.0 -4.9 ps into slice 6 (record 048 e; review RV-1). Fixed by derated slice views, the ECO's input-port hold pass and the partial ECO route: the run of d5db0f0 meets flat hold at SS and FF in both modes (shift at FF +0.5 ps, func +3.8 ps; record 053 m).
+20. 7_eco routes again only changed nets and nets with a wire end on a router worker edge inside a pin, each detailed route in its own process (record 050); in the run of d5db0f0: 57 nets, 0 markers, no whole-block route (record 053 m).
 21. The derated views read hold up to about 15 ps worse than flat timing at FF (record 049 c, d): safe, at the cost of the top's port-pass buffers.
-22. Core-clock skew is judged over every register clock pin since d5db0f0: flip-flops, lockup latches and both clock pins of every SRAM (specification 10.10); release 1.0's 80.8 ps is over flip-flops only. Record 052 b read 84.3 ps over flip-flops and 98.3 ps with the `rclk` pins (OpenSTA's `all_registers -clock_pins` gives no `wclk`); the first all-sinks figure awaits record 053.
+22. Core-clock skew is judged over every register clock pin since d5db0f0: flip-flops, lockup latches and both clock pins of every SRAM (specification 10.10); release 1.0's 80.8 ps is over flip-flops only. **Missed in the run of d5db0f0: 118.2 ps at SS and 104.1 ps at FF** (flip-flops alone 104.2 / 100.5 ps): 670 of the top's flip-flops come early (761.5 ps) and slice 4's clock pin late (its SRAMs to 879.7 ps) against the top's balance target of 821.2 ps (record 053 m; `reports/timing/flat_timing_053.txt`). Not yet mended.
 23. The staging SRAM's SS and FF views scale its TT view by the kit's flip-flop ratios (x 1.659 / x 0.650; specification 5.7) since 6b8c5a6, in place of a 10% derate: figures through the SRAMs at SS and FF are estimates. The slice of record 053 met them: SRAM reads +102.6 ps setup (SS), +141.0 ps hold (FF); SRAM inputs +204.8 ps setup (SS), +18.8 ps hold (FF) (scratch on its 7_eco, record 053 g).
 24. The `scan_in` proof (timing constraints 4.1) runs on both levels' final netlists in `make signoff` since 7b1a4f5; release 1.0's netlists were not proved. In the run of d5db0f0 it passed on both 7_eco netlists, and the spoiled inputs failed it (record 053 m; `reports/scan/scanfunc_053.txt`).
 25. The four-state benches hold `rst_n` low for 4 edges, one short of the specification's 5 cycles (10.2).
