@@ -986,6 +986,14 @@ estimates): reads +102.6 ps setup at SS and +141.0 ps hold at FF, inputs
 
 13.2 Top. Setup WNS at SS by stage: 4_cts +15.7 ps, global route -100.4 ps
 before repair and -11.1 ps after, 6_final -68.6 ps (own extraction); hold
-at FF 6_final -5.7 ps; 0 router markers after 5_route. Its 7_eco, sign-off,
-the own checks, the ``scan_in`` proof and the hand-off had not run when
-this section was written (record 053 k).
+at FF 6_final -5.7 ps; 0 router markers after 5_route. 7_eco (closing
+report): setup +20.1 ps, hold +51.6 / -0.1 ps (SS / FF), 57 nets routed
+again, 0 markers. Its sign-off step stopped at once (sign-off refuses
+``--release`` beside ``--record``, record 053 m).
+
+13.3 Phase 3. The ``scan_in`` proof passes on both final netlists. Own flat
+timing: setup +2.1 ps (func, SS), hold +3.8 ps (func, FF) and +0.5 ps
+(shift, FF); core-clock skew over every register clock pin 118.2 ps at SS
+and 104.1 ps at FF, a miss (limit 100 ps; flip-flops alone 104.2 / 100.5
+ps). Power, IR, the flush, the hand-off and the top's sign-off had not
+ended when this section was written.

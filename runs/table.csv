@@ -105,3 +105,5 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 053,f,2026-12-26 13:22,-,d5db0f0,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release run: SIGNOFF PASS, 27 pass (lock not applicable: no locked limits beside the clone)",reports/signoff/ssu_slice_whole_053.txt,053_release_run_d5db0f0.rst
 053,h,2026-12-26 13:41,-,d5db0f0,6529632,ssu_slice,signoff --release,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"release bars: SIGNOFF FAIL, mutants 23 of 30 (bar 85%)",reports/signoff/ssu_slice_release_053.txt,053_release_run_d5db0f0.rst
 053,j,2026-12-26 16:05,-,d5db0f0,6529632,ssu_top,6_final,8,rcx,-68.6,-14873.4,51.7,-5.7,none,0,131300,53.1,60930,"release run: 5_route 0 markers; 7_eco to follow",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
+053,m,2026-12-26 17:48,-,d5db0f0,6529632,ssu_top,7_eco,8,rcx,20.1,0,51.6,-0.1,none,0,131300,53.1,60969,"release run: 192+1 Vt swaps, 35 hold cells, 57 nets routed again (389, 112, 111, 0 markers), no whole-block route; sign-off step refused (--release beside --record)",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
+053,m,2026-12-26 18:20,-,d5db0f0,6529632,hierarchy,checks timing,4,rcx,2.1,0,22.4,0.5,-,-,131300,53.11,-,"release run: flat setup and hold met both modes; core-clock skew over every clock pin 118.2 ps SS / 104.1 ps FF (miss)",reports/timing/flat_timing_053.txt,053_release_run_d5db0f0.rst
