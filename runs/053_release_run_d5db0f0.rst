@@ -157,5 +157,14 @@
         ps with the SRAMs' rclk pins. Excerpt:
         ``reports/timing/flat_timing_053.txt``. Figures: all met (slice
         utilisation at RTL freeze 54.05%, channels 8.004 um, aspect 1.860).
-        Power, IR and the flush were running at 18:30.
+        Mean arrival by level at SS (from the check's
+        ``clock_arrivals.tsv``): the top's flip-flops 802.0 ps (761.5 to
+        826.2); slices 0 and 1 832.0, 2 818.9, 3 816.4, 4 849.2, 5 841.9, 6
+        817.2, 7 827.3 ps, each slice spreading 48.3 ps over its own sinks
+        with the SRAMs. So the slices' clock pins spread 32.8 ps among
+        themselves (the west pairs 0, 1, 4, 5 later), all eight sit above
+        the top's mean, and the top's own flip-flops spread 64.6 ps. Release
+        1.0's top was balanced against slice views without the SDC's
+        derates (record 049); whether the derated views moved the balance
+        is not checked. Power, IR and the flush were running at 18:30.
       - handoff running.

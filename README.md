@@ -97,7 +97,7 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 19. Flat shift-mode hold at FF: release 1.0 -4.9 ps into slice 6 (record 048 e; review RV-1). Fixed by derated slice views, the ECO's input-port hold pass and the partial ECO route: the run of d5db0f0 meets flat hold at SS and FF in both modes (shift at FF +0.5 ps, func +3.8 ps; record 053 m).
 20. 7_eco routes again only changed nets and nets with a wire end on a router worker edge inside a pin, each detailed route in its own process (record 050); in the run of d5db0f0: 57 nets, 0 markers, no whole-block route (record 053 m).
 21. The derated views read hold up to about 15 ps worse than flat timing at FF (record 049 c, d): safe, at the cost of the top's port-pass buffers.
-22. Core-clock skew is judged over every register clock pin since d5db0f0: flip-flops, lockup latches and both clock pins of every SRAM (specification 10.10); release 1.0's 80.8 ps is over flip-flops only. **Missed in the run of d5db0f0: 118.2 ps at SS and 104.1 ps at FF** (flip-flops alone 104.2 / 100.5 ps): 670 of the top's flip-flops come early (761.5 ps) and slice 4's clock pin late (its SRAMs to 879.7 ps) against the top's balance target of 821.2 ps (record 053 m; `reports/timing/flat_timing_053.txt`). Not yet mended.
+22. Core-clock skew is judged over every register clock pin since d5db0f0: flip-flops, lockup latches and both clock pins of every SRAM (specification 10.10); release 1.0's 80.8 ps is over flip-flops only. **Missed in the run of d5db0f0: 118.2 ps at SS and 104.1 ps at FF** (flip-flops alone 104.2 / 100.5 ps): 670 of the top's flip-flops come early (761.5 ps) and slice 4's clock pin late (its SRAMs to 879.7 ps) against the top's balance target of 821.2 ps; the slices' mean arrivals spread 32.8 ps and the top's own flip-flops 64.6 ps (record 053 m; `reports/timing/flat_timing_053.txt`). Not yet mended.
 23. The staging SRAM's SS and FF views scale its TT view by the kit's flip-flop ratios (x 1.659 / x 0.650; specification 5.7) since 6b8c5a6, in place of a 10% derate: figures through the SRAMs at SS and FF are estimates. The slice of record 053 met them: SRAM reads +102.6 ps setup (SS), +141.0 ps hold (FF); SRAM inputs +204.8 ps setup (SS), +18.8 ps hold (FF) (scratch on its 7_eco, record 053 g).
 24. The `scan_in` proof (timing constraints 4.1) runs on both levels' final netlists in `make signoff` since 7b1a4f5; release 1.0's netlists were not proved. In the run of d5db0f0 it passed on both 7_eco netlists, and the spoiled inputs failed it (record 053 m; `reports/scan/scanfunc_053.txt`).
 25. The four-state benches hold `rst_n` low for 4 edges, one short of the specification's 5 cycles (10.2).
