@@ -167,4 +167,18 @@
         1.0's top was balanced against slice views without the SDC's
         derates (record 049); whether the derated views moved the balance
         is not checked. Power, IR and the flush were running at 18:30.
-      - handoff running.
+      - checks, power (gate-level workload, TT, flat): standard cells
+        71.881 mW at peak and 3.780 mW idle, 5.26% (limit 15%), met. IR
+        and the flush were still running at 19:03.
+      - handoff: pass, 3,585 s.
+      - The top's whole sign-off by hand (``--record``, from 18:03): by
+        19:03 lock, rebuilt, size, design, structure, equiv, bench,
+        coverage, gatesim, rtl, mutants (the own bench: control 95.0%),
+        placement, lvs, crossings and grid passed; frozen and antenna not
+        applicable; timing, DRC, IR, power and the rest still running.
+
+   n. This record was last written at 19:03, with the run unfinished: the
+      working period ends before the top's sign-off and the own checks'
+      IR and flush can end, and ``make signoff`` at d5db0f0 would end with
+      status 1 (the slice's release bars, the top's refused sign-off step,
+      the skew miss).
