@@ -233,7 +233,8 @@ $(B)/$(1)/stamps/7_eco: FORCE $(B)/$(1)/6_final.odb
 	@$(STAMP) $$@ --var "$(TOOL_VERSIONS)" THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) --files \
 	  $(B)/$(1)/6_final.odb $(B)/$(1)/6_final.spef $(FLOW_LIB) flow/stages/eco.tcl flow/stages/eco_lib.tcl \
 	  flow/stages/eco_route.tcl flow/stages/eco_retime.tcl flow/$(1)/setup.tcl \
-	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(SRAM_VIEWS) $(kit_src) $(2)
+	  flow/$(1)/eco.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco_clock.tcl) constraints/$(1).sdc \
+	  $(SRAM_VIEWS) $(kit_src) $(2)
 
 $(B)/$(1)/7_eco.odb: $(B)/$(1)/stamps/7_eco | $(KIT_LIBS)
 	@mkdir -p $$($(1)_LOG); rm -f $$@ $(B)/$(1)/7_eco.def

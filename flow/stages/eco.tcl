@@ -7,13 +7,17 @@
 # which alone move. Only the nets whose pins changed are routed again, each detailed route in an
 # OpenROAD process of its own (flow/stages/eco_route.tcl; ssu_eco_route gives the reasons); the
 # whole block is routed again only where that fails. Fill again. Writes 7_eco (database, SDC, DEF,
-# netlist, SPEF), the final database. With nothing to repair it passes 6_final through.
+# netlist, SPEF), the final database. With nothing to repair it passes 6_final through. A block with
+# a clock step (flow/BLOCK/eco_clock.tcl: ssu_block_eco_clock) runs it first, before the repairs.
 source flow/lib/common.tcl
 source flow/stages/eco_lib.tcl
 
 ssu_begin 7_eco
 source flow/$::ssu_block/eco.tcl
 source flow/$::ssu_block/clock.tcl
+# A block's clock step on the routed database, where it has one (flow/ssu_top/eco_clock.tcl).
+set ::ssu_eco_clock_file flow/$::ssu_block/eco_clock.tcl
+if {[file exists $::ssu_eco_clock_file]} { source $::ssu_eco_clock_file }
 ssu_load_db $::ssu_build/6_final.odb {SS FF}
 foreach c [sta::scenes] { read_spef -corner $c $::ssu_build/6_final.spef }
 # The SDC with the tree built is read after the parasitics, as sign-off reads it, so that the port
@@ -31,6 +35,7 @@ remove_fillers
 set before [ssu_eco_signatures]
 set old_insts {}
 foreach inst [[ord::get_db_block] getInsts] { dict set old_insts [$inst getName] 1 }
+if {[llength [info procs ssu_block_eco_clock]]} { ssu_block_eco_clock }
 ssu_eco_repair
 # New cells are legalised with every cell that was there before locked, so that only they move
 # (locking after the repair locked them too: 36 overlaps, record 014). A new cell keeps one site
