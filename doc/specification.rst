@@ -916,6 +916,25 @@ f. Leaf trim: after the balance, every leaf net of the builder (a buffer
    chain. The subtree balance (e) alone left the leaves' middles 51 ps apart
    at placement and 109.9 ps of core-clock skew over the hierarchy at SS on
    the release build of commit df85e2a (the results, 10).
+g. Clock window, on the routed database (stage 7_eco, before its repairs;
+   the top's clock ECO file). The balance (e) and the trim (f) set the
+   top's late (derated) arrivals against the slices' published insertion
+   delay, which is nominal; routed, the slices' sinks came late against the
+   top's: 118.2 ps at SS and 104.1 ps at FF over every clock pin (10.10;
+   run of d5db0f0, record 053 m). The step reads every sink's latency as
+   the flat check does (midway between early and late, at SS and at FF):
+   the top's clock pins as they stand, and each slice as its ``clk`` pin
+   plus the view's clock tree path, moved by what the flat check read
+   beyond the view in that run (latest sink +15.7 ps at SS, +7.5 ps at FF;
+   earliest +27.2 ps and +13.1 ps). Every leaf net of the top (a buffer
+   that drives registers only) with a sink earlier than the latest sink
+   less 88 ps, at either corner, gets a pad buffer ahead of its driver
+   (BUFx6f to BUFx4, 21-32 ps at SS), the one whose delay covers the gap
+   while the leaf's latest sink stays 4 ps inside the window, for up to
+   three rounds. The 12 ps under the limit are for the new nets' wires
+   and the later repairs. Shortening the slice tree's chain instead (the
+   slices about 40 ps earlier at SS) left ``lane_valid`` into the slices
+   29 ps short of setup.
 
 The same tree carries ``scan_clk`` in mode ``shift`` (10.7); every gate is
 open there (``scan_en`` = 1).

@@ -50,7 +50,7 @@ Every stage writes `reports/STAGE.summary.txt` (one figure a line): setup WNS/TN
 
 4.5 GDS. `tools/def2gds.py` reads the DEF with the platform's KLayout technology and layer map and the LEF files by absolute path, fills the cells from the kit's cell GDS, merges the slice's GDS into the top (its inner cells prefixed), and leaves the staging SRAM empty (the kit ships no layout for it); any other empty cell fails the stream.
 
-4.6 ECO (stage 7_eco, `stages/eco.tcl`). Reads 6_final.odb and the stage's own extraction (6_final.spef); removes the fill. Capacitance first: while the worst pin of the full capacitance report (the tool's violator list and count showed none where that report showed a pin over; runs/ record 045) is over its limit, a BUFx4f R at the driver takes the net's loads (figure `cap_buffers`); a pin is buffered once, since the read SPEF keeps its old wire until the second pass extracts again, which reads the worst pin anew (figure `retime_cap_slack_ff`). Setup: our own Vt swaps, one flavour faster (R to L, L to SL) on the cell with the largest stage delay of the worst path, else on its capturing flop, until the worst slack at SS is 5 ps (the top: 20 ps, `ssu_top/eco.tcl`) or no cell on the 50 worst paths can be swapped; the stage reads the SDC after the SPEF, as sign-off does, and the SPEF again after the SDC (a load set after the SPEF is timed wrongly until it is read again, signoff help timing), so the port budgets' reference register (nearest the mean clock arrival) is sign-off's (read before, it was 14 ps off on a top output in pass C; runs/ records 031, 043); the flavours share footprint and pins, so no wire changes. Where the swaps leave a capture flop under the margin (the top only; `ssu_eco_skew_cell` in `stages/eco_lib.tcl`), useful skew: up to two BUFx2 R in series on that flop's clock pin alone, each kept only if the paths from the flop keep the margin and its data pin and its scan input keep the block's hold margin at SS and FF; a scan input that alone falls short gets up to two buffers of the same cell on its own net, which lengthen only the shift path from the chain's previous flop (figures `clock_delay_cells`, `si_delay_cells`; record 045: `uop_ready_reg`, a port path's capture flop on an early west-end leaf, 143 ps before the port budgets' reference register, whose scan input lost the 41 ps of skew, to +0.1 ps at FF, while the procedure judged the data pin alone; record 046: one buffer on its scan input for each clock buffer, SI hold 30.2 and 29.4 ps by the procedure's reading). The resizer is not used for setup on the routed database: it stopped with signal 11 in the global router's callbacks, and after a fresh global route with RSZ-0074. Slew: a driver of a pin over its slew limit less 16 ps (`ssu_eco_slew_margin_ps`; the top's worst pin had ended 0.5 ps under 320 ps, record 049 h) gets its faster flavour, for up to three rounds (figures `slew_swaps`, `slew_misses_left`). Hold: only the endpoints below 0 ps at SS or FF, each given up to six BUFx2 R in series on the endpoint pin alone until it reaches the block's hold margin (the top: 25 ps), each kept while the pin's setup stays at 0 ps or more (figures `hold_cells`, `hold_left`); then, on the top, a second hold fix judges the input ports as shift mode does: shift mode times port paths into the slices 24-29 ps worse than func mode, in which the flow repairs, so during it the ports' min input delay is 35 ps lower and endpoints under 0 ps are buffered to 8 ps (`ssu_eco_port_hold`, figures `port_hold_cells`, `ssu_port_hold_left`; record 049 e, l); endpoints between 0 ps and the margin stay as routed (the resizer's hold repair, used before, took every endpoint under the margin once one missed: 403 buffers for two misses in the release run of 7aeae70, whose detailed route then ended at 666 markers, record 047); new cells placed with every earlier cell LOCKED and one site of padding; where any net's pins changed, only those nets lose their wires, with every net whose wire ends exactly on a worker edge of the router's first passes inside a standard cell's pin that crosses that edge (`ssu_eco_edge_nets`, figure `edge_nets`: in an incremental route those passes take every routed net in at its pins, and at such a pin the wire's end puts the pin in the worker on one side while its access points lie on the other, which stops the router with DRT-1231; three pins on the top's 6_final, among them the stops of records 047 a and 048 a; record 050); the global route gives them guides and keeps every other net's (figure `guides_changed_elsewhere`); each detailed route runs in an OpenROAD process of its own (`stages/eco_route.tcl`), since the router keeps its design, markers included, between runs of one process (a run again there began at the stopped run's 257 markers, record 048 a); it keeps its DRC report after each pass (`7_eco.drc.rpt-N.rpt`) and the markers after each pass are a figure (`route_markers_run_N`); a DRT-1231 stop names a pin, every net of its instance loses its wires too and a new process routes again, up to three runs (figure `access_retry_nets`); a run that ends without a result stops the stage; where no run ends at 0 markers, the whole block is routed again from a new global route, the last fallback (figure `whole_block_route` 1; 1 h 49 min and 31.3 GB on the top, record 048 d). The closing steps (fill, the final files, reports) then run in a process of their own on the routed database (`logs/7_eco.finish.log`); their timing report, as 6_final's, reads the new extraction, then the SDC, then the SPEF again, as sign-off reads them (`ssu_report_timing_extracted`; read the other way, 7_eco's closing report gave -18.5 ps where its second pass gave +20.1 ps, record 050). On the release run's top (record 050): 7 nets routed again, 0 markers in five passes, 43 min and 27.2 GB in the router's process. Fill again; writes 7_eco. Second pass (`stages/eco_retime.tcl`), only where the first routed nets again: it reads 7_eco.odb with the first pass's 7_eco.spef (extraction drops the router's patches, so it never runs before a database is written), the SDC after the SPEF, removes the fill, and repeats the Vt swaps for setup (same margin) and for slew, each swap undone if it takes the worst hold at SS or FF below 5 ps or below where it stood (figures `retime_*`); with swaps it fills again, writes 7_eco again, cuts the first pass's closing figures from the summary and reports on a new extraction. The release run's top needed it: 335 hold cells and 2,705 rerouted nets took setup from +19.9 ps by the ECO's reading to -10.4 ps at sign-off, with two slew pins over (runs/ record 042).
+4.6 ECO (stage 7_eco, `stages/eco.tcl`). Reads 6_final.odb and the stage's own extraction (6_final.spef); removes the fill. A block with a clock ECO file (`BLOCK/eco_clock.tcl`, the top only) runs it first: the clock window of specification 10.9 g, every sink's latency read midway between early and late at SS and FF as the flat check reads it (the slices as pin plus view plus the offsets the flat check read), and a pad buffer ahead of the driver of each top leaf with a sink more than 88 ps before the latest sink (figures `clock_window_before_ps`, `clock_window_after_ps`, `clock_window_leaves`, `clock_window_buffers`, `clock_window_left`); its cells and nets join the repairs' and are placed and routed with them. Capacitance first: while the worst pin of the full capacitance report (the tool's violator list and count showed none where that report showed a pin over; runs/ record 045) is over its limit, a BUFx4f R at the driver takes the net's loads (figure `cap_buffers`); a pin is buffered once, since the read SPEF keeps its old wire until the second pass extracts again, which reads the worst pin anew (figure `retime_cap_slack_ff`). Setup: our own Vt swaps, one flavour faster (R to L, L to SL) on the cell with the largest stage delay of the worst path, else on its capturing flop, until the worst slack at SS is 5 ps (the top: 20 ps, `ssu_top/eco.tcl`) or no cell on the 50 worst paths can be swapped; the stage reads the SDC after the SPEF, as sign-off does, and the SPEF again after the SDC (a load set after the SPEF is timed wrongly until it is read again, signoff help timing), so the port budgets' reference register (nearest the mean clock arrival) is sign-off's (read before, it was 14 ps off on a top output in pass C; runs/ records 031, 043); the flavours share footprint and pins, so no wire changes. Where the swaps leave a capture flop under the margin (the top only; `ssu_eco_skew_cell` in `stages/eco_lib.tcl`), useful skew: up to two BUFx2 R in series on that flop's clock pin alone, each kept only if the paths from the flop keep the margin and its data pin and its scan input keep the block's hold margin at SS and FF; a scan input that alone falls short gets up to two buffers of the same cell on its own net, which lengthen only the shift path from the chain's previous flop (figures `clock_delay_cells`, `si_delay_cells`; record 045: `uop_ready_reg`, a port path's capture flop on an early west-end leaf, 143 ps before the port budgets' reference register, whose scan input lost the 41 ps of skew, to +0.1 ps at FF, while the procedure judged the data pin alone; record 046: one buffer on its scan input for each clock buffer, SI hold 30.2 and 29.4 ps by the procedure's reading). The resizer is not used for setup on the routed database: it stopped with signal 11 in the global router's callbacks, and after a fresh global route with RSZ-0074. Slew: a driver of a pin over its slew limit less 16 ps (`ssu_eco_slew_margin_ps`; the top's worst pin had ended 0.5 ps under 320 ps, record 049 h) gets its faster flavour, for up to three rounds (figures `slew_swaps`, `slew_misses_left`). Hold: only the endpoints below 0 ps at SS or FF, each given up to six BUFx2 R in series on the endpoint pin alone until it reaches the block's hold margin (the top: 25 ps), each kept while the pin's setup stays at 0 ps or more (figures `hold_cells`, `hold_left`); then, on the top, a second hold fix judges the input ports as shift mode does: shift mode times port paths into the slices 24-29 ps worse than func mode, in which the flow repairs, so during it the ports' min input delay is 35 ps lower and endpoints under 0 ps are buffered to 8 ps (`ssu_eco_port_hold`, figures `port_hold_cells`, `ssu_port_hold_left`; record 049 e, l); endpoints between 0 ps and the margin stay as routed (the resizer's hold repair, used before, took every endpoint under the margin once one missed: 403 buffers for two misses in the release run of 7aeae70, whose detailed route then ended at 666 markers, record 047); new cells placed with every earlier cell LOCKED and one site of padding; where any net's pins changed, only those nets lose their wires, with every net whose wire ends exactly on a worker edge of the router's first passes inside a standard cell's pin that crosses that edge (`ssu_eco_edge_nets`, figure `edge_nets`: in an incremental route those passes take every routed net in at its pins, and at such a pin the wire's end puts the pin in the worker on one side while its access points lie on the other, which stops the router with DRT-1231; three pins on the top's 6_final, among them the stops of records 047 a and 048 a; record 050); the global route gives them guides and keeps every other net's (figure `guides_changed_elsewhere`); each detailed route runs in an OpenROAD process of its own (`stages/eco_route.tcl`), since the router keeps its design, markers included, between runs of one process (a run again there began at the stopped run's 257 markers, record 048 a); it keeps its DRC report after each pass (`7_eco.drc.rpt-N.rpt`) and the markers after each pass are a figure (`route_markers_run_N`); a DRT-1231 stop names a pin, every net of its instance loses its wires too and a new process routes again, up to three runs (figure `access_retry_nets`); a run that ends without a result stops the stage; where no run ends at 0 markers, the whole block is routed again from a new global route, the last fallback (figure `whole_block_route` 1; 1 h 49 min and 31.3 GB on the top, record 048 d). The closing steps (fill, the final files, reports) then run in a process of their own on the routed database (`logs/7_eco.finish.log`); their timing report, as 6_final's, reads the new extraction, then the SDC, then the SPEF again, as sign-off reads them (`ssu_report_timing_extracted`; read the other way, 7_eco's closing report gave -18.5 ps where its second pass gave +20.1 ps, record 050). On the release run's top (record 050): 7 nets routed again, 0 markers in five passes, 43 min and 27.2 GB in the router's process. Fill again; writes 7_eco. Second pass (`stages/eco_retime.tcl`), only where the first routed nets again: it reads 7_eco.odb with the first pass's 7_eco.spef (extraction drops the router's patches, so it never runs before a database is written), the SDC after the SPEF, removes the fill, and repeats the Vt swaps for setup (same margin) and for slew, each swap undone if it takes the worst hold at SS or FF below 5 ps or below where it stood (figures `retime_*`); with swaps it fills again, writes 7_eco again, cuts the first pass's closing figures from the summary and reports on a new extraction. The release run's top needed it: 335 hold cells and 2,705 rerouted nets took setup from +19.9 ps by the ECO's reading to -10.4 ps at sign-off, with two slew pins over (runs/ record 042).
 
 ## 5. Hand-off and the whole sign-off
 
