@@ -965,8 +965,8 @@ Pass A's figures: ``doc/results.rst`` sections 1-7; pass B's: section 8;
 pass C's (commit d985e06, both levels SIGNOFF PASS): section 9; the release
 run of fa9a4d9: section 11.
 
-13. Release run of commit d5db0f0 (in progress)
-================================================
+13. Release run of commit d5db0f0 (not ended)
+==============================================
 
 ``make signoff`` from an empty build folder in a clean clone of commit
 d5db0f0 (THREADS 8, RTL of commit 6529632, signoff 1.6d; record 053),
@@ -995,5 +995,7 @@ again, 0 markers. Its sign-off step stopped at once (sign-off refuses
 timing: setup +2.1 ps (func, SS), hold +3.8 ps (func, FF) and +0.5 ps
 (shift, FF); core-clock skew over every register clock pin 118.2 ps at SS
 and 104.1 ps at FF, a miss (limit 100 ps; flip-flops alone 104.2 / 100.5
-ps). Power, IR, the flush, the hand-off and the top's sign-off had not
-ended when this section was written.
+ps). Power met (idle 5.26% of peak); the hand-off passed. The top's
+sign-off (started by hand, ``--record``), the own checks' IR and the flush
+were stopped with the working period unfinished, so the run has no top
+sign-off. The skew miss is mended in section 14.

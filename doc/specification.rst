@@ -972,40 +972,36 @@ core-clock skew over every register clock pin of the hierarchy (flip-flops,
 lockup latches and the staging SRAMs' clock pins, ``rclk`` and ``wclk``), at
 most 100 ps (Exit; DR-14), in ``func`` mode at SS and FF, measured by the
 flat timing check (each pin's latency taken midway between its early and
-late arrival). It splits in two parts, derived once here:
+late arrival). It splits in two parts:
 
-- the slice's own skew S, fixed when the slice is hardened and the same in
-  all eight instances (pass A: 67.1 ps at SS, worst of eight in the flat
-  check; 70.4 ps over its flops in the slice's own run);
-- the top's window: the arrival at each slice's ``clk`` pin plus the slice's
-  published insertion delay, and the arrival at each of the top's own flops,
-  all within 100 - S (pass A: 100 - 67.1 = 32.9 ps at SS).
+- the slice's own spread S over its sinks, fixed when the slice is
+  hardened and the same in all eight instances;
+- the top's window: the arrival at each slice's ``clk`` pin plus the
+  slice's insertion delay, and the arrival at each of the top's own clock
+  pins, all within 100 - S.
 
-Reference of the slices: the middle of the clock tree path that the slice's
-views of its final database publish, the views the top is built on; the flat
-check measures the slices' own flops against it.
-Allocation at SS (review CK-1): slice S, at most 55 ps (pass B: 52.4 ps over
-the slice's sinks in its own run); the balance's step, 15 ps either side of
-the target; the spread of any top subtree, at most 45 ps; the rest, margin
-for routing and for the FF corner, which the balance does not see (CK-2).
+Allocation at SS (review CK-1): S at most 55 ps; the 4_cts balance's
+step, 15 ps either side of its target; the spread of any top subtree, at
+most 45 ps; the rest, margin for routing and for the FF corner. The top's
+tree is balanced at 4_cts to the middle of the clock tree path that the
+slice's views publish (10.9 e, f), and set on the routed database by the
+clock window (10.9 g), which reads the sinks as the flat check does.
 
 The block's insertion delay is the mean arrival at its registers from the
-``clk`` pin; the I/O budgets of 2.3 count from it. Pass A: 959 ps at SS and
-530 ps at FF to the top's own flops (own extraction, 7_eco); the slice's own
-mean latency from its ``clk`` pin is 454 ps at SS and 222 ps at FF (slice
-7_eco, own report), while its Liberty views (written from 6_final) publish a
-clock tree path of 305-387 ps at SS and 160-204 ps at FF (minimum to
-maximum, rising edge), the figure the top's tree is balanced to. In the flat
-check the slices' flops sit at 788-906 ps at SS, about 100 ps before the
-top's. Pass A misses the limit: 358.8 ps at SS and 239.5 ps at FF over all
-flops (the results, 7). Pass B, with the structure of 10.9, meets it: 79.3 ps at SS and
-82.9 ps at FF over all flops (the results, 8.3). The
-slice's ungated flops are few and beside its root (DR-14); the top's 609
-ungated flops (10.8) belong to the trunk node nearest them (10.9 d). Pass C
-(4_cts, flow commit 0d26a30, the flow's log of ungated sinks by trunk node)
-counts 295 at the first node (x 77 um, the west end), then 35, 57, 38, 119
-and 2 at the next five, and 63 at E, among them the credit counter and its
-input flop.
+``clk`` pin; the I/O budgets of 2.3 count from it. Figures of the run of
+commit 6a05ad8 (record 054; own extraction, 7_eco of both levels):
+
+- the top's mean clock latency 807.0 ps at SS and 463.3 ps at FF (its
+  7_eco report); the slice's own, from its ``clk`` pin, 384.7 and 197.0
+  ps; the slice's views publish a clock tree path of 254.3-319.5 ps at SS
+  and 141.0-176.7 ps at FF (rising edge, minimum to maximum);
+- flat check at SS: the top's clock pins 791.9-826.2 ps, the slices'
+  sinks 798.6-879.2 ps, S 48.4 ps (flip-flops to SRAM clock pins, worst
+  of eight); skew 87.4 ps. At FF: 421.1-478.8 ps and 454.2-508.2 ps, S
+  26.8 ps; skew 87.1 ps.
+
+The slice's ungated flops are few and beside its root (DR-14); the top's
+609 ungated flops (10.8) belong to the trunk node nearest them (10.9 d).
 
 10.11 Reset release. Release edge n is the n-th rising edge of ``clk``
 counted from the first one that samples ``rst_n`` high (release edge 1;

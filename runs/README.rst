@@ -115,7 +115,8 @@ No.    Run                                                Decided
 050    ECO routes only the changed nets (scratch)         changed nets only
 051    Release run of c2b74cf, stopped at 4_cts           ECO buffers misplaced
 052    Release runs of 72d6518 (stopped), 7f2f1ec         stopped: machine replaced
-053    Release run of d5db0f0: SRAM model, skew, proof    in progress
+053    Release run of d5db0f0: SRAM model, skew, proof    skew 118.2 ps, a miss
+054    Clock window at 7_eco; make signoff at 6a05ad8     skew 87.4 ps, met
 =====  =================================================  ==========================
 
 4. Sources, and what is lost

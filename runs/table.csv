@@ -107,3 +107,7 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 053,j,2026-12-26 16:05,-,d5db0f0,6529632,ssu_top,6_final,8,rcx,-68.6,-14873.4,51.7,-5.7,none,0,131300,53.1,60930,"release run: 5_route 0 markers; 7_eco to follow",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
 053,m,2026-12-26 17:48,-,d5db0f0,6529632,ssu_top,7_eco,8,rcx,20.1,0,51.6,-0.1,none,0,131300,53.1,60969,"release run: 192+1 Vt swaps, 35 hold cells, 57 nets routed again (389, 112, 111, 0 markers), no whole-block route; sign-off step refused (--release beside --record)",reports/route/stages_053.txt,053_release_run_d5db0f0.rst
 053,m,2026-12-26 18:20,-,d5db0f0,6529632,hierarchy,checks timing,4,rcx,2.1,0,22.4,0.5,-,-,131300,53.11,-,"release run: flat setup and hold met both modes; core-clock skew over every clock pin 118.2 ps SS / 104.1 ps FF (miss)",reports/timing/flat_timing_053.txt,053_release_run_d5db0f0.rst
+054,b,2026-12-26 19:54,-,6a05ad8,6529632,ssu_slice,7_eco,8,rcx,5.0,0,22.4,6.2,none,0,7594.1,58.0,25771,"make signoff at 6a05ad8 in the clone of record 053: 7_eco run again, the same database byte for byte",reports/route/stages_053.txt,054_clock_window_run_6a05ad8.rst
+054,b,2026-12-26 20:09,-,6a05ad8,6529632,ssu_slice,signoff,-j 6,signoff,4.36,0,22.4,6.20,-,0,7594.1,58.0,25771,"SIGNOFF PASS, 28 pass (lock passes); release bars FAIL, mutants 23 of 30",reports/signoff/ssu_slice_whole_054.txt,054_clock_window_run_6a05ad8.rst
+054,c,2026-12-26 21:33,-,6a05ad8,6529632,ssu_top,7_eco,8,rcx,20.0,0,36.7,9.2,none,0,131300,53.1,61063,"clock window 118.4 -> 87.9 ps (estimate), 88 leaves, 133 buffers; 325+9 Vt swaps, no hold cell, 227 nets routed again (152, 122, 117, 0 markers)",reports/route/stages_054.txt,054_clock_window_run_6a05ad8.rst
+054,d,2026-12-26 22:00,-,6a05ad8,6529632,hierarchy,checks timing,4,rcx,9.8,0,22.4,6.2,-,-,131300,53.1,-,"flat setup and hold met both modes; core-clock skew over every clock pin 87.4 ps SS / 87.1 ps FF (met)",reports/timing/flat_timing_054.txt,054_clock_window_run_6a05ad8.rst
