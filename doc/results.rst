@@ -999,3 +999,39 @@ ps). Power met (idle 5.26% of peak); the hand-off passed. The top's
 sign-off (started by hand, ``--record``), the own checks' IR and the flush
 were stopped with the working period unfinished, so the run has no top
 sign-off. The skew miss is mended in section 14.
+
+14. Run of commit 6a05ad8: the clock window
+===========================================
+
+``make signoff`` at commit 6a05ad8 in the clone of section 13, its build
+folder kept (THREADS 8, RTL of commit 6529632, signoff 1.6d; record 054),
+begun 2026-12-26 19:50 UTC. The commit adds the top's clock window at
+7_eco (specification 10.9 g); by the stages' content stamps only the
+slice's 7_eco (the same database, byte for byte), the top's 7_eco and the
+steps after them ran again.
+
+14.1 Slice. As in 13.1: 7_eco setup +5.0 ps, hold +22.4 / +6.2 ps;
+sign-off (``--record``) SIGNOFF PASS, 28 checks, setup +4.361 ps, hold
++6.199 ps (FF); release bars SIGNOFF FAIL, mutants 23 of 30.
+
+14.2 Top 7_eco. Clock window 118.4 ps (SS) and 104.1 ps (FF) before, 87.9
+ps at both after (the step's estimate); 88 leaves padded with 133
+buffers. 325 + 9 Vt swaps, no hold, port-pass or useful-skew cell; 227
+nets routed again, 0 markers. Closing report: setup +20.0 ps, hold +36.7
+/ +9.2 ps (SS / FF); 61,063 cells, SLVT 12.3%.
+
+14.3 Own checks (``make checks``, status 0): flat setup +9.8 ps (func,
+SS); hold +6.2 ps at FF and +22.4 ps at SS in both modes; core-clock skew
+over every register clock pin 87.4 ps at SS and 87.1 ps at FF (flip-flops
+alone 73.4 / 83.5 ps); SRAM paths met on the corner model (estimates);
+idle power 5.53% of peak (TT); static IR 2.610% (VDD, 1.25 x peak); every
+chain flushes; the ``scan_in`` proof passes on both final netlists.
+Hand-off checked (PASS).
+
+14.4 Top sign-off (release bars, ``--release``, 2 h 42 min): SIGNOFF FAIL,
+29 checks passed; ``levels`` fails (the slice's release bars fail) and
+``record`` fails on power (137.01 mW against release 1.0's 25.126 mW; the
+eight slices now count with 13.92 mW each). Setup +18.7 ps (func, SS),
+hold +9.2 ps (FF) and +36.7 ps (SS); port-register skew 42.1 ps (FF),
+clock slew 51.6 ps (TT); worst slew 303.9 ps (SS); IR 1.51%; routing,
+DRC and LVS pass. ``make signoff`` ends with status 1.

@@ -1,7 +1,7 @@
 054 Clock window at the top's 7_eco; make signoff at commit 6a05ad8
 =====================================================================
 
-1. Date and commits: 2026-12-26, 19:20 to RUN_END UTC. Probes (a) on the
+1. Date and commits: 2026-12-26 19:20 to 2026-12-27 00:16 UTC. Probes (a) on the
    databases of the run of d5db0f0 (record 053), flow of commit 3f7b6d0.
    Run (b on) at commit 6a05ad8: the flow of 3f7b6d0 with the top's clock
    window step at 7_eco (flow/ssu_top/eco_clock.tcl, specification 10.9 g;
@@ -83,3 +83,39 @@
       (87.9 ps) lay within 0.5 ps at SS and 0.8 ps at FF. SRAM paths
       unchanged (reads +102.6 ps setup SS, +141.0 ps hold FF; inputs
       +204.8 ps setup SS, +18.8 ps hold FF; estimates).
+   e. The top's whole sign-off (``--record``, second clone) passed 15
+      checks (lvs at 2,683 s), then the kernel killed its process for
+      memory (about 22:20; 10.4 GB resident) with the release bars,
+      ``make checks`` and the hand-off beside it on 47 GB: no record was
+      written, and ``runs/signoff.csv`` keeps release 1.0's top row.
+      Two top sign-offs side by side with phase 3 do not fit this machine.
+   f. Own checks: status 0 in 6,632 s (``reports/figures/checks_054.txt``,
+      ``reports/power/checks_power_054.txt``, ``reports/ir/checks_ir_054.txt``,
+      ``reports/scan/flush_054.txt``): SLVT 2.07% / 12.34%, slice
+      utilisation at freeze 54.05%, widest channel 8.004 um, outline
+      1.860; idle power 5.53% of peak (standard cells, TT; peak 72.243 mW,
+      idle 3.998 mW, SRAMs 64 mW apart); static IR at 1.25 x peak 2.610%
+      (VDD) and 1.989% (VSS), top at pins plus slice; every one of the 40
+      chains flushes (longest 809 flops), the check fails on a broken
+      chain. Hand-off: PASS, 18 files, in 4,809 s.
+   g. The top's release bars (``signoff-release-top``, 21:33:05 to
+      00:15:41, 2 h 42 min beside the rest of phase 3;
+      ``reports/signoff/ssu_top_release_054.txt``): SIGNOFF FAIL, 29
+      checks passed; failed ``levels`` (the slice's release report says
+      FAIL: its mutants, README item 10) and ``record`` (power_mw 137.01
+      against the recorded 25.126, within 0.503: sign-off counts each
+      slice with the 13.92 mW of its own run, 111.32 mW of macro power;
+      the top's own 25.69 mW). Figures: setup +18.678 ps (func SS), hold
+      +9.215 ps (FF) and +36.651 ps (SS), shift-mode setup +5,264 ps, hold
+      +9.2 ps (FF); port-register skew 19.2 / 32.6 / 42.1 ps (SS / TT /
+      FF, limit 62.5 ps), clock slew 51.6 ps (TT, limit 60 ps); worst slew
+      303.9 ps (SS, limit 320 ps), worst capacitance 20.12 of 23.04 fF;
+      IR 1.51% (10.6 mV); 0 DRC violations in the deck's 270 windows,
+      LVS, routing (0 opens, shorts, rule violations) and grid pass; 61,063
+      placed cells at the top; 199,761 logic cells over both levels (33,129 +
+      8 x 20,829). The 7_eco
+      closing report (+20.0 ps) and sign-off (+18.7 ps) agree within 1.3
+      ps on setup and exactly on FF hold (+9.2 ps).
+   h. ``make signoff`` closing table (``reports/signoff/make_signoff_summary_054.txt``):
+      every step passed but the two release-bar runs; 4 h 25 min wall
+      clock; status 1.
