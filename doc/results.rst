@@ -997,7 +997,7 @@ timing: setup +2.1 ps (func, SS), hold +3.8 ps (func, FF) and +0.5 ps
 and 104.1 ps at FF, a miss (limit 100 ps; flip-flops alone 104.2 / 100.5
 ps). Power met (idle 5.26% of peak); the hand-off passed. The top's
 sign-off (started by hand, ``--record``), the own checks' IR and the flush
-were stopped with the working period unfinished, so the run has no top
+were stopped unfinished when the machine's runs ended, so the run has no top
 sign-off. The skew miss is mended in section 14.
 
 14. Run of commit 6a05ad8: the clock window
@@ -1034,4 +1034,6 @@ Hand-off checked (PASS).
 eight slices now count with 13.92 mW each). Setup +18.7 ps (func, SS),
 hold +9.2 ps (FF) and +36.7 ps (SS); port-register skew 42.1 ps (FF),
 clock slew 51.6 ps (TT); worst slew 303.9 ps (SS); IR 1.51%; routing,
-DRC and LVS pass. ``make signoff`` ends with status 1.
+DRC and LVS pass. ``make signoff`` ends with status 1. The power check
+alone with ``--record`` then renewed the record's power figure (137.011 mW,
+record 054 i).

@@ -119,3 +119,14 @@
    h. ``make signoff`` closing table (``reports/signoff/make_signoff_summary_054.txt``):
       every step passed but the two release-bar runs; 4 h 25 min wall
       clock; status 1.
+   i. After the run, in the same clone, ``signoff run signoff/ssu_top.toml
+      --only power --record -j 8`` (00:16 to 00:29, 767 s;
+      ``reports/signoff/ssu_top_power_record_054.txt``): power PASS, 137.01
+      mW (each slice with the 13.92 mW of its own run), written to
+      ``runs/signoff.csv`` in place of release 1.0's 25.1256 mW; record
+      not compared. The row's other top figures stay those of release 1.0
+      (record 048). The release bars were not run again against it.
+5. Decided: the clock window stays in the flow (the three checks of
+   specification 10.10, 5.7 and timing constraints 4.1 are judged and met
+   in one result); the design stays not signed off (the slice's mutants,
+   README item 10, and through it the top's ``levels``).

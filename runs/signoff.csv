@@ -39,7 +39,7 @@ ssu_top,excepted_endpoints,40
 ssu_top,exceptions,5
 ssu_top,hold_slack_ns,0.017318
 ssu_top,period_ns,1.25
-ssu_top,power_mw,25.1256
+ssu_top,power_mw,137.011
 ssu_top,setup_slack_ns,0.011
 ssu_top,synth_cells,35540
 ssu_top,timed_endpoints,29462

@@ -112,3 +112,4 @@ run,id,date,recorded_in,flow_commit,rtl_commit,level,stage,threads,parasitics,se
 054,c,2026-12-26 21:33,-,6a05ad8,6529632,ssu_top,7_eco,8,rcx,20.0,0,36.7,9.2,none,0,131300,53.1,61063,"clock window 118.4 -> 87.9 ps (estimate), 88 leaves, 133 buffers; 325+9 Vt swaps, no hold cell, 227 nets routed again (152, 122, 117, 0 markers)",reports/route/stages_054.txt,054_clock_window_run_6a05ad8.rst
 054,d,2026-12-26 22:00,-,6a05ad8,6529632,hierarchy,checks timing,4,rcx,9.8,0,22.4,6.2,-,-,131300,53.1,-,"flat setup and hold met both modes; core-clock skew over every clock pin 87.4 ps SS / 87.1 ps FF (met)",reports/timing/flat_timing_054.txt,054_clock_window_run_6a05ad8.rst
 054,g,2026-12-27 00:15,-,6a05ad8,6529632,ssu_top,signoff --release,-j 8,signoff,18.68,0,36.65,9.22,-,0,131300,53.1,61063,"release bars: SIGNOFF FAIL, 29 pass; levels (slice release FAIL) and record (power 137.01 mW against 25.126: slices now counted)",reports/signoff/ssu_top_release_054.txt,054_clock_window_run_6a05ad8.rst
+054,i,2026-12-27 00:29,-,6a05ad8,6529632,ssu_top,signoff --only power --record,-j 8,signoff,-,-,-,-,-,-,131300,53.1,61063,"power PASS, 137.01 mW written to runs/signoff.csv (was 25.1256: slices now counted)",reports/signoff/ssu_top_power_record_054.txt,054_clock_window_run_6a05ad8.rst

@@ -49,12 +49,12 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 
 | command | what | time (run) |
 |---|---|---|
-| `make test` | CI: model, four-state, sign-off function and early checks | 1,315 s (07a42cd, THREADS 4, clean clone, empty HOME, beside the top's sign-off) |
+| `make test` | CI: model, four-state, sign-off function and early checks | 572 s (b7993ad, THREADS 4, clean clone, empty HOME) |
 | `make slice-final` | slice to 7_eco and GDS | 63 min from empty (record 053 e) |
 | `make slice-views` | slice LEF and Liberty, three corners side by side | 145 s (record 053 f) |
 | `make top-final` | top to 7_eco and GDS | 4 h 41 min from empty beside the slice's sign-off (record 053 m); its 7_eco alone 1 h 39 min (record 054 c) |
 | `make signoff-run-slice`, `-top` | whole sign-off, recorded | slice 930 s (record 054 b); top killed for memory beside phase 3 (record 054 e); release 1.0: 2 h 11 min (record 048) |
-| `make signoff-release-top` | the top's release bars (in `make signoff`) | 2 h 42 min beside phase 3; SIGNOFF FAIL (levels, record) (record 054 d) |
+| `make signoff-release-top` | the top's release bars (in `make signoff`) | 2 h 42 min beside phase 3; SIGNOFF FAIL (levels, record) (record 054 g) |
 | `make signoff-release-slice` | the slice's release bars, a run of their own | 905 s; SIGNOFF FAIL on mutants, 23 of 30 (record 054 b) |
 | `make checks` | own checks over the hierarchy | 6,632 s beside the top's sign-off and the hand-off (record 054 d) |
 | `make handoff` | hand-off, checked | 4,809 s beside the top's sign-off (record 054 d) |
@@ -102,11 +102,9 @@ Tools on PATH: `signoff` (the sign-off; only SIGNOFF PASS is signed off), `yosys
 24. The `scan_in` proof (timing constraints 4.1) runs on both levels' final netlists in `make signoff` since 7b1a4f5; release 1.0's netlists were not proved. In the run of 6a05ad8 it passed on both 7_eco netlists, and the spoiled inputs failed it (record 054 d; `reports/scan/scanfunc_054.txt`).
 25. The four-state benches hold `rst_n` low for 4 edges, one short of the specification's 5 cycles (10.2).
 26. Closed: the top's 7_eco of the run of d5db0f0 ended at -0.1 ps hold at FF (record 053 m); in the run of 6a05ad8 it ends at +9.2 ps with no hold cell (record 054 c), and sign-off reads +9.2 ps.
-27. Closed: signoff 1.6d stops a run given both `--release` and `--record`, so `make signoff` at d5db0f0 gave the top no sign-off (record 053 m). Since a723cf2 `make signoff` runs the top's release bars alone (`signoff-release-top`), compared with the committed record, and `make signoff-run-top` writes the record in a run of its own: both ran in record 054 d.
-
+27. Closed: signoff 1.6d stops a run given both `--release` and `--record`, so `make signoff` at d5db0f0 gave the top no sign-off (record 053 m). Since a723cf2 `make signoff` runs the top's release bars alone (`signoff-release-top`), compared with the committed record, and `make signoff-run-top` writes the record in a run of its own. In record 054 the release bars ran (g); the recorded run was killed for memory (e).
 28. The run of 6a05ad8 kept the stages of the run of d5db0f0 whose inputs' content had not changed (status); the repeat of the slice's 7_eco gave the same database byte for byte, but the top's stages were not run again from an empty folder at this commit (about 6.5 h here).
-
-29. The top's `record` check compares with `runs/signoff.csv`, whose top row is release 1.0's (record 048): power 25.126 mW there, 137.01 mW in the run of 6a05ad8, where sign-off's power counts each slice with the 13.92 mW of its own run (111.32 mW for eight; the top's own 25.69 mW). The top's whole recorded run was killed for memory (record 054 e); the row is not yet renewed.
+29. The top's `record` check compares with `runs/signoff.csv`, whose top row is release 1.0's (record 048): power 25.126 mW there, 137.01 mW in the run of 6a05ad8, where sign-off's power counts each slice with the 13.92 mW of its own run (111.32 mW for eight; the top's own 25.69 mW). The top's whole recorded run was killed for memory (record 054 e); a run of the power check alone with `--record` (`signoff run signoff/ssu_top.toml --only power --record`, 767 s, record 054 i) renewed that figure to 137.011 mW. The row's other figures stay release 1.0's, within the check's tolerance of this run's (setup 11.0 against 18.7 ps, hold 17.3 against 9.2 ps: 2% of the period is 25 ps); the release bars have not been run against the renewed row.
 
 ## 6. Commit of the figures
 
